@@ -1,0 +1,170 @@
+.. ------------------------------------------------------------------
+.. design_review.rst    Faults found in the plan and their cover
+.. ------------------------------------------------------------------
+
+=====================================
+LBP Target Tracker: Design Review
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each finding below was
+shown with a failing case. The table gives the fix taken into the
+specification and the test or run that covers it. The status column says
+whether that test has run on the current design, and with what outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - The histogram read-modify-write forwarded only two of the three writes
+       in flight. Sequences X Y X and X Y Z X of one word lost a count, about
+       140 per processor and frame on a flat patch at step 2.
+     - serious
+     - Three writes are covered: j - 1 from the write-data register, j - 2 and
+       j - 3 through a registered bypass word. The SRAM wrapper asserts on an
+       unforwarded same-edge read and write of one word (specification 3.4).
+     - Unit bench ``trk_patch_tb`` (distances 1 to 4, bin by bin);
+       bench run ``flat`` (flat and striped frames, both steps).
+     - open
+   * - R2
+     - Slots were never cleared before the first frame, so power-up contents,
+       a scan shift or a reset in mid-update corrupted the reference for good.
+       The clock gates also stopped the processors during the clear.
+     - serious
+     - All ten slots are cleared after every core reset and at every
+       acquisition, with the gates open, and no update starts until the clear
+       is done (specification 2.6, 6.2, 6.3).
+     - Unit bench ``trk_patch_tb`` from random SRAM contents; bench run
+       ``core_reset`` (reset in the histogram phase, next results against the
+       model); gate-level runs from random starts.
+     - open
+   * - R3
+     - The through-bus stages were reset by ``rst_n``, so a 10-cycle core reset
+       lost 14 words of a stream with no ready.
+     - serious
+     - The stages have no reset (specification 3.7).
+     - Bench runs ``core_reset`` and ``apb_reset`` (counting pattern on all 177
+       bits, checked at two cycles every cycle).
+     - open
+   * - R4
+     - The configuration crossing depended on the parity of earlier writes,
+       a register-file reset could tear a bundle, and ``pready`` followed the
+       pin, losing a write in the first cycle after reset.
+     - serious
+     - The core's ready level crosses back and its rise resends the whole
+       bundle; the bundle register is held while a request is open and has no
+       reset; ``pready`` follows the synchronized reset (specification 6.3).
+     - Bench runs ``core_reset`` (odd and even write counts, open handshake)
+       and ``apb_reset`` (write in the first ``pclk`` cycle after release).
+     - open
+   * - R5
+     - A truncated frame, a lost line start or a height larger than the stream
+       left the update pending, and every later frame was skipped. A frame
+       size below 40 emptied the clamp range.
+     - serious
+     - A region still incomplete at the next frame start is abandoned and
+       counted. An enabled bundle with a size below 40 is refused
+       (specification 2.7, 6.3).
+     - Bench run ``frames`` (each fault followed by tracked frames) and
+       ``config`` (refused bundle).
+     - open
+   * - R6
+     - A bundle applied at any frame start could change the step in the
+       middle of an update.
+     - moderate
+     - A bundle is applied only at a frame start that finds no update or clear
+       running (specification 6.3).
+     - Bench run ``config`` (step write landing mid-update at the bottom edge).
+     - open
+   * - R7
+     - Subtracting the neighbour from the centre gave "greater than", so equal
+       pixels gave 0 where the LBP definition gives 1.
+     - minor
+     - Each element subtracts its pixel from each neighbour, and the bit is 1
+       when no borrow remains; the circular order is fixed (specification
+       2.2, 3.2).
+     - Unit bench ``trk_pe_array_tb`` (flat and equal pixels); bench run
+       ``flat``.
+     - open
+   * - R8
+     - The codes phase was longer than the plan's table, since each tile's
+       halo starts at byte 1 of a word.
+     - minor
+     - The budget is recomputed from the tile schedule (specification 4).
+     - ``FIGURE update_cycles`` of the workload run, and bench builds at
+       COLUMNS 8 and 24.
+     - open
+   * - R9
+     - The centre column could not hold the banks, the array and the register
+       file: the array would have sat at 99% density.
+     - serious
+     - The array straddles the middle of the centre column at about 65%
+       density; the register file moves to the top of the east macro column
+       (specification 8).
+     - Floorplan check in CI: guide-region density after global placement
+       under 70%.
+     - open
+   * - R10
+     - An SRAM clock 0.4 ns early left hold fixes on about 774 SRAM inputs
+       that the kit update would multiply beyond the ECO allowance.
+     - serious
+     - The SRAM clock pins are taken from a higher level of the tree, about
+       0.8 ns ahead of their registers at slow (specification 10).
+     - Hold reports on the SRAM inputs before repair, hold-fix cells by kind,
+       and an ECO dry run's ``cells_added``.
+     - open
+
+2. Second Review
+================
+
+A second reading of the plan against the requirements found the cases below.
+They were settled in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - After ``presetn`` alone the register file resends its reset values
+       (ENABLE 0, size 0). A rule that refuses every bundle with a size below
+       40 kept the core tracking while the registers read disabled.
+     - serious
+     - Only a bundle with ENABLE 1 is checked and refused; a disabled bundle is
+       always applied (specification 6.3).
+     - Bench run ``apb_reset`` (tracking stops after ``presetn`` alone).
+     - open
+   * - S2
+     - An acquire command carried as a level could be repeated by a later
+       write or lost when a second bundle replaced the first.
+     - serious
+     - ACQUIRE inverts a toggle carried in the bundle, and the core acquires
+       when the toggle differs from the last applied one; a bundle is
+       acknowledged only when applied or refused (specification 6.3,
+       interface 5).
+     - Bench run ``config`` (one acquire write, then a step-only write: one
+       acquisition).
+     - open
+   * - S3
+     - A core reset of one cycle gave a ready pulse of 15 to 22 ns, which
+       ``pclk`` at 20 ns could miss, so nothing was resent.
+     - serious
+     - The ready level stays low until the post-reset clear has finished,
+       over 550 ns (specification 6.2, 6.3).
+     - Bench run ``core_reset`` (one-cycle ``rst_n`` pulse).
+     - open

@@ -1,0 +1,19 @@
+// ------------------------------------------------------------------
+// trk_clock_gate.sv    Unit clock gate on the kit's gating cell
+// ------------------------------------------------------------------
+
+module trk_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gated_clk)
+    );
+
+endmodule
