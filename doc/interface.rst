@@ -169,6 +169,13 @@ Two acquire writes before the bundle is applied     The toggle returns to its ol
                                                     resent; the core applies the disabled bundle at its next idle
                                                     frame start and stops tracking. The core and the through bus
                                                     keep running.
+ACQUIRE written shortly before ``rst_n``           The reset itself ends tracking, and the resent registers
+                                                    start an acquisition. When the bundle carrying the ACQUIRE
+                                                    write had not been applied before the reset, the core may
+                                                    first apply the bundle held from the earlier transfer and
+                                                    then the resent one, so one or two acquisitions follow.
+Bundle in flight when ``presetn`` is asserted       The core may apply the bundle already under way and track
+                                                    one more frame before the disabled bundle arrives.
 Access in the first ``pclk`` cycle after            Completes normally.
 ``presetn`` is released
 Beat in the first ``clk`` cycle after ``rst_n``     Taken and decided on as any other beat. The core is disabled

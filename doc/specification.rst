@@ -530,13 +530,15 @@ processors add their input register.
 7.4 trk_patch
 -------------
 
-The following table lists the ports of a patch processor, parameter ``INDEX``
-(0 to 7).
+The following table lists the ports of a patch processor. The eight
+processors form the instance array ``u_patch[7:0]``, and each one takes its
+number (0 to 7) on the constant input ``index``.
 
 =====================  ====  ======  ===============================================================
 Port                   Dir   Width   Function
 =====================  ====  ======  ===============================================================
 clk, rst_n             in    1       clock, reset
+index                  in    3       processor number
 clock_enable, scan_en  in    1       unit clock gate
 bus_valid, bus_row,    in            group from the code bus
 bus_column,
@@ -552,6 +554,10 @@ sad_valid              out   1       one cycle for each candidate
 sad_index              out   4       candidate of ``sad_partial``
 sad_partial            out   9       partial SAD
 =====================  ====  ======  ===============================================================
+
+The last partial SAD leaves the processor 4 cycles after ``busy`` falls, so the
+sequencer keeps the processors' clock running until the match logic has
+chosen the winner.
 
 7.5 trk_match
 -------------
