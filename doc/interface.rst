@@ -159,8 +159,10 @@ Frame start during an update                        The frame is skipped and cou
 Frame start while a region is being captured        The region is abandoned and counted; the new frame is tracked.
 Result completing while the previous one waits      The new result is dropped and counted; the waiting one stays.
 Write to a bundle register during an open transfer  It goes out in the next transfer.
-Two acquire writes before the bundle is applied     The toggle returns to its old value, so no acquisition follows
-                                                    unless ENABLE rises.
+Two acquire writes before the bundle is applied     When both go out in one transfer, the toggle returns to its old
+                                                    value and no acquisition follows unless ENABLE rises. When the
+                                                    first had already been sent, each transfer is applied at its
+                                                    own frame start and each one acquires.
 ``rst_n`` alone                                     The core returns to reset, clears its slots, then its ready
                                                     level rises and the register file resends its registers; the
                                                     core applies them at the next idle frame start. The register

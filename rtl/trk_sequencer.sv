@@ -1,0 +1,418 @@
+// ------------------------------------------------------------------
+// trk_sequencer.sv    Frame control, update phases and core crossings
+// ------------------------------------------------------------------
+
+module trk_sequencer (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic [46:0]  config_bundle,
+    input  logic         config_request,
+    output logic         config_acknowledge,
+    output logic         core_ready,
+    output logic [115:0] status_bundle,
+    output logic         status_request,
+    input  logic         status_acknowledge,
+
+    input  logic         frame_start,
+    output logic         capture_go,
+    input  logic         region_done,
+
+    output logic         array_start,
+    input  logic         array_busy,
+    output logic         array_clock_enable,
+    output logic         bus_clock_enable,
+    output logic         patch_clock_enable,
+
+    output logic         patch_clear_all,
+    output logic         patch_adopt,
+    output logic [3:0]   patch_winner,
+    output logic         patch_hist_start,
+    output logic         patch_sad_start,
+    output logic         patch_step2,
+    input  logic [7:0]   patch_busy,
+
+    output logic [10:0]  frame_width,
+    output logic [10:0]  frame_height,
+    output logic [10:0]  initial_x,
+    output logic [10:0]  initial_y,
+    output logic         position_init,
+    output logic         position_clamp,
+    input  logic [10:0]  position_x,
+    input  logic [10:0]  position_y,
+    input  logic         winner_valid,
+    input  logic [3:0]   winner,
+    output logic         publish,
+    output logic         first,
+    output logic         step2,
+    input  logic [11:0]  sad,
+    input  logic         result_dropped
+);
+
+    localparam logic [10:0] SMALLEST   = 11'd40;
+    localparam logic [3:0]  CENTRE     = 4'd4;
+    localparam logic [2:0]  FLUSH_LAST = 3'd7;
+
+    typedef enum logic [3:0] {
+        IDLE,
+        CLEAR_OPEN,
+        CLEARING,
+        CODES_OPEN,
+        CODES,
+        FLUSH,
+        HISTOGRAMS,
+        SADS,
+        ADOPTION,
+        PUBLISH
+    } phase_t;
+
+    // ------------------------------------------------------------------
+    // Synchronizers
+    // ------------------------------------------------------------------
+
+    logic request_sync;
+    logic status_acknowledge_sync;
+
+    trk_sync u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (config_request),
+        .q     (request_sync)
+    );
+
+    trk_sync u_status_acknowledge_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (status_acknowledge),
+        .q     (status_acknowledge_sync)
+    );
+
+    // ------------------------------------------------------------------
+    // Configuration bundle fields
+    // ------------------------------------------------------------------
+
+    logic [10:0] bundle_width;
+    logic [10:0] bundle_height;
+    logic        bundle_step2;
+    logic        bundle_enable;
+    logic        bundle_acquire;
+
+    assign bundle_width = config_bundle[10:0];
+    assign bundle_height = config_bundle[21:11];
+    assign initial_x = config_bundle[32:22];
+    assign initial_y = config_bundle[43:33];
+    assign bundle_step2 = config_bundle[44];
+    assign bundle_enable = config_bundle[45];
+    assign bundle_acquire = config_bundle[46];
+
+    // ------------------------------------------------------------------
+    // Frame decision
+    // ------------------------------------------------------------------
+
+    phase_t phase;
+    phase_t phase_next;
+
+    logic        enabled;
+    logic [10:0] width;
+    logic [10:0] height;
+    logic        acquire;
+    logic        refused;
+    logic        capture_open;
+    logic        region_ready;
+
+    logic        request_open;
+    logic        bundle_view;
+    logic        bundle_refused;
+    logic        region_complete;
+    logic        update_running;
+    logic        decide;
+    logic        apply;
+    logic        acquisition;
+    logic        enabled_now;
+    logic        tracked;
+    logic        skipped;
+    logic        abandoned;
+
+    assign request_open = request_sync != config_acknowledge;
+    assign bundle_refused = bundle_enable && (bundle_width < SMALLEST || bundle_height < SMALLEST);
+
+    // A region finishing in the cycle of a frame start belongs to the
+    // previous frame, whose last beat came first, so its update counts as
+    // running there.
+    assign region_complete = region_done && capture_open;
+    assign update_running = region_ready || region_complete ||
+                            (phase != IDLE && phase != CLEAR_OPEN && phase != CLEARING);
+
+    assign decide = frame_start && request_open && phase == IDLE && !region_ready && !region_complete;
+    assign apply = decide && !bundle_refused;
+    assign acquisition = apply && bundle_enable && (!enabled || bundle_acquire != acquire);
+    assign enabled_now = apply ? bundle_enable : enabled;
+
+    assign tracked = frame_start && enabled_now && !update_running;
+    assign skipped = frame_start && enabled_now && update_running;
+    assign abandoned = tracked && capture_open;
+
+    // The match moves the position on the edge that ends the decision, so
+    // the two pulses are not registered, and it reads the bundle's sizes
+    // while a bundle can be decided on.
+    assign position_init = acquisition;
+    assign position_clamp = apply && !acquisition;
+    assign bundle_view = request_open && phase == IDLE;
+    assign frame_width = bundle_view ? bundle_width : width;
+    assign frame_height = bundle_view ? bundle_height : height;
+    assign patch_step2 = step2;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_acknowledge <= 1'b0;
+            enabled <= 1'b0;
+            width <= '0;
+            height <= '0;
+            step2 <= 1'b0;
+            acquire <= 1'b0;
+            refused <= 1'b0;
+            first <= 1'b0;
+            capture_go <= 1'b0;
+            capture_open <= 1'b0;
+            region_ready <= 1'b0;
+        end else begin
+            if (decide) begin
+                config_acknowledge <= request_sync;
+                refused <= bundle_refused;
+            end
+
+            if (apply) begin
+                enabled <= bundle_enable;
+                width <= bundle_width;
+                height <= bundle_height;
+                step2 <= bundle_step2;
+                acquire <= bundle_acquire;
+            end
+
+            if (acquisition) begin
+                first <= 1'b1;
+            end else if (publish) begin
+                first <= 1'b0;
+            end
+
+            capture_go <= tracked;
+            if (tracked) begin
+                capture_open <= 1'b1;
+            end else if (frame_start || region_done) begin
+                capture_open <= 1'b0;
+            end
+
+            if (region_complete) begin
+                region_ready <= 1'b1;
+            end else if (phase_next == CODES_OPEN) begin
+                region_ready <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Update phases
+    // ------------------------------------------------------------------
+
+    // Busy is sampled from the second cycle after a command, so that a
+    // unit whose busy rises one edge late is still waited for.
+    logic       command;
+    logic       recent;
+    logic       settled;
+    logic       patches_idle;
+    logic       entering;
+    logic [2:0] flush_count;
+
+    assign command = patch_clear_all || array_start || patch_hist_start || patch_adopt;
+    assign settled = !command && !recent;
+    assign patches_idle = patch_busy == '0;
+
+    always_comb begin
+        phase_next = phase;
+        unique case (phase)
+            IDLE: begin
+                if (acquisition) begin
+                    phase_next = CLEAR_OPEN;
+                end
+                if (region_ready) begin
+                    phase_next = CODES_OPEN;
+                end
+            end
+            CLEAR_OPEN: begin
+                phase_next = CLEARING;
+            end
+            CLEARING: begin
+                if (settled && patches_idle) begin
+                    phase_next = IDLE;
+                end
+            end
+            CODES_OPEN: begin
+                phase_next = CODES;
+            end
+            CODES: begin
+                if (settled && !array_busy) begin
+                    phase_next = FLUSH;
+                end
+            end
+            FLUSH: begin
+                if (flush_count == FLUSH_LAST) begin
+                    phase_next = HISTOGRAMS;
+                end
+            end
+            HISTOGRAMS: begin
+                if (settled && patches_idle && first) begin
+                    phase_next = ADOPTION;
+                end else if (settled && patches_idle) begin
+                    phase_next = SADS;
+                end
+            end
+            SADS: begin
+                if (winner_valid) begin
+                    phase_next = ADOPTION;
+                end
+            end
+            ADOPTION: begin
+                if (settled && patches_idle) begin
+                    phase_next = PUBLISH;
+                end
+            end
+            PUBLISH: begin
+                phase_next = IDLE;
+            end
+        endcase
+    end
+
+    assign entering = phase_next != phase;
+    assign publish = phase == PUBLISH;
+
+    // The gates open one cycle ahead of each command. The reset state is
+    // the opening of the post-reset clear, so the processor gate resets open.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= CLEAR_OPEN;
+            patch_clock_enable <= 1'b1;
+            array_clock_enable <= 1'b0;
+            bus_clock_enable <= 1'b0;
+            patch_clear_all <= 1'b0;
+            array_start <= 1'b0;
+            patch_hist_start <= 1'b0;
+            patch_sad_start <= 1'b0;
+            patch_adopt <= 1'b0;
+            patch_winner <= CENTRE;
+            recent <= 1'b0;
+            flush_count <= '0;
+            core_ready <= 1'b0;
+        end else begin
+            phase <= phase_next;
+            patch_clock_enable <= phase_next != IDLE;
+            array_clock_enable <= phase_next == CODES_OPEN || phase_next == CODES;
+            bus_clock_enable <= phase_next == CODES_OPEN || phase_next == CODES || phase_next == FLUSH;
+
+            patch_clear_all <= entering && phase_next == CLEARING;
+            array_start <= entering && phase_next == CODES;
+            patch_hist_start <= entering && phase_next == HISTOGRAMS;
+            patch_sad_start <= entering && phase_next == SADS;
+            patch_adopt <= entering && phase_next == ADOPTION;
+            recent <= command;
+
+            if (phase_next == ADOPTION) begin
+                patch_winner <= first ? CENTRE : winner;
+            end
+
+            if (phase == FLUSH) begin
+                flush_count <= flush_count + 3'd1;
+            end
+
+            if (phase == CLEARING && phase_next == IDLE) begin
+                core_ready <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------
+
+    logic [15:0] frames_tracked;
+    logic [15:0] frames_skipped;
+    logic [15:0] frames_abandoned;
+    logic [15:0] results_dropped;
+    logic [15:0] config_refused;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frames_tracked <= '0;
+            frames_skipped <= '0;
+            frames_abandoned <= '0;
+            results_dropped <= '0;
+            config_refused <= '0;
+        end else begin
+            if (publish) begin
+                frames_tracked <= frames_tracked + 16'd1;
+            end
+            if (skipped) begin
+                frames_skipped <= frames_skipped + 16'd1;
+            end
+            if (abandoned) begin
+                frames_abandoned <= frames_abandoned + 16'd1;
+            end
+            if (result_dropped) begin
+                results_dropped <= results_dropped + 16'd1;
+            end
+            if (decide && bundle_refused) begin
+                config_refused <= config_refused + 16'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Status transfer
+    // ------------------------------------------------------------------
+
+    // Transfers wait for the ready level, by which time the acknowledge
+    // synchronizer has settled after the reset. The first one after a
+    // reset is sent even though the status still equals the reset value.
+    logic [115:0] status_now;
+    logic         status_fresh;
+    logic         status_launch;
+
+    assign status_now = {refused, enabled, config_refused, results_dropped, frames_abandoned,
+                         frames_skipped, frames_tracked, sad, position_y, position_x};
+    assign status_launch = core_ready && status_request == status_acknowledge_sync &&
+                           (status_fresh || status_now != status_bundle);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_bundle <= '0;
+            status_request <= 1'b0;
+            status_fresh <= 1'b1;
+        end else if (status_launch) begin
+            status_bundle <= status_now;
+            status_request <= !status_request;
+            status_fresh <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Rules
+    // ------------------------------------------------------------------
+
+    processors_in_step : assert property (@(posedge clk)
+        patch_busy == '0 || patch_busy == '1)
+        else $error("patch processors out of step, busy %b", patch_busy);
+
+    // The done of a region whose last beat came before a frame-start beat
+    // must arrive by the frame_start cycle, or the frame is decided as if
+    // the region were still being captured. A late done would then arrive
+    // within a few cycles of the next capture_go, where no real capture
+    // can have finished.
+    region_done_in_time : assert property (@(posedge clk)
+        !region_done || (capture_open && !capture_go && !$past(capture_go, 1) && !$past(capture_go, 2) &&
+                         !$past(capture_go, 3)))
+        else $error("region_done without a capture in progress, or just after capture_go");
+
+    winner_in_sad_phase : assert property (@(posedge clk)
+        !winner_valid || (phase == SADS && patches_idle))
+        else $error("winner_valid outside the SAD phase or with a processor busy");
+
+endmodule

@@ -1,0 +1,1003 @@
+// ------------------------------------------------------------------
+// trk_sequencer_tb.sv    Unit testbench of the sequencer
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module trk_sequencer_tb;
+
+    // Unit durations at COLUMNS 16
+    localparam int CODES_CYCLES      = 560;
+    localparam int HISTOGRAM_CYCLES  = 1280;
+    localparam int SAD_CYCLES        = 135;
+    localparam int ADOPT_CYCLES      = 68;
+    localparam int CLEAR_CYCLES      = 75;
+    localparam int ARRIVAL [9]       = '{4, 0, 1, 2, 3, 5, 6, 7, 8};
+
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+    logic running = 1'b1;
+
+    // The clocks stop at the end, so the run ends with an empty event queue
+    // and the verdict stays the last line.
+    initial begin
+        while (running) begin
+            #3.7035;
+            clk = !clk;
+        end
+    end
+
+    initial begin
+        #6.1;
+        while (running) begin
+            pclk = !pclk;
+            #10;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Design
+    // ------------------------------------------------------------------
+
+    logic         rst_n_pin = 1'b0;
+    logic         presetn_pin = 1'b0;
+    logic         core_rst_n;
+    logic         apb_rst_n;
+
+    logic [11:0]  paddr = '0;
+    logic         psel = 1'b0;
+    logic         penable = 1'b0;
+    logic         pwrite = 1'b0;
+    logic [31:0]  pwdata = '0;
+    logic [31:0]  prdata;
+    logic         pready;
+    logic         pslverr;
+
+    logic [46:0]  config_bundle;
+    logic         config_request;
+    logic         config_acknowledge;
+    logic         core_ready;
+    logic [115:0] status_bundle;
+    logic         status_request;
+    logic         status_acknowledge;
+
+    logic         frame_start = 1'b0;
+    logic         capture_go;
+    logic         region_done = 1'b0;
+    logic         array_start;
+    logic         array_busy = 1'b0;
+    logic         array_clock_enable;
+    logic         bus_clock_enable;
+    logic         patch_clock_enable;
+    logic         patch_clear_all;
+    logic         patch_adopt;
+    logic [3:0]   patch_winner;
+    logic         patch_hist_start;
+    logic         patch_sad_start;
+    logic         patch_step2;
+    logic         patch_busy_bit = 1'b0;
+    logic [10:0]  frame_width;
+    logic [10:0]  frame_height;
+    logic [10:0]  initial_x;
+    logic [10:0]  initial_y;
+    logic         position_init;
+    logic         position_clamp;
+    logic [10:0]  position_x;
+    logic [10:0]  position_y;
+    logic         sad_valid = 1'b0;
+    logic [3:0]   sad_index = '0;
+    logic [71:0]  sad_partials = '0;
+    logic         winner_valid;
+    logic [3:0]   winner;
+    logic         publish;
+    logic         first;
+    logic         step2;
+    logic [11:0]  sad;
+    logic         result_dropped;
+    logic [33:0]  res_data;
+    logic         res_valid;
+    logic         res_ready = 1'b1;
+
+    trk_reset_sync u_core_reset (
+        .clk       (clk),
+        .rst_n_in  (rst_n_pin),
+        .test_mode (1'b0),
+        .rst_n_out (core_rst_n)
+    );
+
+    trk_reset_sync u_apb_reset (
+        .clk       (pclk),
+        .rst_n_in  (presetn_pin),
+        .test_mode (1'b0),
+        .rst_n_out (apb_rst_n)
+    );
+
+    trk_regfile u_regfile (
+        .pclk               (pclk),
+        .presetn            (apb_rst_n),
+        .paddr              (paddr),
+        .psel               (psel),
+        .penable            (penable),
+        .pwrite             (pwrite),
+        .pwdata             (pwdata),
+        .prdata             (prdata),
+        .pready             (pready),
+        .pslverr            (pslverr),
+        .config_bundle      (config_bundle),
+        .config_request     (config_request),
+        .config_acknowledge (config_acknowledge),
+        .core_ready         (core_ready),
+        .status_bundle      (status_bundle),
+        .status_request     (status_request),
+        .status_acknowledge (status_acknowledge)
+    );
+
+    trk_sequencer dut (
+        .clk                (clk),
+        .rst_n              (core_rst_n),
+        .config_bundle      (config_bundle),
+        .config_request     (config_request),
+        .config_acknowledge (config_acknowledge),
+        .core_ready         (core_ready),
+        .status_bundle      (status_bundle),
+        .status_request     (status_request),
+        .status_acknowledge (status_acknowledge),
+        .frame_start        (frame_start),
+        .capture_go         (capture_go),
+        .region_done        (region_done),
+        .array_start        (array_start),
+        .array_busy         (array_busy),
+        .array_clock_enable (array_clock_enable),
+        .bus_clock_enable   (bus_clock_enable),
+        .patch_clock_enable (patch_clock_enable),
+        .patch_clear_all    (patch_clear_all),
+        .patch_adopt        (patch_adopt),
+        .patch_winner       (patch_winner),
+        .patch_hist_start   (patch_hist_start),
+        .patch_sad_start    (patch_sad_start),
+        .patch_step2        (patch_step2),
+        .patch_busy         ({8{patch_busy_bit}}),
+        .frame_width        (frame_width),
+        .frame_height       (frame_height),
+        .initial_x          (initial_x),
+        .initial_y          (initial_y),
+        .position_init      (position_init),
+        .position_clamp     (position_clamp),
+        .position_x         (position_x),
+        .position_y         (position_y),
+        .winner_valid       (winner_valid),
+        .winner             (winner),
+        .publish            (publish),
+        .first              (first),
+        .step2              (step2),
+        .sad                (sad),
+        .result_dropped     (result_dropped)
+    );
+
+    trk_match u_match (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .frame_width    (frame_width),
+        .frame_height   (frame_height),
+        .initial_x      (initial_x),
+        .initial_y      (initial_y),
+        .position_init  (position_init),
+        .position_clamp (position_clamp),
+        .position_x     (position_x),
+        .position_y     (position_y),
+        .sad_valid      (sad_valid),
+        .sad_index      (sad_index),
+        .sad_partials   (sad_partials),
+        .winner_valid   (winner_valid),
+        .winner         (winner),
+        .publish        (publish),
+        .first          (first),
+        .step2          (step2),
+        .sad            (sad),
+        .result_dropped (result_dropped),
+        .res_data       (res_data),
+        .res_valid      (res_valid),
+        .res_ready      (res_ready)
+    );
+
+    // ------------------------------------------------------------------
+    // Bench utilities
+    // ------------------------------------------------------------------
+
+    int          errors = 0;
+    int          checks = 0;
+    int unsigned seed = 32'h0bad_cafe;
+    longint      cycle = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    function automatic int unsigned random_next();
+        seed ^= seed << 13;
+        seed ^= seed >> 17;
+        seed ^= seed << 5;
+        return seed;
+    endfunction
+
+    task automatic check(input bit condition, input string what);
+        checks++;
+        if (!condition) begin
+            errors++;
+            $display("ERROR %0t: %s", $time, what);
+        end
+    endtask
+
+    function automatic int clamp(int value, int size);
+        if (value < 4) begin
+            return 4;
+        end
+        if (value > size - 36) begin
+            return size - 36;
+        end
+        return value;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Capture model
+    // ------------------------------------------------------------------
+
+    // A capture runs from capture_go for region_length cycles. A frame
+    // start without capture_go in the next cycle ends it. The count stands
+    // still in a frame-start cycle, so a region is never done in the cycle
+    // after a frame start, which the sequencer takes as the contract of the
+    // capture (the done of a region whose last beat came before the frame
+    // start beat arrives no later than frame_start).
+    int   region_length = 400;
+    int   capture_left = 0;
+    logic capture_live = 1'b0;
+    logic frame_start_last = 1'b0;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            capture_live <= 1'b0;
+            region_done <= 1'b0;
+            frame_start_last <= 1'b0;
+        end else begin
+            frame_start_last <= frame_start;
+            region_done <= 1'b0;
+            check(!capture_go || frame_start_last, "capture_go without a frame start");
+            if (capture_go) begin
+                capture_live <= 1'b1;
+                capture_left <= region_length;
+            end else if (frame_start_last) begin
+                capture_live <= 1'b0;
+            end else if (capture_live && !frame_start) begin
+                capture_left <= capture_left - 1;
+                if (capture_left == 1) begin
+                    region_done <= 1'b1;
+                    capture_live <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Array model
+    // ------------------------------------------------------------------
+
+    int     array_left = 0;
+    logic   array_late = 1'b0;
+    longint array_fall = -100;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            array_busy <= 1'b0;
+            array_late <= 1'b0;
+        end else begin
+            if (array_busy) begin
+                check(array_clock_enable && bus_clock_enable && patch_clock_enable, "gate closed in the codes phase");
+            end
+            if (!array_busy && cycle < array_fall + 9) begin
+                check(bus_clock_enable && patch_clock_enable, "gate closed in the bus flush");
+            end
+            if (array_start) begin
+                check(!array_busy && !array_late, "array_start while busy");
+                check(array_clock_enable, "array_start with the gate closed");
+                if (random_next() % 2 == 0) begin
+                    array_late <= 1'b1;
+                end else begin
+                    array_busy <= 1'b1;
+                end
+                array_left <= CODES_CYCLES;
+            end else if (array_late) begin
+                array_late <= 1'b0;
+                array_busy <= 1'b1;
+                array_left <= array_left - 1;
+            end else if (array_busy) begin
+                array_left <= array_left - 1;
+                if (array_left == 1) begin
+                    array_busy <= 1'b0;
+                    array_fall <= cycle + 1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Patch processor model, all eight in step
+    // ------------------------------------------------------------------
+
+    int     patch_left = 0;
+    logic   patch_late = 1'b0;
+    logic   patch_enable_last = 1'b0;
+    logic   clear_command = 1'b0;
+    longint clear_begin = 0;
+    longint clear_fall = 0;
+    int     sad_timer = -1;
+    int     partial [9][8];
+    int     winner_expected = 4;
+    int     winner_sad = 0;
+    logic   tie_next = 1'b0;
+    logic   first_expected;
+    logic   step2_expected;
+
+    task automatic choose_partials();
+        int totals [9];
+        for (int k = 0; k < 9; k++) begin
+            totals[k] = 0;
+            for (int p = 0; p < 8; p++) begin
+                partial[k][p] = int'(random_next() % 257);
+                totals[k] += partial[k][p];
+            end
+        end
+        if (tie_next) begin
+            partial[ARRIVAL[1 + random_next() % 8]] = partial[ARRIVAL[random_next() % 9]];
+            for (int k = 0; k < 9; k++) begin
+                totals[k] = 0;
+                for (int p = 0; p < 8; p++) begin
+                    totals[k] += partial[k][p];
+                end
+            end
+        end
+        winner_expected = 4;
+        for (int n = 1; n < 9; n++) begin
+            if (totals[ARRIVAL[n]] < totals[winner_expected]) begin
+                winner_expected = ARRIVAL[n];
+            end
+        end
+        winner_sad = totals[winner_expected];
+    endtask
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            patch_busy_bit <= 1'b0;
+            patch_late <= 1'b0;
+            patch_enable_last <= 1'b0;
+            clear_command <= 1'b0;
+            sad_timer <= -1;
+            sad_valid <= 1'b0;
+        end else begin
+            patch_enable_last <= patch_clock_enable;
+            if (patch_busy_bit) begin
+                check(patch_clock_enable, "processor gate closed while busy");
+            end
+
+            if (patch_clear_all || patch_hist_start || patch_sad_start || patch_adopt) begin
+                check($onehot({patch_clear_all, patch_hist_start, patch_sad_start, patch_adopt}), "two commands");
+                check(patch_clock_enable && patch_enable_last, "command without an open gate");
+                check(!patch_busy_bit && !patch_late, "command while busy");
+                // Busy may rise one edge late, which the sequencer must
+                // tolerate because it samples busy from the second cycle.
+                if (random_next() % 2 == 0) begin
+                    patch_late <= 1'b1;
+                end else begin
+                    patch_busy_bit <= 1'b1;
+                end
+                patch_left <= patch_clear_all ? CLEAR_CYCLES : patch_hist_start ? HISTOGRAM_CYCLES :
+                              patch_sad_start ? SAD_CYCLES : ADOPT_CYCLES;
+            end else if (patch_late) begin
+                patch_late <= 1'b0;
+                patch_busy_bit <= 1'b1;
+                patch_left <= patch_left - 1;
+            end else if (patch_busy_bit) begin
+                patch_left <= patch_left - 1;
+                if (patch_left == 1) begin
+                    patch_busy_bit <= 1'b0;
+                    if (clear_command) begin
+                        clear_fall <= cycle + 1;
+                        clear_command <= 1'b0;
+                    end
+                end
+            end
+            if (patch_clear_all) begin
+                clear_command <= 1'b1;
+                clear_begin <= cycle;
+            end
+
+            if (patch_hist_start) begin
+                check(!array_busy && cycle >= array_fall + 8, "histograms before the bus flush");
+                check(patch_step2 == step2_expected, "step of the update");
+            end
+            if (patch_sad_start) begin
+                check(!first_expected, "SAD phase in a first frame");
+                choose_partials();
+                sad_timer <= 0;
+            end
+            if (patch_adopt) begin
+                check(patch_winner == (first_expected ? 4'd4 : 4'(winner_expected)),
+                      $sformatf("adopt winner %0d, expected %0d", patch_winner, first_expected ? 4 : winner_expected));
+            end
+
+            // Partial SADs, the last one after busy has fallen
+            sad_valid <= 1'b0;
+            if (sad_timer >= 0) begin
+                sad_timer <= sad_timer + 1;
+                if (sad_timer % 15 == 2 && sad_timer / 15 < 9 && sad_timer > 2) begin
+                    sad_valid <= 1'b1;
+                    sad_index <= 4'(ARRIVAL[sad_timer / 15 - 1]);
+                    for (int p = 0; p < 8; p++) begin
+                        sad_partials[9 * p +: 9] <= 9'(partial[ARRIVAL[sad_timer / 15 - 1]][p]);
+                    end
+                end
+                if (sad_timer == 9 * 15 + 2) begin
+                    sad_valid <= 1'b1;
+                    sad_index <= 4'd8;
+                    for (int p = 0; p < 8; p++) begin
+                        sad_partials[9 * p +: 9] <= 9'(partial[8][p]);
+                    end
+                    sad_timer <= -1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Core model and scoreboard
+    // ------------------------------------------------------------------
+
+    // The model follows section 2.7 at frame level. It takes the start and
+    // end of updates from the unit outputs. A frame start within a few
+    // cycles of a request toggle or of the end of a clear may go either
+    // way, and the model then follows the design.
+    logic         enabled = 1'b0;
+    int           width = 0;
+    int           height = 0;
+    logic         acquire = 1'b0;
+    logic         refused = 1'b0;
+    int           x_model = 0;
+    int           y_model = 0;
+    int           sad_model = 0;
+    logic         result_waiting = 1'b0;
+    logic [33:0]  result_model = '0;
+    logic         update_running = 1'b0;
+    logic         clear_running = 1'b1;
+    longint       clear_cause = 0;
+    logic         capture_model = 1'b0;
+    logic         capture_expected = 1'b0;
+    longint       request_change = 0;
+    logic         request_last = 1'b0;
+    longint       update_start = 0;
+    longint       update_longest = 0;
+    int           ready_cycles = 0;
+    int           clears = 0;
+    int           coincident = 0;
+
+    // Decision and publish wait one cycle for their effects
+    logic         decision_pending = 1'b0;
+    logic         decision_visible;
+    logic         decision_ambiguous;
+    logic         decision_running;
+    logic         decision_clearing;
+    logic         decision_acknowledge;
+    logic [46:0]  decision_bundle;
+    logic         publish_pending = 1'b0;
+    logic         drop_expected = 1'b0;
+
+    int           tracked_count = 0;
+    int           skipped_count = 0;
+    int           abandoned_count = 0;
+    int           dropped_count = 0;
+    int           refused_count = 0;
+    int           ignored_count = 0;
+    int           decided_count = 0;
+    int           totals [5] = '{0, 0, 0, 0, 0};
+
+    task automatic model_reset();
+        totals[0] += tracked_count;
+        totals[1] += skipped_count;
+        totals[2] += abandoned_count;
+        totals[3] += dropped_count;
+        totals[4] += refused_count;
+        enabled = 1'b0;
+        width = 0;
+        height = 0;
+        acquire = 1'b0;
+        refused = 1'b0;
+        x_model = 0;
+        y_model = 0;
+        sad_model = 0;
+        result_waiting = 1'b0;
+        result_model = '0;
+        update_running = 1'b0;
+        clear_running = 1'b1;
+        clear_cause = cycle;
+        capture_model = 1'b0;
+        capture_expected = 1'b0;
+        first_expected = 1'b0;
+        step2_expected = 1'b0;
+        decision_pending = 1'b0;
+        publish_pending = 1'b0;
+        tracked_count = 0;
+        skipped_count = 0;
+        abandoned_count = 0;
+        dropped_count = 0;
+        refused_count = 0;
+    endtask
+
+    task automatic complete_decision();
+        logic [10:0] bundle_width;
+        logic [10:0] bundle_height;
+        logic [10:0] bundle_x;
+        logic [10:0] bundle_y;
+        logic        bundle_step2;
+        logic        bundle_enable;
+        logic        bundle_acquire;
+        bit          decided;
+        bit          acquisition;
+
+        {bundle_acquire, bundle_enable, bundle_step2, bundle_y, bundle_x, bundle_height, bundle_width} = decision_bundle;
+        decided = config_acknowledge != decision_acknowledge;
+        if (decision_running || (decision_clearing && !decision_ambiguous)) begin
+            check(!decided, "bundle decided during an update or clear");
+        end else if (decision_visible && !decision_ambiguous) begin
+            check(decided, "open request not decided at an idle frame start");
+        end
+
+        if (decided) begin
+            decided_count++;
+            if (bundle_enable && (bundle_width < 40 || bundle_height < 40)) begin
+                refused = 1'b1;
+                refused_count++;
+            end else begin
+                acquisition = bundle_enable && (!enabled || bundle_acquire != acquire);
+                enabled = bundle_enable;
+                width = int'(bundle_width);
+                height = int'(bundle_height);
+                step2_expected = bundle_step2;
+                acquire = bundle_acquire;
+                refused = 1'b0;
+                if (acquisition) begin
+                    x_model = clamp(int'(bundle_x), width);
+                    y_model = clamp(int'(bundle_y), height);
+                    first_expected = 1'b1;
+                    clear_running = 1'b1;
+                    clear_cause = cycle;
+                end else if (width >= 40 && height >= 40) begin
+                    x_model = clamp(x_model, width);
+                    y_model = clamp(y_model, height);
+                end
+            end
+        end
+
+        if (!enabled) begin
+            ignored_count++;
+            capture_model = 1'b0;
+        end else if (decision_running) begin
+            skipped_count++;
+        end else begin
+            if (capture_model) begin
+                abandoned_count++;
+            end
+            capture_model = 1'b1;
+        end
+        capture_expected = enabled && !decision_running;
+
+        check(position_x == 11'(x_model) && position_y == 11'(y_model),
+              $sformatf("position (%0d, %0d) after the decision, expected (%0d, %0d)",
+                        position_x, position_y, x_model, y_model));
+        check(dut.refused == refused && dut.enabled == enabled, "refused flag or enable");
+        check(dut.frames_skipped == 16'(skipped_count) && dut.frames_abandoned == 16'(abandoned_count) &&
+              dut.config_refused == 16'(refused_count),
+              $sformatf("counters skipped %0d abandoned %0d refused %0d, expected %0d %0d %0d",
+                        dut.frames_skipped, dut.frames_abandoned, dut.config_refused,
+                        skipped_count, abandoned_count, refused_count));
+    endtask
+
+    task automatic start_publish();
+        int step;
+        int move;
+        check(update_running, "publish without an update");
+        step = step2_expected ? 2 : 1;
+        move = first_expected ? 4 : winner_expected;
+        sad_model = first_expected ? 0 : winner_sad;
+        x_model = clamp(x_model + step * (move % 3 - 1), width);
+        y_model = clamp(y_model + step * (move / 3 - 1), height);
+        drop_expected = result_waiting;
+        if (!result_waiting) begin
+            result_waiting = 1'b1;
+            result_model = {12'(sad_model), 11'(y_model), 11'(x_model)};
+        end
+        tracked_count++;
+        first_expected = 1'b0;
+        update_running = 1'b0;
+        if (cycle - update_start > update_longest) begin
+            update_longest = cycle - update_start;
+        end
+        publish_pending = 1'b1;
+    endtask
+
+    // Checks at the falling edge, on the values of the current cycle
+    always @(negedge clk) begin
+        if (!core_rst_n) begin
+            model_reset();
+        end else begin
+            // Post-reset clear and ready level
+            if (!core_ready) begin
+                ready_cycles++;
+            end else if (ready_cycles > 0) begin
+                check(ready_cycles > CLEAR_CYCLES, $sformatf("ready after %0d cycles", ready_cycles));
+                ready_cycles = 0;
+            end
+            if (patch_clear_all) begin
+                clears++;
+            end
+            if (cycle > clear_fall + 1 && clear_fall > clear_begin && clear_begin > clear_cause) begin
+                clear_running = 1'b0;
+            end
+
+            // Effects of the last cycle
+            if (decision_pending) begin
+                complete_decision();
+                decision_pending = 1'b0;
+            end
+            check(capture_go == capture_expected, $sformatf("capture_go %b, expected %b", capture_go, capture_expected));
+            if (capture_go) begin
+                check(position_x == 11'(x_model) && position_y == 11'(y_model),
+                      $sformatf("origin from (%0d, %0d), expected (%0d, %0d)", position_x, position_y, x_model, y_model));
+            end
+            capture_expected = 1'b0;
+            if (publish_pending) begin
+                check(res_valid == result_waiting && res_data == result_model && sad == 12'(sad_model),
+                      $sformatf("result %b %h sad %0d, expected %b %h sad %0d",
+                                res_valid, res_data, sad, result_waiting, result_model, sad_model));
+                check(position_x == 11'(x_model) && position_y == 11'(y_model), "position after publish");
+                check(result_dropped == drop_expected, "result_dropped");
+                publish_pending = 1'b0;
+            end
+            if (result_dropped) begin
+                dropped_count++;
+            end
+
+            if (config_request != request_last) begin
+                request_change = cycle;
+            end
+            request_last = config_request;
+
+            // Update start
+            if (region_done && capture_model) begin
+                update_running = 1'b1;
+                capture_model = 1'b0;
+                update_start = cycle;
+                if (frame_start) begin
+                    coincident++;
+                end
+            end
+
+            // A request is seen two or three cycles after it toggles.
+            if (frame_start) begin
+                decision_pending = 1'b1;
+                decision_visible = config_request != config_acknowledge && cycle > request_change + 3;
+                decision_ambiguous = config_request != config_acknowledge && !decision_visible ||
+                                     (cycle <= clear_fall + 3 && cycle + 3 >= clear_fall);
+                decision_running = update_running;
+                decision_clearing = clear_running;
+                decision_acknowledge = config_acknowledge;
+                decision_bundle = config_bundle;
+            end
+
+            if (publish) begin
+                start_publish();
+            end
+
+            if (res_valid && res_ready) begin
+                result_waiting = 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // APB master and stimulus
+    // ------------------------------------------------------------------
+
+    task automatic apb(input logic write, input logic [11:0] address, input logic [31:0] data,
+                       output logic [31:0] read_data);
+        @(posedge pclk);
+        #1;
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = write;
+        paddr = address;
+        pwdata = data;
+        @(posedge pclk);
+        #1;
+        penable = 1'b1;
+        forever begin
+            @(negedge pclk);
+            if (pready) begin
+                break;
+            end
+        end
+        read_data = prdata;
+        @(posedge pclk);
+        #1;
+        psel = 1'b0;
+        penable = 1'b0;
+    endtask
+
+    task automatic write(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        apb(1'b1, address, data, unused);
+    endtask
+
+    task automatic configure(input int w, input int h, input int x, input int y, input bit step_two,
+                             input bit enable, input bit acquire_write);
+        write(12'h00C, {5'd0, 11'(h), 5'd0, 11'(w)});
+        write(12'h008, {5'd0, 11'(y), 5'd0, 11'(x)});
+        write(12'h004, {29'd0, step_two, acquire_write, enable});
+    endtask
+
+    // Drives a frame start after the given number of cycles, with the
+    // region taking length cycles if the frame is captured. Bench inputs
+    // change just after the rising edge, and the scoreboard looks at the
+    // falling edge in the middle of the cycle. The task returns once the
+    // scoreboard has taken the decision.
+    task automatic frame(input int gap, input int length);
+        repeat (gap) @(posedge clk);
+        #1;
+        region_length = length;
+        frame_start = 1'b1;
+        @(posedge clk);
+        #1;
+        frame_start = 1'b0;
+        @(negedge clk);
+        #1;
+    endtask
+
+    task automatic wait_result();
+        wait (publish);
+        @(negedge clk);
+    endtask
+
+    // Every frame start decides at most one bundle, so a configuration
+    // written as several registers needs a frame start for each transfer.
+    // The regions of these frames are too long to complete.
+    task automatic settle_configuration();
+        repeat (40) @(negedge clk);
+        while (u_regfile.changed || config_request != config_acknowledge) begin
+            frame(5, 100000);
+            repeat (40) @(negedge clk);
+        end
+    endtask
+
+    task automatic core_reset_pulse();
+        @(negedge clk);
+        rst_n_pin = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n_pin = 1'b1;
+    endtask
+
+    task automatic check_status_registers(input string where);
+        logic [31:0] value;
+        repeat (20) @(posedge pclk);
+        apb(1'b0, 12'h01C, 0, value);
+        check(value == 32'(tracked_count % 65536), $sformatf("%s: FRAMES_TRACKED %0d, expected %0d", where, value, tracked_count));
+        apb(1'b0, 12'h020, 0, value);
+        check(value == 32'(skipped_count % 65536), $sformatf("%s: FRAMES_SKIPPED %0d, expected %0d", where, value, skipped_count));
+        apb(1'b0, 12'h024, 0, value);
+        check(value == 32'(abandoned_count % 65536), $sformatf("%s: FRAMES_ABANDONED %0d", where, value));
+        apb(1'b0, 12'h028, 0, value);
+        check(value == 32'(dropped_count % 65536), $sformatf("%s: RESULTS_DROPPED %0d", where, value));
+        apb(1'b0, 12'h02C, 0, value);
+        check(value == 32'(refused_count % 65536), $sformatf("%s: CONFIG_REFUSED %0d", where, value));
+        apb(1'b0, 12'h014, 0, value);
+        check(value == {5'd0, 11'(y_model), 5'd0, 11'(x_model)}, $sformatf("%s: POSITION %h", where, value));
+        apb(1'b0, 12'h018, 0, value);
+        check(value == 32'(sad_model), $sformatf("%s: SAD %0d, expected %0d", where, value, sad_model));
+        apb(1'b0, 12'h010, 0, value);
+        check(value[3:2] == {refused, enabled} && value[0] == core_ready,
+              $sformatf("%s: STATUS %h", where, value));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Tests
+    // ------------------------------------------------------------------
+
+    initial begin
+        repeat (4) @(negedge clk);
+        presetn_pin = 1'b1;
+        rst_n_pin = 1'b1;
+
+        // Frames during the post-reset clear are ignored
+        frame(5, 400);
+        frame(30, 400);
+        wait (core_ready);
+        check(clears == 1, "one clear after reset");
+        check_status_registers("after reset");
+
+        // Acquisition and tracked frames
+        configure(64, 48, 10, 7, 1'b0, 1'b1, 1'b1);
+        settle_configuration();
+        check(enabled && first_expected, "acquisition");
+        frame(10, 400);
+        wait_result();
+        for (int n = 0; n < 6; n++) begin
+            tie_next = n % 2 == 1;
+            frame(20 + n, 300 + 50 * n);
+            wait_result();
+        end
+
+        // Frame start during an update, and while a region is captured
+        frame(20, 300);
+        frame(700, 300);
+        frame(1000, 300);
+        wait_result();
+        frame(5, 400);
+        frame(200, 400);
+        frame(100, 400);
+        wait_result();
+
+        // Region done in the cycle of the next frame start
+        for (int gap = 99; gap <= 103; gap++) begin
+            frame(5, 100);
+            frame(gap, 300);
+            wait_result();
+        end
+        check(coincident > 0, "no region done met a frame start");
+
+        // Back-pressure
+        res_ready = 1'b0;
+        for (int n = 0; n < 3; n++) begin
+            frame(5, 200);
+            wait_result();
+        end
+        res_ready = 1'b1;
+        frame(5, 200);
+        wait_result();
+
+        // Bundles during an update wait for the next idle frame start, and
+        // the update publishes with the applied size
+        frame(5, 200);
+        wait (array_busy);
+        write(12'h00C, {5'd0, 11'd44, 5'd0, 11'd44});
+        frame(50, 200);
+        check(width == 64, "bundle applied during an update");
+        wait_result();
+        frame(20, 200);
+        check(width == 44, "bundle not applied after the update");
+        wait_result();
+        frame(5, 200);
+        wait (array_busy);
+        write(12'h004, 32'h5);
+        frame(50, 200);
+        check(!step2_expected, "bundle applied during an update");
+        wait_result();
+        frame(20, 200);
+        check(step2_expected, "bundle not applied after the update");
+        wait_result();
+        configure(80, 60, 30, 30, 1'b1, 1'b1, 1'b0);
+        settle_configuration();
+        for (int n = 0; n < 4; n++) begin
+            frame(20, 200);
+            wait_result();
+        end
+
+        // Refused bundle, then a size change without acquisition
+        configure(30, 60, 0, 0, 1'b1, 1'b1, 1'b0);
+        settle_configuration();
+        check(refused, "refusal");
+        frame(5, 200);
+        wait_result();
+        configure(40, 39, 0, 0, 1'b1, 1'b1, 1'b0);
+        settle_configuration();
+        check(refused, "refusal at a height of 39");
+        configure(40, 40, 0, 0, 1'b0, 1'b1, 1'b0);
+        settle_configuration();
+        check(!refused && !first_expected, "size of 40");
+        frame(5, 200);
+        wait_result();
+        configure(45, 41, 0, 0, 1'b0, 1'b1, 1'b0);
+        settle_configuration();
+        check(!refused && !first_expected, "size change");
+        frame(5, 200);
+        wait_result();
+
+        // Disable during a capture, disabled bundle below 40, enable again
+        frame(20, 400);
+        write(12'h004, 32'h0);
+        repeat (60) @(negedge clk);
+        frame(5, 400);
+        check(!enabled, "disable");
+        configure(20, 10, 0, 0, 1'b0, 1'b0, 1'b0);
+        settle_configuration();
+        frame(300, 400);
+        configure(100, 100, 90, 2, 1'b0, 1'b1, 1'b0);
+        settle_configuration();
+        check(first_expected, "acquisition on enable");
+        frame(5, 400);
+        wait_result();
+
+        // One acquire write, then two in one transfer
+        write(12'h004, 32'h3);
+        settle_configuration();
+        check(first_expected, "acquisition on an acquire write");
+        frame(5, 300);
+        wait_result();
+        write(12'h00C, {5'd0, 11'd100, 5'd0, 11'd100});
+        write(12'h004, 32'h3);
+        write(12'h004, 32'h3);
+        settle_configuration();
+        check(!first_expected, "acquisition after two acquire writes in one transfer");
+        frame(5, 300);
+        wait_result();
+
+        // A frame start that meets an acquisition clear
+        write(12'h004, 32'h3);
+        repeat (60) @(negedge clk);
+        frame(5, 500);
+        check(first_expected, "acquisition");
+        frame(40, 500);
+        wait_result();
+        frame(5, 300);
+        wait_result();
+
+        // Core reset with the status request at 0, so that only the first
+        // transfer after the reset refreshes the status registers
+        while (status_request) begin
+            frame(5, 100000);
+            repeat (100) @(negedge clk);
+        end
+        core_reset_pulse();
+        wait (core_ready);
+        check_status_registers("at the ready rise, request at 0");
+        settle_configuration();
+
+        // Core reset during an update, then the registers are resent
+        frame(5, 200);
+        wait (patch_hist_start);
+        core_reset_pulse();
+        frame(20, 300);
+        wait (core_ready);
+        check_status_registers("at the ready rise");
+        settle_configuration();
+        check(enabled && first_expected, "registers resent after a core reset");
+        frame(5, 300);
+        wait_result();
+        check_status_registers("after a core reset");
+
+        // presetn alone stops tracking
+        presetn_pin = 1'b0;
+        repeat (3) @(posedge pclk);
+        presetn_pin = 1'b1;
+        settle_configuration();
+        check(!enabled, "disabled bundle after presetn");
+        frame(500, 300);
+        check_status_registers("after presetn");
+
+        $display("%0d checks, %0d errors, %0d tracked, %0d skipped, %0d abandoned, %0d dropped, %0d refused, %0d ignored",
+                 checks, errors, totals[0] + tracked_count, totals[1] + skipped_count, totals[2] + abandoned_count,
+                 totals[3] + dropped_count, totals[4] + refused_count, ignored_count);
+        $display("longest update %0d cycles from region_done to publish", update_longest);
+        if (errors == 0) begin
+            $display("PASS");
+        end else begin
+            $display("FAIL");
+        end
+        running = 1'b0;
+    end
+
+    initial begin
+        #10ms;
+        if (running) begin
+            $display("timeout");
+            $display("FAIL");
+            running = 1'b0;
+        end
+    end
+
+endmodule
