@@ -26,13 +26,13 @@ $(BUILD)/stamp/synth: FORCE
 	@scripts/stamp.sh $@ $(RTL) flow/synth.tcl flow/config.tcl COLUMNS=$(COLUMNS)
 
 $(BUILD)/stamp/floorplan: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/floorplan.tcl $(SDC)
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/floorplan.tcl flow/sta_report.tcl $(SDC)
 
 $(BUILD)/stamp/pdn: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/pdn.tcl
 
 $(BUILD)/stamp/place: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/place.tcl $(SDC)
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/place.tcl flow/sta_report.tcl $(SDC)
 
 # ------------------------------------------------------------------
 # Flow stages
@@ -47,15 +47,24 @@ $(BUILD)/1_synth.v: $(BUILD)/stamp/synth
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW_ENV) TMPDIR=/tmp yosys -c flow/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
 
+# A failing openroad fails its pipe, and a stage that fails after writing
+# its database loses it, so that the next make runs the stage again.
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamp/floorplan
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log > /dev/null
 	test -f $@
 
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamp/pdn
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/3_pdn.log > /dev/null
 	test -f $@
 
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamp/place
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log > /dev/null
 	test -f $@
 

@@ -1,0 +1,223 @@
+# ------------------------------------------------------------------
+# place.tcl    Global and detailed placement with repair
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_design $build/3_pdn.odb $sdc_repair
+set_layers_and_rc
+set_dont_use $dont_use_cells
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $build/reports
+set start   [clock seconds]
+
+proc elapsed {step} {
+    puts [format "%-24s %6d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc box_of {object} {
+    set box [$object getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+}
+
+check_macros
+
+# ------------------------------------------------------------------
+# Through-bus stages
+# ------------------------------------------------------------------
+
+# Both stages connect only to pins and to each other, so global
+# placement would leave them anywhere along the bus. They are set out
+# here beside the array instead, in the rows of the band, bit i in the
+# row at the height of its pins, so that every bit runs straight across
+# on Metal5. The flops stay FIRM from here on.
+proc bus_pin_y {inst terminal} {
+    set net [[$inst findITerm $terminal] getNet]
+    foreach bterm [$net getBTerms] {
+        if {[string match thru_* [$bterm getName]]} {
+            return [microns [lindex [$bterm getFirstPinLocation] end]]
+        }
+    }
+    error "[$inst getName] has no through-bus pin on $terminal"
+}
+
+proc place_stage {flops terminal edge_x direction} {
+    global block dbu band_ly band_uy
+    set bits [lsort -real -index 1 [lmap inst $flops {list $inst [bus_pin_y $inst $terminal]}]]
+    set rows {}
+    foreach row [$block getRows] {
+        lassign [box_of $row] lx ly ux uy
+        if {$ly >= $band_ly - 3.78 && $uy <= $band_uy + 3.78 && $lx <= $edge_x && $ux >= $edge_x} {
+            lappend rows [list $row $ly]
+        }
+    }
+    set rows [lsort -real -index 1 $rows]
+    if {[llength $rows] == 0} {
+        error "no rows in the through-bus band at x $edge_x"
+    }
+    foreach bit $bits {
+        lassign $bit inst y
+        set index 0
+        while {$index < [llength $rows] - 1 && [lindex $rows $index+1 1] <= $y} {
+            incr index
+        }
+        lassign [lindex $rows $index] row row_y
+        set width [microns [[$inst getMaster] getWidth]]
+        if {![info exists next($index)]} {
+            set next($index) $edge_x
+        }
+        set x [expr {$direction > 0 ? $next($index) : $next($index) - $width}]
+        set next($index) [expr {$direction > 0 ? $x + $width : $x}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
+        $inst setPlacementStatus FIRM
+    }
+    return [tcl::mathfunc::max {*}[lmap {index x} [array get next] {expr {abs($x - $edge_x)}}]]
+}
+
+set srams     [find_srams]
+set core      [$block getCoreArea]
+set core_lx   [microns [$core xMin]]
+set site      [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set centre_lx [lindex [box_of [dict get $srams patch0]] 2]
+set centre_ux [lindex [box_of [dict get $srams patch4]] 0]
+
+set band_ys {}
+foreach bterm [$block getBTerms] {
+    if {[string match thru_* [$bterm getName]]} {
+        lappend band_ys [microns [lindex [$bterm getFirstPinLocation] end]]
+    }
+}
+set band_ly [tcl::mathfunc::min {*}$band_ys]
+set band_uy [tcl::mathfunc::max {*}$band_ys]
+
+# Stage 1 takes the west pins on D, stage 2 drives the east pins from Q.
+set stage1 {}
+set stage2 {}
+foreach bterm [$block getBTerms] {
+    foreach iterm [[$bterm getNet] getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match thru_in_* [$bterm getName]] && $pin eq "D"} {
+            lappend stage1 [$iterm getInst]
+        } elseif {[string match thru_out_* [$bterm getName]] && $pin eq "Q"} {
+            lappend stage2 [$iterm getInst]
+        }
+    }
+}
+if {[llength $stage1] != 177 || [llength $stage2] != 177} {
+    error "through-bus stages hold [llength $stage1] and [llength $stage2] flops, not 177"
+}
+
+# Start clear of the column macros' 20 um side halos
+set west_x  [expr {$core_lx + ceil(($centre_lx + 20.0 - $core_lx) / $site) * $site}]
+set east_x  [expr {$core_lx + floor(($centre_ux - 20.0 - $core_lx) / $site) * $site}]
+set width_1 [place_stage $stage1 D $west_x 1]
+set width_2 [place_stage $stage2 Q $east_x -1]
+puts [format "Stage 1       %8.2f to %8.2f um" $west_x [expr {$west_x + $width_1}]]
+puts [format "Stage 2       %8.2f to %8.2f um" [expr {$east_x - $width_2}] $east_x]
+
+# ------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------
+
+# The timing-driven mode works with the scan flops in place. It stops in
+# rebuffering (RSZ-2008) once region guides are set, and a guided run
+# without it ended 1.9 ns slower on a trial netlist, so the units are
+# left to the placer.
+global_placement -density 0.65 -timing_driven -routability_driven
+elapsed "global placement"
+
+# ------------------------------------------------------------------
+# Repair and detailed placement
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+elapsed "repair design"
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_utilization 70
+elapsed "repair timing"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+connect_supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+elapsed "detailed placement"
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller]} {
+        set area      [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+puts [format "Cell area     %10.0f um2" $cell_area]
+puts [format "Utilization   %10.2f %%" \
+          [expr {100 * ($cell_area + [get_figure floorplan_macro_area]) / $core_area}]]
+
+puts [format "Setup slow    WNS %.3f ns  TNS %.3f ns (scan_en and test_mode free)" \
+          [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+puts [format "Hold fast     WNS %.3f ns  TNS %.3f ns (ideal clocks)" \
+          [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 1 -format end
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 3 > $reports/4_place_setup_slow.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 3 > $reports/4_place_hold_fast.txt
+
+# Static drop at the slow corner, fed from every TopMetal1 strap
+set_pdnsim_net_voltage -net VDD -voltage 1.08 -corner slow
+set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
+report_power -corner slow > $reports/4_place_power_slow.txt
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow
+}
+
+write_db  $build/4_place.odb
+write_def $build/4_place.def
+estimate_parasitics -placement -spef_file $build/4_place.spef
+elapsed "written"
+
+check_constraints $build/4_place.odb $sdc_func $reports/4_place $build/4_place
+elapsed "constraints checked"
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+# save_image needs the GUI, which runs off screen in a session of its own.
+set die    [$block getDieArea]
+set area   [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $value}]
+set script [open $reports/4_place_picture.tcl w]
+puts $script "read_db $build/4_place.odb"
+puts $script "gui::set_display_controls {Layers/*} visible false"
+puts $script "save_image -area {$area} -width 900 $reports/4_place.png"
+close $script
+if {[catch {exec env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $threads \
+                 $reports/4_place_picture.tcl 2>@1} message]
+    || ![file exists $reports/4_place.png]} {
+    puts "No picture: $message"
+}
+elapsed "picture"

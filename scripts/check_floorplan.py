@@ -1,0 +1,411 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# check_floorplan.py    Floorplan and scan checks of a placed database
+# ------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    # The database API comes with openroad, which runs this script again.
+    os.execvp("openroad", ["openroad", "-python", "-exit", *sys.argv])
+
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.005
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.01
+HALO_X_UM = 20.0
+HALO_Y_UM = 40.0
+TOP_LAYER = "TopMetal1"
+BUS_LAYER = "Metal5"
+GUIDE_DENSITY = 0.70
+CHAINS = {"clk": 8, "pclk": 1}
+
+SRAM_1P = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+SRAM_2P = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+ORIENT = {"patch0": "R0", "patch1": "MX", "patch2": "R0", "patch3": "MX",
+          "patch4": "R0", "patch5": "MX", "patch6": "R0", "patch7": "MX",
+          "bank0": "R0", "bank1": "MX"}
+
+
+def bits(name, width):
+    return [f"{name}[{i}]" for i in range(width)]
+
+
+NORTH_CORE = ["clk", "rst_n", *bits("pix_data", 32), "pix_valid", "pix_frame_start",
+              "pix_line_start"]
+NORTH_APB = ["pclk", "presetn", *bits("paddr", 12), "psel", "penable", "pwrite",
+             *bits("pwdata", 32), *bits("prdata", 32), "pready", "pslverr"]
+SOUTH = [*bits("res_data", 34), "res_valid", "res_ready", "test_mode", "scan_en",
+         *bits("scan_in", 9), *bits("scan_out", 9)]
+BUS_FIELDS = [*bits("data", 128), *bits("strb", 16), *bits("addr", 32), "valid"]
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, ok, detail=""):
+        if not ok:
+            self.failed += 1
+        print(f"{'PASS' if ok else 'FAIL'}  {name}{': ' + detail if detail else ''}")
+
+    def note(self, name, detail):
+        print(f"NOTE  {name}: {detail}")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def box(obj):
+    b = obj.getBBox()
+    return b.xMin(), b.yMin(), b.xMax(), b.yMax()
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+
+
+def figure(block, name):
+    prop = odb.dbDoubleProperty.find(block, name)
+    return None if prop is None else prop.getValue()
+
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+def check_outline(report, block, um):
+    core = block.getCoreArea()
+    area = core.dx() * core.dy() / um ** 2
+    utilization = figure(block, "floorplan_utilization")
+    if utilization is None:
+        report.check("starting utilization", False, "the database has no floorplan figures")
+    else:
+        report.check("starting utilization",
+                     abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{100 * utilization:.2f} % against {100 * UTILIZATION:.0f} %")
+        recorded = figure(block, "floorplan_core_area")
+        report.check("core area as floorplanned",
+                     recorded is not None and abs(recorded - area) < 1.0,
+                     f"{area:.0f} um2")
+    aspect = core.dx() / core.dy()
+    report.check("core aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.3f}")
+
+
+def find_srams(block):
+    srams = {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        name = plain(inst.getName())
+        patch = re.search(r"u_patch\[(\d+)\]", name)
+        bank = re.search(r"u_capture\..*u_bank([01])", name)
+        if master == SRAM_2P and patch:
+            srams[f"patch{patch.group(1)}"] = inst
+        elif master == SRAM_1P and bank:
+            srams[f"bank{bank.group(1)}"] = inst
+    return srams
+
+
+def check_macros(report, block, tech, um):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    srams = find_srams(block)
+    report.check("SRAMs found by name", len(macros) == 10 and set(srams) == set(ORIENT),
+                 f"{len(macros)} macros, roles {sorted(srams)}")
+
+    core = block.getCoreArea()
+    core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
+    row = block.getRows()[0]
+    site_width = row.getSite().getWidth()
+    row_height = row.getSite().getHeight()
+    grid = tech.getManufacturingGrid()
+    rows = [box(r) for r in block.getRows()]
+
+    for inst in macros:
+        name = plain(inst.getName())
+        b = box(inst)
+        problems = []
+        if inst.getOrient() not in ("R0", "MX"):
+            problems.append(f"at {inst.getOrient()}")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            problems.append(inst.getPlacementStatus())
+        if not (b[0] >= core_box[0] and b[1] >= core_box[1]
+                and b[2] <= core_box[2] and b[3] <= core_box[3]):
+            problems.append("outside the core")
+        for other in macros:
+            if other != inst and overlaps(b, box(other)):
+                problems.append(f"overlaps {plain(other.getName())}")
+        if b[0] % grid or b[1] % grid:
+            problems.append("off the manufacturing grid")
+        if (b[0] - core_box[0]) % site_width or (b[1] - core_box[1]) % row_height:
+            problems.append("off the placement grid")
+        halo = inst.getHalo()
+        if halo is None:
+            problems.append("no halo")
+        else:
+            sides = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax())
+            if min(sides[0], sides[2]) < HALO_X_UM * um or min(sides[1], sides[3]) < HALO_Y_UM * um:
+                problems.append(f"halo {[s / um for s in sides]} um")
+            kept = (b[0] - sides[0], b[1] - sides[1], b[2] + sides[2], b[3] + sides[3])
+            if any(overlaps(kept, r) for r in rows):
+                problems.append("rows inside the halo")
+        report.check(f"macro {name}", not problems, ", ".join(problems))
+
+    if set(srams) != set(ORIENT):
+        return
+    for role, orient in ORIENT.items():
+        report.check(f"{role} orientation", srams[role].getOrient() == orient,
+                     f"{srams[role].getOrient()}, plan {orient}")
+    for column, edge in (("0123", "west"), ("4567", "east")):
+        insts = [srams[f"patch{i}"] for i in column]
+        ys = [box(inst)[1] for inst in insts]
+        if edge == "west":
+            flush = all(box(inst)[0] == core_box[0] for inst in insts)
+        else:
+            flush = all(core_box[2] - box(inst)[2] < site_width for inst in insts)
+        report.check(f"{edge} column", flush and ys == sorted(ys, reverse=True),
+                     "flush with the core edge, P" + " over P".join(column))
+    report.check("capture banks stacked",
+                 box(srams["bank0"])[1] > box(srams["bank1"])[3], "bank 0 over bank 1")
+
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+def pin_shapes(bterm):
+    shapes = []
+    for bpin in bterm.getBPins():
+        for shape in bpin.getBoxes():
+            shapes.append((shape.getTechLayer().getName(),
+                           (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return shapes
+
+
+def check_pins(report, block, um):
+    die = block.getDieArea()
+    bterms = {b.getName(): b for b in block.getBTerms()
+              if b.getSigType() not in ("POWER", "GROUND")}
+    west = [f"thru_in_{f}" for f in BUS_FIELDS]
+    east = [f"thru_out_{f}" for f in BUS_FIELDS]
+    plan = {"north": NORTH_CORE + NORTH_APB, "south": SOUTH, "west": west, "east": east}
+
+    listed = [name for names in plan.values() for name in names]
+    unknown = sorted(set(bterms) - set(listed))
+    missing = sorted(set(listed) - set(bterms))
+    report.check("port list", not unknown and not missing,
+                 f"unknown {unknown[:5]}, missing {missing[:5]}" if unknown or missing else
+                 f"{len(listed)} ports")
+
+    where = {}
+    for edge, names in plan.items():
+        wrong = []
+        for name in names:
+            if name not in bterms:
+                continue
+            shapes = pin_shapes(bterms[name])
+            if not shapes:
+                wrong.append(f"{name} unplaced")
+                continue
+            layer, (lx, ly, ux, uy) = shapes[0]
+            on_edge = {"north": uy == die.yMax(), "south": ly == die.yMin(),
+                       "west": lx == die.xMin(), "east": ux == die.xMax()}[edge]
+            if not on_edge:
+                wrong.append(f"{name} not on the {edge} edge")
+            if edge in ("west", "east") and layer != BUS_LAYER:
+                wrong.append(f"{name} on {layer}")
+            where[name] = ((lx + ux) / 2, (ly + uy) / 2)
+        report.check(f"{edge} pins", not wrong, ", ".join(wrong[:6]) or f"{len(names)} pins")
+
+    if any(name not in where for name in west + east):
+        return
+    unequal = [f for f in BUS_FIELDS if where[f"thru_in_{f}"][1] != where[f"thru_out_{f}"][1]]
+    report.check("through bus heights", not unequal,
+                 f"differ: {unequal[:6]}" if unequal else "bit i at one height on both edges")
+    by_height = [name[len("thru_in_"):] for name in sorted(west, key=lambda n: where[n][1])]
+    report.check("through bus order", by_height == BUS_FIELDS,
+                 "data, strb, addr, valid upwards, bit 0 first")
+
+    band = (min(where[n][1] for n in west), max(where[n][1] for n in west))
+    middle = (die.yMin() + die.yMax()) / 2
+    srams = find_srams(block)
+    if len(srams) == 10:
+        gaps = [(box(srams[f"patch{lower}"])[3], box(srams[f"patch{upper}"])[1])
+                for upper, lower in ((1, 2), (5, 6))]
+        inside = all(low < band[0] and band[1] < high for low, high in gaps)
+        report.check("through bus band", inside and abs((band[0] + band[1]) / 2 - middle) < 5 * um,
+                     f"{band[0] / um:.2f} to {band[1] / um:.2f} um, between the second "
+                     "and third SRAM of each column")
+        centre = (box(srams["patch0"])[2], box(srams["patch4"])[0])
+        half = (centre[0] + centre[1]) / 2
+        core_ok = all(centre[0] <= where[n][0] <= half for n in NORTH_CORE if n in where)
+        apb_ok = all(where[n][0] >= half for n in NORTH_APB if n in where)
+        south_ok = all(centre[0] <= where[n][0] <= centre[1] for n in SOUTH if n in where)
+        report.check("north pin groups", core_ok and apb_ok,
+                     "clk, rst_n, pix_* over the west half of the centre column, APB east of it")
+        report.check("south pin group", south_ok, "over the centre column")
+
+
+# ------------------------------------------------------------------
+# Layers, guides and scan
+# ------------------------------------------------------------------
+
+def check_layers(report, block, tech):
+    top = tech.findLayer(TOP_LAYER)
+    above = [layer for layer in tech.getLayers()
+             if layer.getType() == "ROUTING" and layer.getRoutingLevel() > top.getRoutingLevel()]
+    names = {layer.getName() for layer in above}
+    report.check("routing layer setting", block.getMaxRoutingLayer() <= top.getRoutingLevel(),
+                 f"level {block.getMaxRoutingLayer()}, {TOP_LAYER} is {top.getRoutingLevel()}")
+    report.check("no tracks above " + TOP_LAYER,
+                 all(block.findTrackGrid(layer) is None for layer in above))
+
+    found = set()
+    for bterm in block.getBTerms():
+        found |= {layer for layer, _ in pin_shapes(bterm)} & names
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia() and shape.getTechLayer().getName() in names:
+                    found.add(shape.getTechLayer().getName())
+        wire = net.getWire()
+        if wire is not None:
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            op = decoder.next()
+            while op != odb.dbWireDecoder.END_DECODE:
+                layer = decoder.getLayer()
+                if layer is not None and layer.getName() in names:
+                    found.add(layer.getName())
+                op = decoder.next()
+    report.check("nothing above " + TOP_LAYER, not found,
+                 f"shapes on {sorted(found)}" if found else "pins, grid and wires")
+
+
+def check_guides(report, block):
+    guides = {}
+    for prop in odb.dbProperty.getProperties(block):
+        name = prop.getName()
+        if name.startswith("guide_density_"):
+            guides[name[len("guide_density_"):]] = odb.dbDoubleProperty.find(block, name).getValue()
+    if not guides:
+        report.note("guide regions", "none in this flow")
+    for name, density in sorted(guides.items()):
+        report.check(f"guide {name} density", density < GUIDE_DENSITY, f"{100 * density:.1f} %")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+# Port that clocks a pin, through buffers, inverters and clock gates
+def clock_root(iterm, seen=0):
+    net = iterm.getNet()
+    if net is None or seen > 64:
+        return None
+    for bterm in net.getBTerms():
+        return bterm.getName()
+    source = driver(net)
+    if source is None:
+        return None
+    inst = source.getInst()
+    inputs = [i for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None]
+    clock = [i for i in inputs if i.getMTerm().getName() in ("CLK", "A")]
+    return clock_root(clock[0], seen + 1) if clock else None
+
+
+def check_scan(report, block, require):
+    flops = [inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    plain_flops = [inst for inst in block.getInsts()
+                   if inst.getMaster().getName().startswith("sg13g2_df")]
+    report.check("scan flops", bool(flops) and not plain_flops,
+                 f"{len(flops)} scan flops, {len(plain_flops)} flip-flops without scan")
+
+    # A chain runs from scan_in[k] through SCD and Q of each flop, and
+    # through any buffer or lockup latch between them, to scan_out[k].
+    chains = []
+    for bterm in block.getBTerms():
+        match = re.fullmatch(r"scan_in\[(\d+)\]", bterm.getName())
+        if not match or bterm.getNet() is None:
+            continue
+        net, members, seen = bterm.getNet(), [], set()
+        while net is not None and net.getId() not in seen:
+            seen.add(net.getId())
+            step = None
+            for iterm in net.getITerms():
+                name = iterm.getMTerm().getName()
+                inst = iterm.getInst()
+                if inst in members:
+                    continue
+                if name == "SCD":
+                    members.append(inst)
+                    step = inst.findITerm("Q").getNet()
+                    break
+                outputs = [o for o in inst.getITerms() if o.isOutputSignal()]
+                if iterm.isInputSignal() and len(outputs) == 1 and not inst.getMaster().isBlock() \
+                        and len([i for i in inst.getITerms() if i.isInputSignal()]) <= 2:
+                    step = outputs[0].getNet()
+            ends = {b.getName() for b in net.getBTerms()} if net is not None else set()
+            if f"scan_out[{match.group(1)}]" in ends or step is None:
+                break
+            net = step
+        if members:
+            domains = {clock_root(inst.findITerm("CLK")) for inst in members}
+            chains.append((int(match.group(1)), members, domains))
+
+    if not chains:
+        report.note("scan chains", "not stitched yet")
+        report.check("scan chains stitched", not require, "required" if require else "not required")
+        return
+    counts = {clock: 0 for clock in CHAINS}
+    mixed = []
+    for index, members, domains in chains:
+        if len(domains) == 1 and next(iter(domains)) in counts:
+            counts[next(iter(domains))] += 1
+        else:
+            mixed.append(index)
+    chained = sum(len(members) for _, members, _ in chains)
+    report.check("scan chain count", len(chains) == sum(CHAINS.values()),
+                 f"{len(chains)} chains, {chained} of {len(flops)} flops")
+    report.check("scan chain clocks", counts == CHAINS and not mixed,
+                 f"{counts}, mixed or unknown: {mixed}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan checks of a placed database")
+    parser.add_argument("odb", help="placed database, e.g. build/lbp_tracker/4_place.odb")
+    parser.add_argument("--require-chains", action="store_true",
+                        help="fail while the scan chains are not stitched")
+    args = parser.parse_args()
+
+    if not os.path.exists(args.odb):
+        print(f"FAIL  database {args.odb} not found")
+        return 1
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    um = block.getDbUnitsPerMicron()
+
+    report = Report()
+    check_outline(report, block, um)
+    check_macros(report, block, tech, um)
+    check_pins(report, block, um)
+    check_layers(report, block, tech)
+    check_guides(report, block)
+    check_scan(report, block, args.require_chains)
+    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
