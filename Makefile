@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 DESIGN   := lbp_tracker
-COLUMNS  ?= 16
+COLUMNS  ?= 12
 THREADS  ?= 4
 BUILD    := build/$(DESIGN)
 PYTHON   ?= python3

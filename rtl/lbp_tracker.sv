@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module lbp_tracker #(
-    parameter int COLUMNS = 16
+    parameter int COLUMNS = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,
