@@ -159,8 +159,10 @@ at that beat, in the following order.
    previous frame is abandoned and counted in ``FRAMES_ABANDONED``, and no
    update starts from it.
 
-The update of a tracked frame starts once the last word of its region has been
-written and any clear has finished. ``FRAMES_TRACKED`` counts each completed
+A region is complete from the cycle in which its last beat (the beat holding
+region column 39 of region row 39) is taken at the ports, and a frame start
+from then on finds an update running. The update of a tracked frame starts
+once the last word of its region has been written and any clear has finished. ``FRAMES_TRACKED`` counts each completed
 update. A result that completes while the previous one still waits on the
 result port is dropped and counted in ``RESULTS_DROPPED``, and the waiting one
 stays.
@@ -475,7 +477,8 @@ pix_line_start         in    1       first beat of a line
 frame_start            out   1       the first input stage holds a valid frame-start beat
 capture_go             in    1       in the cycle after ``frame_start``: capture this frame
 origin_x, origin_y     in    11      region origin, taken with ``capture_go``
-region_done            out   1       pulse: the last region word has been written
+region_last            out   1       the region's last beat is taken, in the cycle of the second stage
+region_done            out   1       pulse: the last region word has been written, 3 cycles later
 read_enable            in    1       read both banks
 read_address0, 1       in    8       bank 0 and bank 1 addresses
 read_data0, 1          out   32      registered ``DOUT`` of each bank, two cycles after the read
@@ -611,6 +614,7 @@ status_request         out   1       request toggle
 status_acknowledge     in    1       acknowledge toggle from pclk, synchronized inside
 frame_start            in    1       from the capture
 capture_go             out   1       to the capture
+region_last            in    1       from the capture
 region_done            in    1       from the capture
 array_start            out   1       to the array
 array_busy             in    1

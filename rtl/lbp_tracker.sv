@@ -118,6 +118,7 @@ module lbp_tracker #(
 
     logic        frame_start;
     logic        capture_go;
+    logic        region_last;
     logic        region_done;
     logic        array_start;
     logic        array_busy;
@@ -159,6 +160,7 @@ module lbp_tracker #(
         .status_acknowledge (status_acknowledge),
         .frame_start        (frame_start),
         .capture_go         (capture_go),
+        .region_last        (region_last),
         .region_done        (region_done),
         .array_start        (array_start),
         .array_busy         (array_busy),
@@ -210,6 +212,7 @@ module lbp_tracker #(
         .capture_go      (capture_go),
         .origin_x        (position_x - 11'd4),
         .origin_y        (position_y - 11'd4),
+        .region_last     (region_last),
         .region_done     (region_done),
         .read_enable     (bank_read),
         .read_address0   (bank_address0),

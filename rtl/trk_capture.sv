@@ -15,6 +15,7 @@ module trk_capture (
     input  logic        capture_go,
     input  logic [10:0] origin_x,
     input  logic [10:0] origin_y,
+    output logic        region_last,
     output logic        region_done,
 
     input  logic        read_enable,
@@ -112,6 +113,21 @@ module trk_capture (
     logic [10:0] placed_row;
     logic [10:0] placed_beat;
     logic [31:0] placed_data;
+    logic [10:0] next_row;
+    logic [10:0] next_beat;
+
+    always_comb begin
+        if (beat_frame) begin
+            next_row = '0;
+            next_beat = '0;
+        end else if (beat_line) begin
+            next_row = placed_row + 11'd1;
+            next_beat = '0;
+        end else begin
+            next_row = placed_row;
+            next_beat = placed_beat + 11'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -121,18 +137,36 @@ module trk_capture (
         end else begin
             placed_valid <= take;
             if (take) begin
-                if (beat_frame) begin
-                    placed_row <= '0;
-                    placed_beat <= '0;
-                end else if (beat_line) begin
-                    placed_row <= placed_row + 11'd1;
-                    placed_beat <= '0;
-                end else begin
-                    placed_beat <= placed_beat + 11'd1;
-                end
+                placed_row <= next_row;
+                placed_beat <= next_beat;
             end
         end
     end
+
+    // ------------------------------------------------------------------
+    // Last region beat
+    // ------------------------------------------------------------------
+
+    // The sequencer must know that a region is complete in the cycle in
+    // which its last beat is taken, since the next frame's start can follow
+    // at once. The beat before it (word 8 of row 39, or the holding beat)
+    // arms a register, so the flag itself needs no arithmetic.
+    logic [11:0] next_region_row;
+    logic [11:0] next_region_word;
+    logic        armed;
+
+    assign next_region_row = {1'b0, next_row} - {1'b0, row_origin};
+    assign next_region_word = {1'b0, next_beat} - {2'b00, first_beat};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            armed <= 1'b0;
+        end else if (take) begin
+            armed <= next_region_row == 12'd39 && next_region_word == 12'd8;
+        end
+    end
+
+    assign region_last = take && !beat_frame && !beat_line && armed;
 
     always_ff @(posedge clk) begin
         placed_data <= beat_data;
@@ -242,6 +276,10 @@ module trk_capture (
     go_without_frame_start : assert property (@(posedge clk)
         !capture_go || beat_frame)
         else $error("capture_go outside the cycle after frame_start");
+
+    done_follows_last_beat : assert property (@(posedge clk)
+        region_done == $past(region_last, 3))
+        else $error("region_done not three cycles after the region's last beat");
 
     read_meets_write : assert property (@(posedge clk)
         !(read_enable && (write0 || write1)))

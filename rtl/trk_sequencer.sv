@@ -16,6 +16,7 @@ module trk_sequencer (
 
     input  logic         frame_start,
     output logic         capture_go,
+    input  logic         region_last,
     input  logic         region_done,
 
     output logic         array_start,
@@ -118,11 +119,13 @@ module trk_sequencer (
     logic        acquire;
     logic        refused;
     logic        capture_open;
+    logic        region_pending;
     logic        region_ready;
 
     logic        request_open;
     logic        bundle_view;
     logic        bundle_refused;
+    logic        region_closing;
     logic        region_complete;
     logic        update_running;
     logic        decide;
@@ -136,14 +139,17 @@ module trk_sequencer (
     assign request_open = request_sync != config_acknowledge;
     assign bundle_refused = bundle_enable && (bundle_width < SMALLEST || bundle_height < SMALLEST);
 
-    // A region finishing in the cycle of a frame start belongs to the
-    // previous frame, whose last beat came first, so its update counts as
-    // running there.
-    assign region_complete = region_done && capture_open;
-    assign update_running = region_ready || region_complete ||
+    // A region counts as complete from the cycle in which its last beat is
+    // taken, which can be the cycle of the next frame start, while its last
+    // words are still being written. Its update counts as running from
+    // there, so that frame start is skipped and the region is kept.
+    assign region_closing = region_last && capture_open;
+    assign region_complete = region_done && region_pending;
+    assign update_running = region_closing || region_pending || region_ready ||
                             (phase != IDLE && phase != CLEAR_OPEN && phase != CLEARING);
 
-    assign decide = frame_start && request_open && phase == IDLE && !region_ready && !region_complete;
+    assign decide = frame_start && request_open && phase == IDLE && !region_closing && !region_pending &&
+                    !region_ready;
     assign apply = decide && !bundle_refused;
     assign acquisition = apply && bundle_enable && (!enabled || bundle_acquire != acquire);
     assign enabled_now = apply ? bundle_enable : enabled;
@@ -174,6 +180,7 @@ module trk_sequencer (
             first <= 1'b0;
             capture_go <= 1'b0;
             capture_open <= 1'b0;
+            region_pending <= 1'b0;
             region_ready <= 1'b0;
         end else begin
             if (decide) begin
@@ -198,8 +205,14 @@ module trk_sequencer (
             capture_go <= tracked;
             if (tracked) begin
                 capture_open <= 1'b1;
-            end else if (frame_start || region_done) begin
+            end else if (frame_start || region_closing) begin
                 capture_open <= 1'b0;
+            end
+
+            if (region_closing) begin
+                region_pending <= 1'b1;
+            end else if (region_done) begin
+                region_pending <= 1'b0;
             end
 
             if (region_complete) begin
@@ -401,15 +414,11 @@ module trk_sequencer (
         patch_busy == '0 || patch_busy == '1)
         else $error("patch processors out of step, busy %b", patch_busy);
 
-    // The done of a region whose last beat came before a frame-start beat
-    // must arrive by the frame_start cycle, or the frame is decided as if
-    // the region were still being captured. A late done would then arrive
-    // within a few cycles of the next capture_go, where no real capture
-    // can have finished.
-    region_done_in_time : assert property (@(posedge clk)
-        !region_done || (capture_open && !capture_go && !$past(capture_go, 1) && !$past(capture_go, 2) &&
-                         !$past(capture_go, 3)))
-        else $error("region_done without a capture in progress, or just after capture_go");
+    // A region is written out after its last beat has been taken, and no
+    // other done can arrive.
+    region_done_after_last : assert property (@(posedge clk)
+        !region_done || region_pending)
+        else $error("region_done without a taken last beat");
 
     winner_in_sad_phase : assert property (@(posedge clk)
         !winner_valid || (phase == SADS && patches_idle))
