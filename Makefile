@@ -69,6 +69,52 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamp/place
 	test -f $@
 
 # ------------------------------------------------------------------
+# Clock tree, routing, finish and GDS
+# ------------------------------------------------------------------
+
+ROUTE_THREADS ?= 8
+
+.PHONY: cts route finish gds
+
+$(BUILD)/stamp/cts: FORCE
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/cts.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
+
+$(BUILD)/stamp/route: FORCE
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/route.tcl $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
+
+$(BUILD)/stamp/finish: FORCE
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
+
+$(BUILD)/stamp/gds: FORCE
+	@scripts/stamp.sh $@ flow/gds.py
+
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/stamp/cts
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log > /dev/null
+	test -f $@
+
+$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(BUILD)/stamp/route
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(THREADS) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log > /dev/null
+	test -f $@
+
+# final.def and final.v are written with final.odb
+$(BUILD)/final.odb: $(BUILD)/6_route.odb $(BUILD)/stamp/finish
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/7_finish.log > /dev/null
+	test -f $@
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stamp/gds
+	mkdir -p $(BUILD)/logs
+	$(FLOW_ENV) klayout -b -r flow/gds.py 2>&1 | tee $(BUILD)/logs/8_gds.log > /dev/null
+	test -f $@
+
+# ------------------------------------------------------------------
 # Model and tests
 # ------------------------------------------------------------------
 
@@ -77,3 +123,6 @@ cases:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+test:
+	scripts/test.sh

@@ -24,6 +24,7 @@ module trk_capture_tb;
     logic        capture_go = 1'b0;
     logic [10:0] origin_x = '0;
     logic [10:0] origin_y = '0;
+    logic        region_last;
     logic        region_done;
     logic        read_enable = 1'b0;
     logic [7:0]  read_address0 = '0;
@@ -147,6 +148,17 @@ module trk_capture_tb;
         expected_x.push_back(ox);
         expected_y.push_back(oy);
     endtask
+
+    // The last beat is flagged three cycles ahead of the last write
+    logic [2:0] last_delayed = '0;
+
+    always @(posedge clk) begin
+        last_delayed <= {last_delayed[1:0], region_last === 1'b1};
+        if ((region_done === 1'b1) != last_delayed[2]) begin
+            $display("ERROR region_done %b, region_last three cycles earlier %b", region_done, last_delayed[2]);
+            errors++;
+        end
+    end
 
     always @(posedge clk) begin
         if (region_done) begin

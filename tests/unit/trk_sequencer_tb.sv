@@ -63,7 +63,9 @@ module trk_sequencer_tb;
 
     logic         frame_start = 1'b0;
     logic         capture_go;
-    logic         region_done = 1'b0;
+    logic         region_last = 1'b0;
+    logic [2:0]   region_written = '0;
+    logic         region_done;
     logic         array_start;
     logic         array_busy = 1'b0;
     logic         array_clock_enable;
@@ -144,6 +146,7 @@ module trk_sequencer_tb;
         .status_acknowledge (status_acknowledge),
         .frame_start        (frame_start),
         .capture_go         (capture_go),
+        .region_last        (region_last),
         .region_done        (region_done),
         .array_start        (array_start),
         .array_busy         (array_busy),
@@ -253,14 +256,20 @@ module trk_sequencer_tb;
     logic capture_live = 1'b0;
     logic frame_start_last = 1'b0;
 
+    // The capture writes the region's last words three cycles after its
+    // last beat.
+    assign region_done = region_written[2];
+
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             capture_live <= 1'b0;
-            region_done <= 1'b0;
+            region_last <= 1'b0;
+            region_written <= '0;
             frame_start_last <= 1'b0;
         end else begin
             frame_start_last <= frame_start;
-            region_done <= 1'b0;
+            region_last <= 1'b0;
+            region_written <= {region_written[1:0], region_last};
             check(!capture_go || frame_start_last, "capture_go without a frame start");
             if (capture_go) begin
                 capture_live <= 1'b1;
@@ -270,7 +279,7 @@ module trk_sequencer_tb;
             end else if (capture_live && !frame_start) begin
                 capture_left <= capture_left - 1;
                 if (capture_left == 1) begin
-                    region_done <= 1'b1;
+                    region_last <= 1'b1;
                     capture_live <= 1'b0;
                 end
             end
@@ -670,7 +679,7 @@ module trk_sequencer_tb;
             request_last = config_request;
 
             // Update start
-            if (region_done && capture_model) begin
+            if (region_last && capture_model) begin
                 update_running = 1'b1;
                 capture_model = 1'b0;
                 update_start = cycle;

@@ -1,0 +1,62 @@
+#!/bin/bash
+# ------------------------------------------------------------------
+# test.sh    Project test suite run by make test and CI
+# ------------------------------------------------------------------
+# Each step runs even when an earlier one failed; the last line counts them.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+python=${PYTHON:-python3}
+threads=${THREADS:-4}
+logs=build/test
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), see $logs/$name.log"
+        tail -20 "$logs/$name.log"
+    fi
+}
+
+# Sign-off verdict lines: PARTIAL is the best a partial run can give
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/lbp_tracker.toml -j "$threads" --out "$out" "$@" || return 1
+}
+
+# ------------------------------------------------------------------
+# Model and unit benches
+# ------------------------------------------------------------------
+
+step model        "$python" -m pytest -q tests/test_model.py
+step unit         tests/unit/run.sh
+
+# ------------------------------------------------------------------
+# Function: lock, design, bench and mutants
+# ------------------------------------------------------------------
+
+step function     signoff_step build/signoff/function --only lock,design,bench,mutants
+
+# ------------------------------------------------------------------
+# Flow through placement, with its own checks
+# ------------------------------------------------------------------
+
+step place        make place THREADS="$threads"
+step floorplan    "$python" scripts/check_floorplan.py build/lbp_tracker/4_place.odb
+step early        signoff_step build/signoff/early --early build/lbp_tracker/4_place.odb
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
