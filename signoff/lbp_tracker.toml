@@ -42,3 +42,39 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# ------------------------------------------------------------------
+# Crossings between clk and pclk
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released by its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode hands the reset pins straight to the flops for scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regfile.config_request_reg", "u_regfile.status_acknowledge_reg"]
+reason = "toggles of the configuration request and the status acknowledge, pclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sequencer.config_acknowledge_reg", "u_sequencer.core_ready_reg", "u_sequencer.status_request_reg"]
+reason = "configuration acknowledge, ready level and status request, clk to pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.config_bundle*"]
+reason = "configuration bundle, held while its request is open and read only then"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sequencer.status_bundle*"]
+reason = "status bundle, held while its request is open and captured only then"

@@ -1,0 +1,25 @@
+.. ------------------------------------------------------------------
+.. index.rst    Table of flow runs
+.. ------------------------------------------------------------------
+
+====================
+LBP Tracker: Runs
+====================
+
+1. Table of Runs
+================
+
+Each row is one run of the flow on the full design. WNS and TNS are setup at
+the slow corner with the functional SDC, hold is at the fast corner, and times
+are in nanoseconds. Before the clock tree, clocks are ideal and parasitics are
+estimated from placement. The record names the file that tells the run's cause
+and outcome.
+
+=====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
+Run    Commit   COLUMNS  Stage   WNS     TNS     Hold    Overflow  DRC    Cell area   Record
+=====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
+P1     bb79e4c  16       place   +0.298  0.000   -0.238  n/a       n/a    966,166     ``place_first.rst``
+P2     bb79e4c  12       place   +0.112  0.000   -0.239  n/a       n/a    865,482     ``place_columns12.rst``
+=====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
+
+The synthesis runs that set ``COLUMNS`` are recorded in ``synth_width.rst``.
