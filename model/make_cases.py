@@ -56,8 +56,12 @@ ties.mem
     candidates share the smallest SAD: centre against others, ties without
     the centre, and ties at a non-zero SAD. Step 1, then step 2, 60 x 48.
 small.mem
-    One step 1 segment of 5 textured frames, 52 x 44, for the reset and
-    frame-control runs.
+    One step 1 segment of 5 textured frames, 52 x 44, for the reset runs.
+    Two diagonal segments follow, 56 x 48, whose target moves down and to
+    the right by the step with some pauses, at step 1 and step 2, the
+    second one into the bottom clamp. Candidate 8 wins again and again, so
+    the reference moves to slot 9 from slots 4, 5 and 8, and the frames
+    after it depend on the clear of the other slots.
 """
 
 import os
@@ -428,9 +432,46 @@ def ties_case():
 # Small case
 # ------------------------------------------------------------------
 
+def reference_slots(segment):
+    """Reference slot after each update, by the slot rule of the specification's section 5."""
+    slot = 0
+    slots = []
+    for update in segment.updates:
+        slot = model.candidate_slot(update.winner, slot)
+        slots.append(slot)
+    return slots
+
+
+def diagonal_segments():
+    rng = random.Random(0x4447)
+    hold = (0, 0)
+    first = moving_target(rng, 56, 48, (6, 4),
+                          [(1, 1), (1, 1), hold, (1, 1), hold, (1, 1), (1, 1), (1, 1),
+                           hold, (1, 1), hold], step=1)
+    second = moving_target(rng, 56, 48, (4, 4),
+                           [(2, 2), hold, (2, 2), (2, 2), hold, (2, 2), (2, 2), hold,
+                            (2, 2)], step=2)
+    return [first, second]
+
+
+def slot9_adoptions(segments):
+    """Adoptions of slot 9, and those whose next frame the centre wins."""
+    adoptions = 0
+    centre_next = 0
+    for segment in segments:
+        slots = reference_slots(segment)
+        for index, slot in enumerate(slots):
+            if slot == 9:
+                adoptions += 1
+                if index + 1 < len(slots) and segment.updates[index + 1].winner == model.CENTRE:
+                    centre_next += 1
+    return adoptions, centre_next
+
+
 def small_case():
     rng = random.Random(0x534D)
-    return [moving_target(rng, 52, 44, (12, 6), [(1, 0), (1, 1), (0, 1), (-1, 1)], step=1)]
+    reset_segment = moving_target(rng, 52, 44, (12, 6), [(1, 0), (1, 1), (0, 1), (-1, 1)], step=1)
+    return [reset_segment] + diagonal_segments()
 
 
 # ------------------------------------------------------------------
@@ -458,6 +499,10 @@ def main(argv):
     assert all(distances[d] > 0 for d in range(1, 5)), distances
     hits = clamp_hits(cases["edges"])
     assert all(hits.values()), hits
+    for segment in cases["small"][1:]:
+        adoptions, centre_next = slot9_adoptions([segment])
+        assert adoptions >= 3 and centre_next >= 1, (segment.step, adoptions, centre_next)
+    adoptions, centre_next = slot9_adoptions(cases["small"][1:])
 
     for name, segments in cases.items():
         count = write_case(folder, name, segments)
@@ -467,6 +512,7 @@ def main(argv):
             print(f"    step {segment.step}  {results_line(segment)}")
     print(f"flat distances {distances}")
     print(f"edges clamps   {hits}")
+    print(f"diagonal       {adoptions} adoptions of slot 9, {centre_next} followed by a centre win")
     return 0
 
 

@@ -544,11 +544,16 @@ module lbp_tracker_tb;
   int stream_wy       = -1;
   int stream_rows     = -1;
   int stream_missing  = -1;
+  int stream_last     = -1;
+  int stream_tail     = -1;
+  int frame_start_cycle = 0;
 
   // Frame server. A negative wx leaves region_end_cycle alone, for frames whose region is of no
-  // interest. The first beat goes out at the first falling edge after the request.
+  // interest. The first beat goes out at the first falling edge after the request. A last beat
+  // cuts the last row after that beat, and a tail replaces the blanking after the last row.
   initial forever begin : frame_streamer
     int beats;
+    int row_beats;
     int base;
     int rows;
     bit line_start;
@@ -560,13 +565,16 @@ module lbp_tracker_tb;
     streaming = 1;
     for (int row = 0; row < rows; row++) begin
       stream_row = row;
-      for (int beat = 0; beat < beats; beat++) begin
+      row_beats  = row == rows - 1 && stream_last >= 0 && stream_last < beats ? stream_last + 1 : beats;
+      for (int beat = 0; beat < row_beats; beat++) begin
         while (gap_percent > 0 && (next_random() % 100) < gap_percent) drive_idle();
         line_start = beat == 0 && (row == 0 ? line_start_on_first : row != stream_missing);
         drive_beat(case_memory[base + row * beats + beat], row == 0 && beat == 0, line_start);
+        if (row == 0 && beat == 0) frame_start_cycle = cycle + 1;
         if (stream_wx >= 0 && row == stream_wy + 35 && beat == (stream_wx + 35) / 4) region_end_cycle = cycle + 1;
       end
-      if (hblank_cycles > 0) idle_cycles(hblank_cycles);
+      if (row == rows - 1 && stream_tail >= 0) idle_cycles(stream_tail);
+      else if (hblank_cycles > 0) idle_cycles(hblank_cycles);
       else if (row == rows - 1) drive_idle();
     end
     stream_row = -1;
@@ -575,7 +583,8 @@ module lbp_tracker_tb;
   end
 
   task automatic stream_frame(input int segment, input int frame, input int wx, input int wy,
-                              input int rows = -1, input int missing_line = -1);
+                              input int rows = -1, input int missing_line = -1, input int last_beat = -1,
+                              input int tail = -1);
     wait (!stream_go);
     stream_segment  = segment;
     stream_frame_at = frame;
@@ -583,6 +592,8 @@ module lbp_tracker_tb;
     stream_wy       = wy;
     stream_rows     = rows;
     stream_missing  = missing_line;
+    stream_last     = last_beat;
+    stream_tail     = tail;
     stream_go       = 1'b1;
     wait (!stream_go);
   endtask
@@ -850,6 +861,8 @@ module lbp_tracker_tb;
     hblank_cycles = 5;
     gap_percent   = 3;
     play_cases("ties", tracked);
+    // the diagonal segments move the reference to slot 9 and back
+    play_cases("small", tracked);
     wait_cycles(CROSSING_WAIT);
     check_counters(tracked, 0, 0, 0, 0, "edges");
   endtask
@@ -968,6 +981,30 @@ module lbp_tracker_tb;
     $display("%s: %0d frame(s) tracked after presetn", what, found);
   endtask
 
+  // With the core idle, a presetn leaves the status registers at their reset values until the next
+  // transfer, or a transfer still open refills them. Either way they hold one bundle, never a mix.
+  // A negative x skips POSITION, which a disabled bundle with size 0 leaves undefined.
+  task automatic check_held_status(input int x, input int y, input int sad, input int tracked,
+                                   input bit tracking, input bit refused, input int refused_count,
+                                   input string what);
+    logic [31:0] frames;
+    logic [31:0] status;
+    read_register(ADDR_FRAMES_TRACKED, frames);
+    if (frames == 0) begin
+      if (x >= 0) check_register(ADDR_POSITION, 32'h0, {what, ", reset POSITION"});
+      check_register(ADDR_SAD, 32'h0, {what, ", reset SAD"});
+      check_counters(0, 0, 0, 0, 0, {what, ", reset counters"});
+      register_access(1'b0, ADDR_STATUS, 32'h0, 32'hC, {what, ", reset STATUS"});
+    end else begin
+      if (x >= 0) check_register(ADDR_POSITION, pair_word(x, y), {what, ", held POSITION"});
+      check_register(ADDR_SAD, sad, {what, ", held SAD"});
+      check_counters(tracked, 0, 0, 0, refused_count, {what, ", held counters"});
+      register_access(1'b0, ADDR_STATUS, {28'h0, refused, tracking, 2'b0}, 32'hC, {what, ", held STATUS"});
+    end
+    if (frames == 0) $display("%s: status registers at their reset values", what);
+    else $display("%s: status registers hold the core's status", what);
+  endtask
+
   task automatic run_apb_reset();
     int first;
     int count;
@@ -977,6 +1014,7 @@ module lbp_tracker_tb;
     int wx;
     int wy;
     logic [31:0] status;
+    logic [33:0] last;
     load_case(RESET_CASE, first, count);
     segment = first;
     frames  = segment_frames[segment];
@@ -1024,12 +1062,63 @@ module lbp_tracker_tb;
     play_frames(segment, 0, frames - 1);
     tracked_total += frames;
     wait_cycles(CROSSING_WAIT);
-    check_counters(tracked_total, 0, 0, 0, 0, "apb_reset, end");
+    check_counters(tracked_total, 0, 0, 0, 0, "apb_reset, after tracking again");
+
+    // presetn with the core idle, three times. The status changes exactly once between the last
+    // two, so the status request toggles and one of them finds no transfer open.
+    last = expected_result(segment, frames - 1);
+    pulse_apb_reset(ADDR_INIT_POS, pair_word(segment_x[segment], segment_y[segment]), "presetn, enabled");
+    wait_cycles(CROSSING_WAIT);
+    check_held_status(last[10:0], last[21:11], last[33:22], tracked_total, 1'b1, 1'b0, 0, "presetn, enabled");
+    drain_configuration("presetn, enabled");
+
+    // the applied size 0 leaves POSITION undefined from here on
+    pulse_apb_reset(ADDR_INIT_POS, pair_word(segment_x[segment], segment_y[segment]), "presetn, disabled");
+    wait_cycles(CROSSING_WAIT);
+    check_held_status(-1, -1, last[33:22], tracked_total, 1'b0, 1'b0, 0, "presetn, disabled");
+    drain_configuration("presetn, disabled");
+    write_register(ADDR_FRAME_SIZE, pair_word(39, segment_height[segment]));
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    drain_configuration("refused bundle while disabled");
+    wait_cycles(CROSSING_WAIT);
+    check_status(STATUS_REFUSED, 1'b1, "refused bundle while disabled");
+    check_register(ADDR_CONFIG_REFUSED, 1, "refused bundle while disabled");
+
+    pulse_apb_reset(ADDR_INIT_POS, pair_word(segment_x[segment], segment_y[segment]), "presetn, refused");
+    wait_cycles(CROSSING_WAIT);
+    check_held_status(-1, -1, last[33:22], tracked_total, 1'b0, 1'b1, 1, "presetn, refused");
+
+    // The request bit restarts with presetn, so the core may decide the held bundle once more, as
+    // for a bundle in flight. A refused one then counts again.
+    drain_configuration("presetn, refused");
+    wait_cycles(CROSSING_WAIT);
+    read_register(ADDR_CONFIG_REFUSED, status);
+    if (status != 1 && status != 2) fail($sformatf("presetn, refused: CONFIG_REFUSED %0d, expected 1 or 2", status));
+    check_status(STATUS_REFUSED, 1'b0, "presetn, refused, disabled bundle applied");
+    check_register(ADDR_FRAMES_TRACKED, tracked_total, "presetn, refused, FRAMES_TRACKED");
+    $display("presetn, refused: CONFIG_REFUSED %0d after the resend", status);
   endtask
 
   // ------------------------------------------------------------------
   // Run: frames
   // ------------------------------------------------------------------
+  // The next frame starts idle cycles after the beat that holds region column 39 of region row 39,
+  // and the rest of the tracked frame is never sent. Its region is complete by then, so the new
+  // frame is skipped and nothing is abandoned.
+  task automatic frame_start_after_region(input int segment, input int frame, input int idle);
+    string what = $sformatf("frame start %0d idle cycles after the region", idle);
+    int    wx;
+    int    wy;
+    window_before(segment, frame, wx, wy);
+    stream_frame(segment, frame, wx, wy, wy + 36, -1, (wx + 35) / 4, idle);
+    stream_frame(segment, frame + 1, -1, -1);
+    if (frame_start_cycle - region_end_cycle != idle + 1)
+      fail($sformatf("%s: the frame start came %0d cycles after the region's last beat", what,
+                     frame_start_cycle - region_end_cycle));
+    expect_result(segment, frame, what);
+    idle_cycles(vblank_cycles);
+  endtask
+
   task automatic run_frames();
     int first;
     int count;
@@ -1038,10 +1127,11 @@ module lbp_tracker_tb;
     int wy;
     int abandoned = 0;
     int tracked   = 0;
+    int skipped   = 0;
     int rows;
     load_case("workload", first, count);
     segment = first;
-    if (segment_frames[segment] < 5) fatal("frames needs a segment of at least 5 frames");
+    if (segment_frames[segment] < 10) fatal("frames needs a segment of at least 10 frames");
     watchdog_cycles = cycle + 4 * case_cycles(segment, 1) + 100_000;
     gap_percent         = 8;
     line_start_on_first = 1;
@@ -1090,13 +1180,30 @@ module lbp_tracker_tb;
     stream_frame(segment, 3, wx, wy, rows);
     if (result_queue.size() != 0) fail("frames: the update had ended before the next frame start");
     stream_frame(segment, 4, -1, -1);
+    skipped++;
     expect_result(segment, 3, "frame before the skipped one");
     tracked++;
     idle_cycles(vblank_cycles);
     play_frame(segment, 4);
     tracked++;
     wait_cycles(CROSSING_WAIT);
-    check_counters(tracked, 1, abandoned, 0, 0, "frames, end");
+    check_counters(tracked, skipped, abandoned, 0, 0, "frames, after the skipped frame");
+
+    // frame start 0 to 3 idle cycles after the region's last beat, without random gaps
+    gap_percent = 0;
+    for (int idle = 0; idle <= 3; idle++) begin
+      frame_start_after_region(segment, 5 + idle, idle);
+      tracked++;
+      skipped++;
+      wait_cycles(CROSSING_WAIT);
+      check_counters(tracked, skipped, abandoned, 0, 0,
+                     $sformatf("frames, frame start %0d idle cycles after the region", idle));
+    end
+    gap_percent = 8;
+    play_frame(segment, 9);
+    tracked++;
+    wait_cycles(CROSSING_WAIT);
+    check_counters(tracked, skipped, abandoned, 0, 0, "frames, end");
   endtask
 
   // ------------------------------------------------------------------

@@ -3,10 +3,11 @@
 # run_local.sh    Build and run the testbench with Verilator
 # ------------------------------------------------------------------
 # Usage, from anywhere: tb/run_local.sh [test ...]
+# TB_OUT moves the build folder and TB_RTL replaces the RTL file list.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${TB_OUT:-build/tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 all="workload flat edges core_reset apb_reset frames config backpressure registers"
@@ -20,7 +21,9 @@ mkdir -p $out
     sed -E 's/^\t(not|or|ihp_latch|and) \(/\t\1 u_\1 (/'
 } > $out/sg13g2_slgcp_1.v
 
-if [[ -f design.json ]]; then
+if [[ -n ${TB_RTL:-} ]]; then
+  rtl=$TB_RTL
+elif [[ -f design.json ]]; then
   rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 else
   rtl=$(ls rtl/*.sv)
