@@ -22,6 +22,6 @@ P1     736d390  16       place   +0.298  0.000   -0.238  n/a       n/a    966,16
 P2     bb79e4c  12       place   +0.112  0.000   -0.239  n/a       n/a    865,482     ``place_columns12.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
-Run P1 ran on the work tree of commit 736d390 with the array and capture
-units that were committed later in 2d00188 at the same content. The synthesis
+Run P1 ran on the work tree of commit 736d390, with array and capture units
+that were still being edited and were committed later, in 2d00188. The synthesis
 runs that set ``COLUMNS`` are recorded in ``synth_width.rst``.
