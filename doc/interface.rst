@@ -170,7 +170,10 @@ Two acquire writes before the bundle is applied     When both go out in one tran
 ``presetn`` alone                                   The registers return to reset values (ENABLE 0) and are
                                                     resent; the core applies the disabled bundle at its next idle
                                                     frame start and stops tracking. The core and the through bus
-                                                    keep running.
+                                                    keep running. The reset request bit can differ from the core's
+                                                    acknowledge, so before the resent bundle arrives the core may
+                                                    decide the bundle held from the last transfer once more: it is
+                                                    then applied again, or refused and counted again.
 ACQUIRE written shortly before ``rst_n``           The reset itself ends tracking, and the resent registers
                                                     start an acquisition. When the bundle carrying the ACQUIRE
                                                     write had not been applied before the reset, the core may

@@ -56,12 +56,12 @@ ties.mem
     candidates share the smallest SAD: centre against others, ties without
     the centre, and ties at a non-zero SAD. Step 1, then step 2, 60 x 48.
 small.mem
-    One step 1 segment of 5 textured frames, 52 x 44, for the reset runs.
-    Two diagonal segments follow, 56 x 48, whose target moves down and to
-    the right by the step with some pauses, at step 1 and step 2, the
-    second one into the bottom clamp. Candidate 8 wins again and again, so
-    the reference moves to slot 9 from slots 4, 5 and 8, and the frames
-    after it depend on the clear of the other slots.
+    One step 1 segment of 5 textured frames, 52 x 44, for the reset runs,
+    and two diagonal segments, 56 x 48, that the edges run plays. Their
+    target moves down and to the right by the step with some pauses, at
+    step 1 and step 2, the second one into the bottom clamp. Candidate 8
+    wins again and again, so the reference moves to slot 9 from slots 4, 5
+    and 8, and the frames after it depend on the clear of the other slots.
 """
 
 import os

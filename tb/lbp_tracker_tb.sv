@@ -537,15 +537,15 @@ module lbp_tracker_tb;
     pix_data        = data;
   endtask
 
-  bit stream_go      = 1'b0;
-  int stream_segment  = 0;
-  int stream_frame_at = 0;
-  int stream_wx       = -1;
-  int stream_wy       = -1;
-  int stream_rows     = -1;
-  int stream_missing  = -1;
-  int stream_last     = -1;
-  int stream_tail     = -1;
+  bit stream_go         = 1'b0;
+  int stream_segment    = 0;
+  int stream_frame_at   = 0;
+  int stream_wx         = -1;
+  int stream_wy         = -1;
+  int stream_rows       = -1;
+  int stream_missing    = -1;
+  int stream_last       = -1;
+  int stream_tail       = -1;
   int frame_start_cycle = 0;
 
   // Frame server. A negative wx leaves region_end_cycle alone, for frames whose region is of no
@@ -988,21 +988,20 @@ module lbp_tracker_tb;
                                    input bit tracking, input bit refused, input int refused_count,
                                    input string what);
     logic [31:0] frames;
-    logic [31:0] status;
     read_register(ADDR_FRAMES_TRACKED, frames);
     if (frames == 0) begin
+      $display("%s: status registers at their reset values", what);
       if (x >= 0) check_register(ADDR_POSITION, 32'h0, {what, ", reset POSITION"});
       check_register(ADDR_SAD, 32'h0, {what, ", reset SAD"});
       check_counters(0, 0, 0, 0, 0, {what, ", reset counters"});
       register_access(1'b0, ADDR_STATUS, 32'h0, 32'hC, {what, ", reset STATUS"});
     end else begin
+      $display("%s: status registers hold the core's status", what);
       if (x >= 0) check_register(ADDR_POSITION, pair_word(x, y), {what, ", held POSITION"});
       check_register(ADDR_SAD, sad, {what, ", held SAD"});
       check_counters(tracked, 0, 0, 0, refused_count, {what, ", held counters"});
       register_access(1'b0, ADDR_STATUS, {28'h0, refused, tracking, 2'b0}, 32'hC, {what, ", held STATUS"});
     end
-    if (frames == 0) $display("%s: status registers at their reset values", what);
-    else $display("%s: status registers hold the core's status", what);
   endtask
 
   task automatic run_apb_reset();

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# update_bound.sh    Update bound at array widths 8 and 24
+# ------------------------------------------------------------------
+# Usage, from anywhere: scripts/update_bound.sh
+# UPDATE_BOUND replaces the bound of 2,500 cycles.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+bound=${UPDATE_BOUND:-2500}
+[[ $bound =~ ^[0-9]+$ ]] || { echo "UPDATE_BOUND '$bound' is not a cycle count"; exit 2; }
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+status=0
+
+for columns in 8 24; do
+  out=build/update_bound/c$columns
+  mkdir -p $out
+  rm -f $out/workload.log
+
+  # Copy of the top level with another default, so rtl/ stays as it is
+  sed -E "s/^( *parameter int COLUMNS *= *)[0-9]+/\1$columns/" rtl/lbp_tracker.sv > $out/lbp_tracker.sv
+  if ! grep -qE "^ *parameter int COLUMNS *= *$columns\b" $out/lbp_tracker.sv; then
+    echo "COLUMNS $columns: the COLUMNS default of rtl/lbp_tracker.sv was not found"
+    status=1
+    continue
+  fi
+
+  TB_OUT=$out TB_RTL="${files/rtl\/lbp_tracker.sv/$out/lbp_tracker.sv}" \
+    tb/run_local.sh workload > $out/run.txt 2>&1 || true
+  verdict=$(grep -hE '^BENCH (PASS|FAIL)' $out/workload.log 2>/dev/null | tail -1 || true)
+  figure=$(grep -hE '^FIGURE update_cycles [0-9]+$' $out/workload.log 2>/dev/null | tail -1 || true)
+  printf 'COLUMNS %-3s %-28s %s\n' $columns "${figure:-no FIGURE update_cycles}" "${verdict:-no verdict, see $out}"
+  if [[ $verdict != "BENCH PASS" || -z $figure ]] || (( ${figure##* } > bound )); then
+    status=1
+  fi
+done
+
+if (( status == 0 )); then
+  echo "UPDATE BOUND PASS: both widths within $bound cycles"
+else
+  echo "UPDATE BOUND FAIL: bound $bound cycles"
+fi
+exit $status
