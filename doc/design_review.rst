@@ -13,7 +13,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding below was
 shown with a failing case. The table gives the fix taken into the
 specification and the test or run that covers it. The status column says
-whether that test has run on the current design, and with what outcome.
+whether that test has run on the current design, and with what outcome. The
+bench runs named are those of the top-level testbench, and the figures are
+from the runs recorded in the README.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ whether that test has run on the current design, and with what outcome.
        unforwarded same-edge read and write of one word (specification 3.4).
      - Unit bench ``trk_patch_tb`` (distances 1 to 4, bin by bin);
        bench run ``flat`` (flat and striped frames, both steps).
-     - open
+     - passes: ``trk_patch_tb`` and bench run ``flat``
    * - R2
      - Slots were never cleared before the first frame, so power-up contents,
        a scan shift or a reset in mid-update corrupted the reference for good.
@@ -47,7 +49,7 @@ whether that test has run on the current design, and with what outcome.
      - Unit bench ``trk_patch_tb`` from random SRAM contents; bench run
        ``core_reset`` (reset in the histogram phase, next results against the
        model); gate-level runs from random starts.
-     - open
+     - passes: ``trk_patch_tb`` and ``core_reset``; gate level not run
    * - R3
      - The through-bus stages were reset by ``rst_n``, so a 10-cycle core reset
        lost 14 words of a stream with no ready.
@@ -55,7 +57,7 @@ whether that test has run on the current design, and with what outcome.
      - The stages have no reset (specification 3.7).
      - Bench runs ``core_reset`` and ``apb_reset`` (counting pattern on all 177
        bits, checked at two cycles every cycle).
-     - open
+     - passes: ``core_reset``, ``apb_reset``
    * - R4
      - The configuration crossing depended on the parity of earlier writes,
        a register-file reset could tear a bundle, and ``pready`` followed the
@@ -66,7 +68,7 @@ whether that test has run on the current design, and with what outcome.
        reset; ``pready`` follows the synchronized reset (specification 6.3).
      - Bench runs ``core_reset`` (odd and even write counts, open handshake)
        and ``apb_reset`` (write in the first ``pclk`` cycle after release).
-     - open
+     - passes: ``core_reset``, ``apb_reset``
    * - R5
      - A truncated frame, a lost line start or a height larger than the stream
        left the update pending, and every later frame was skipped. A frame
@@ -77,7 +79,7 @@ whether that test has run on the current design, and with what outcome.
        (specification 2.7, 6.3).
      - Bench run ``frames`` (each fault followed by tracked frames) and
        ``config`` (refused bundle).
-     - open
+     - passes: ``frames``, ``config``
    * - R6
      - A bundle applied at any frame start could change the step in the
        middle of an update.
@@ -85,7 +87,7 @@ whether that test has run on the current design, and with what outcome.
      - A bundle is applied only at a frame start that finds no update or clear
        running (specification 6.3).
      - Bench run ``config`` (step write landing mid-update at the bottom edge).
-     - open
+     - passes: ``config``
    * - R7
      - Subtracting the neighbour from the centre gave "greater than", so equal
        pixels gave 0 where the LBP definition gives 1.
@@ -95,7 +97,7 @@ whether that test has run on the current design, and with what outcome.
        2.2, 3.2).
      - Unit bench ``trk_pe_array_tb`` (flat and equal pixels); bench run
        ``flat``.
-     - open
+     - passes: ``trk_pe_array_tb``, ``flat``
    * - R8
      - The codes phase was longer than the plan's table, since each tile's
        halo starts at byte 1 of a word.
@@ -103,7 +105,7 @@ whether that test has run on the current design, and with what outcome.
      - The budget is recomputed from the tile schedule (specification 4).
      - ``FIGURE update_cycles`` of the workload run, and bench builds at
        COLUMNS 8 and 24.
-     - open
+     - passes: 1,883 cycles at 12, 1,918 at 8, 1,937 at 24
    * - R9
      - The centre column could not hold the banks, the array and the register
        file: the array would have sat at 99% density.
@@ -113,7 +115,7 @@ whether that test has run on the current design, and with what outcome.
        (specification 8).
      - Floorplan check in CI: guide-region density after global placement
        under 70%.
-     - open
+     - open: no guide regions; the check reports none
    * - R10
      - An SRAM clock 0.4 ns early left hold fixes on about 774 SRAM inputs
        that the kit update would multiply beyond the ECO allowance.
@@ -122,7 +124,7 @@ whether that test has run on the current design, and with what outcome.
        0.8 ns ahead of their registers at slow (specification 10).
      - Hold reports on the SRAM inputs before repair, hold-fix cells by kind,
        and an ECO dry run's ``cells_added``.
-     - open
+     - open: clock tree not in the flow yet
 
 2. Second Review
 ================
@@ -148,7 +150,7 @@ They were settled in the specification before the RTL was written.
      - Only a bundle with ENABLE 1 is checked and refused; a disabled bundle is
        always applied (specification 6.3).
      - Bench run ``apb_reset`` (tracking stops after ``presetn`` alone).
-     - open
+     - passes: ``apb_reset``
    * - S2
      - An acquire command carried as a level could be repeated by a later
        write or lost when a second bundle replaced the first.
@@ -159,7 +161,7 @@ They were settled in the specification before the RTL was written.
        interface 5).
      - Bench run ``config`` (one acquire write, then a step-only write: one
        acquisition).
-     - open
+     - passes: ``config``
    * - S3
      - A core reset of one cycle gave a ready pulse of 15 to 22 ns, which
        ``pclk`` at 20 ns could miss, so nothing was resent.
@@ -167,4 +169,4 @@ They were settled in the specification before the RTL was written.
      - The ready level stays low until the post-reset clear has finished,
        over 550 ns (specification 6.2, 6.3).
      - Bench run ``core_reset`` (one-cycle ``rst_n`` pulse).
-     - open
+     - passes: ``core_reset``
