@@ -43,12 +43,14 @@ signoff_step() {
 
 step model        "$python" -m pytest -q tests/test_model.py
 step unit         tests/unit/run.sh
+step xprop        tests/xprop/run.sh
+step bound        scripts/update_bound.sh
 
 # ------------------------------------------------------------------
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, mutants and coverage
 # ------------------------------------------------------------------
 
-step function     signoff_step build/signoff/function --only lock,design,bench,mutants
+step function     signoff_step build/signoff/function --only lock,design,bench,mutants,coverage
 
 # ------------------------------------------------------------------
 # Flow through placement, with its own checks
