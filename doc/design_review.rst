@@ -115,7 +115,7 @@ from the runs recorded in the README.
        (specification 8).
      - Floorplan check in CI: guide-region density after global placement
        under 70%.
-     - open: no guide regions; the check reports none
+     - open: no guide regions; densest 100 um tile of the centre column 93.8%
    * - R10
      - An SRAM clock 0.4 ns early left hold fixes on about 774 SRAM inputs
        that the kit update would multiply beyond the ECO allowance.

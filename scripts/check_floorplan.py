@@ -23,6 +23,7 @@ HALO_Y_UM = 40.0
 TOP_LAYER = "TopMetal1"
 BUS_LAYER = "Metal5"
 GUIDE_DENSITY = 0.70
+TILE_UM = 100.0
 CHAINS = {"clk": 8, "pclk": 1}
 
 SRAM_1P = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -380,11 +381,61 @@ def check_scan(report, block, require):
                  f"{counts}, mixed or unknown: {mixed}")
 
 
+def check_centre_density(report, block, um, require):
+    """Densest 100 um tile of the centre column, macros and their halos left out."""
+    core = block.getCoreArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    edge = 10 * um
+    west = max(m.getBBox().xMax() for m in macros if m.getBBox().xMin() < core.xMin() + edge)
+    east = min(m.getBBox().xMin() for m in macros if m.getBBox().xMax() > core.xMax() - edge)
+    tile = int(TILE_UM * um)
+    used = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        bbox = inst.getBBox()
+        x = (bbox.xMin() + bbox.xMax()) // 2
+        y = (bbox.yMin() + bbox.yMax()) // 2
+        if west <= x < east:
+            key = ((x - west) // tile, (y - core.yMin()) // tile)
+            used[key] = used.get(key, 0) + bbox.getDX() * bbox.getDY()
+
+    # Free area of a tile: the tile less its overlap with macros and halos
+    def free(column, row):
+        x0 = west + column * tile
+        y0 = core.yMin() + row * tile
+        x1 = min(x0 + tile, east)
+        y1 = min(y0 + tile, core.yMax())
+        area = (x1 - x0) * (y1 - y0)
+        for macro in macros:
+            box = macro.getBBox()
+            halo_x = int(HALO_X_UM * um)
+            halo_y = int(HALO_Y_UM * um)
+            dx = min(x1, box.xMax() + halo_x) - max(x0, box.xMin() - halo_x)
+            dy = min(y1, box.yMax() + halo_y) - max(y0, box.yMin() - halo_y)
+            area -= max(0, dx) * max(0, dy)
+        return area
+
+    worst = (0.0, None)
+    for (column, row), area in used.items():
+        room = free(column, row)
+        if room > tile * tile // 2:
+            worst = max(worst, (area / room, (column, row)))
+    density, place = worst
+    detail = f"{100 * density:.1f} % at tile {place} of {TILE_UM:.0f} um, limit {100 * GUIDE_DENSITY:.0f} %"
+    if require:
+        report.check("centre column tile density", density < GUIDE_DENSITY, detail)
+    else:
+        report.note("centre column tile density", detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan checks of a placed database")
     parser.add_argument("odb", help="placed database, e.g. build/lbp_tracker/4_place.odb")
     parser.add_argument("--require-chains", action="store_true",
                         help="fail while the scan chains are not stitched")
+    parser.add_argument("--require-density", action="store_true",
+                        help="fail when a centre column tile is over the guide density limit")
     args = parser.parse_args()
 
     if not os.path.exists(args.odb):
@@ -402,6 +453,7 @@ def main():
     check_pins(report, block, um)
     check_layers(report, block, tech)
     check_guides(report, block)
+    check_centre_density(report, block, um, args.require_density)
     check_scan(report, block, args.require_chains)
     print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
     return 1 if report.failed else 0
