@@ -726,4 +726,67 @@ stitches the chains.
 12. Sizes and Margins
 =====================
 
-The sizes below are derived from the first synthesis and are updated with it.
+12.1 Array width
+----------------
+
+The RTL was synthesized at four widths with ``flow/synth.tcl``, mapped to the
+slow library. Logic cells leave out buffers and tie cells, as the sign-off
+counts them. Every flip-flop of the kit has a reset pin, so a register without
+a reset takes a tie cell, which is counted apart. The following table gives
+the totals.
+
+=======  ===========  ===========  ==========  ======  =============
+COLUMNS  Logic cells  Array cells  Flip-flops  Ties    Cell area um2
+=======  ===========  ===========  ==========  ======  =============
+8        29,475       6,716        7,477       8,367   626,792
+12       32,275       9,534        8,631       9,519   707,389
+16       35,086       12,344       9,787       10,672  788,322
+24       40,776       17,991       12,095      12,976  950,386
+=======  ===========  ===========  ==========  ======  =============
+
+Width 12 comes nearest 32,000 logic cells, and ``COLUMNS`` is 12. The
+following table gives the units at that width.
+
+=================  ===========  ==========  =============  ==============
+Unit               Logic cells  Flip-flops  Cell area um2  Macro area um2
+=================  ===========  ==========  =============  ==============
+Region capture     976          281         23,042         98,977
+Bit-serial array   9,534        3,913       273,709        0
+Code bus           622          105         10,140         0
+Patch processor    2,204 each   421 each    40,626 each    96,267 each
+Match              1,324        159         18,824         0
+Sequencer          1,242        254         21,248         0
+Register file      787          249         18,759         0
+Through bus        354          354         19,911         0
+=================  ===========  ==========  =============  ==============
+
+12.2 Update time
+----------------
+
+The codes phase at width 12 takes 3 tile columns of 12 codes and 5 tile rows.
+The following table gives the update time that the testbench measures from the
+region's last pixel to ``res_valid``, the largest of its workload run.
+
+=======  ===============  =============
+COLUMNS  Update, cycles   Margin to 2,500
+=======  ===============  =============
+8        1,918            582
+12       1,883            617
+24       1,937            563
+=======  ===============  =============
+
+12.3 Outline
+------------
+
+The core holds the synthesized cells (709,389 um2 by Liberty, before scan) and
+the macros (869,110 um2) at 52% utilization, so its area is 3,035,854 um2.
+At 3:2 that gives a core of 2136.00 x 1421.28 um on the row and site grid,
+inside a die of 2145.60 x 1428.84 um (3.066 mm2). Scan replacement raises the
+starting utilization to 56.1%.
+
+Each macro column is one SRAM wide, 702.83 um, flush with its core edge, which
+leaves a centre column of 730.3 um between them. The SRAMs carry halos of
+40 um on their long edges and 20 um on their sides. Two facing SRAMs leave a
+channel of 276.4 um for the processors' logic. The through-bus band is
+148.7 um high for 177 bits, one bit on every second Metal5 track, inside a gap
+of 160.7 um between the second and third SRAM of each column.
