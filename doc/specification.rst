@@ -286,25 +286,25 @@ the second clk edge after power-up.
 ==================
 
 The update runs in phases. The following table gives the cycles of each phase
-at COLUMNS 16, computed from the schedule above. The figures for other widths
-are in section 12.
+at COLUMNS 12, as the unit testbenches measure them, and the total that the
+top-level testbench measures. Other widths are in section 12.
 
 ===================================================  =======
 Phase                                                Cycles
 ===================================================  =======
-Codes: 15 tiles, loads of 25 cycles, 324 groups      560
+Codes: 15 tiles of 12 x 8 codes, 324 groups          373
 Bus flush                                            8
-Histograms: 60 code reads, 1,152 increments, 60      1,280
-codes outside every candidate at step 1, pipeline
-SAD: 9 x 15 words and pipeline                       145
-Match                                                10
+Histograms at step 1: 60 code reads, 1,152           1,277
+increments, 60 codes outside every candidate
+SAD: 9 x 15 words and the last result                139
 Adoption clear                                       68
-Result                                               2
-Total, against 2,500                                 2,073
+Sequencing and result                                18
+Total, against 2,500                                 1,883
 ===================================================  =======
 
-The testbench reports the largest update of its sustained workload, from the
-region's last pixel at the ports to ``res_valid``, as ``FIGURE
+At step 2 every code lies in some candidate, and the histograms take 1,221
+cycles. The testbench reports the largest update of its sustained workload,
+from the region's last pixel at the ports to ``res_valid``, as ``FIGURE
 update_cycles``.
 
 5. Memories
