@@ -298,7 +298,7 @@ Histograms at step 1: 60 code reads, 1,152           1,277
 increments, 60 codes outside every candidate
 SAD: 9 x 15 words and the last result                139
 Adoption clear                                       68
-Sequencing and result                                18
+Sequencing and result, the remainder                 18
 Total, against 2,500                                 1,883
 ===================================================  =======
 
