@@ -296,7 +296,6 @@ module trk_sequencer (
     end
 
     assign entering = phase_next != phase;
-    assign publish = phase == PUBLISH;
 
     // The gates open one cycle ahead of each command. The reset state is
     // the opening of the post-reset clear, so the processor gate resets open.
@@ -312,6 +311,7 @@ module trk_sequencer (
             patch_sad_start <= 1'b0;
             patch_adopt <= 1'b0;
             patch_winner <= CENTRE;
+            publish <= 1'b0;
             recent <= 1'b0;
             flush_count <= '0;
             core_ready <= 1'b0;
@@ -326,6 +326,9 @@ module trk_sequencer (
             patch_hist_start <= entering && phase_next == HISTOGRAMS;
             patch_sad_start <= entering && phase_next == SADS;
             patch_adopt <= entering && phase_next == ADOPTION;
+            // Registered, since the match logic's position and result
+            // registers all load on it
+            publish <= phase_next == PUBLISH;
             recent <= command;
 
             if (phase_next == ADOPTION) begin
