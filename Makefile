@@ -72,7 +72,8 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamp/place
 # Clock tree, routing, finish and GDS
 # ------------------------------------------------------------------
 
-ROUTE_THREADS ?= 8
+ROUTE_THREADS  ?= 8
+ROUTE_END_ITER ?=
 
 .PHONY: cts route finish gds
 
@@ -80,7 +81,8 @@ $(BUILD)/stamp/cts: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/cts.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
 
 $(BUILD)/stamp/route: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/route.tcl $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/route.tcl $(SDC) \
+	    ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 $(BUILD)/stamp/finish: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
@@ -100,7 +102,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/stamp/cts
 
 $(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(BUILD)/stamp/route
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(THREADS) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log > /dev/null
+	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) openroad -exit -no_init -threads $(THREADS) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log > /dev/null
 	test -f $@
 
 # final.def and final.v are written with final.odb

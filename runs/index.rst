@@ -21,7 +21,7 @@ Run    Commit   COLUMNS  Stage   WNS     TNS     Hold    Overflow  DRC    Cell a
 P1     736d390  16       place   +0.298  0.000   -0.238  n/a       n/a    966,166     ``place_first.rst``
 P2     bb79e4c  12       place   +0.112  0.000   -0.239  n/a       n/a    865,482     ``place_columns12.rst``
 C1     5b51905  12       place   +0.112  0.000   -0.239  n/a       n/a    865,482     this table
-P3     see P3   12       place   +0.181  0.000   -0.241  n/a       n/a    871,948     ``place_publish.rst``
+P3     1ad69f8  12       place   +0.181  0.000   -0.241  n/a       n/a    871,948     ``place_publish.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Run C1 is the CI script on a clean clone, with an empty home folder: every
