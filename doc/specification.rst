@@ -778,14 +778,15 @@ COLUMNS  Update, cycles   Margin to 2,500
 12.3 Outline
 ------------
 
-The core holds the synthesized cells (709,389 um2 by Liberty, before scan) and
-the macros (869,110 um2) at 52% utilization, so its area is 3,035,854 um2.
-At 3:2 that gives a core of 2136.00 x 1421.28 um on the row and site grid,
-inside a die of 2145.60 x 1428.84 um (3.066 mm2). Scan replacement raises the
-starting utilization to 56.1%.
+The core holds the synthesized cells (709,265 um2 by Liberty, before scan) and
+the macros (869,110 um2) at 52% utilization, so its area is 3,035,172 um2.
+At 3:2 that gives a core of 2135.52 x 1421.28 um on the row and site grid,
+inside a die of 2145.12 x 1428.84 um (3.065 mm2). Scan replacement raises the
+starting utilization to 56.1%. These figures are from run P3 and move with
+the netlist.
 
 Each macro column is one SRAM wide, 702.83 um, flush with its core edge, which
-leaves a centre column of 730.3 um between them. The SRAMs carry halos of
+leaves a centre column of 729.9 um between them. The SRAMs carry halos of
 40 um on their long edges and 20 um on their sides. Two facing SRAMs leave a
 channel of 276.4 um for the processors' logic. The through-bus band is
 148.7 um high for 177 bits, one bit on every second Metal5 track, inside a gap
