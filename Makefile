@@ -78,10 +78,11 @@ ROUTE_END_ITER ?=
 .PHONY: cts route finish gds
 
 $(BUILD)/stamp/cts: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/cts.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/cts.tcl flow/hold_cells.tcl \
+	    scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
 
 $(BUILD)/stamp/route: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/route.tcl $(SDC) \
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/route.tcl flow/hold_cells.tcl $(SDC) \
 	    ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 $(BUILD)/stamp/finish: FORCE

@@ -22,10 +22,13 @@ P1     736d390  16       place   +0.298  0.000   -0.238  n/a       n/a    966,16
 P2     bb79e4c  12       place   +0.112  0.000   -0.239  n/a       n/a    865,482     ``place_columns12.rst``
 C1     5b51905  12       place   +0.112  0.000   -0.239  n/a       n/a    865,482     this table
 P3     1ad69f8  12       place   +0.181  0.000   -0.241  n/a       n/a    871,948     ``place_publish.rst``
+C2     01e48d0  12       place   +0.181  0.000   -0.241  n/a       n/a    871,948     this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
-Run C1 is the CI script on a clean clone, with an empty home folder: every
-step passed in about 10 minutes, and its netlist and placement figures equal
-those of P2. Run P1 ran on the work tree of commit 736d390, with array and capture units
+Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
+C1 passed its six steps in about 10 minutes, with netlist and placement
+figures equal to those of P2. C2 passed all eight steps (model, unit benches,
+four-state check, update bound, function with mutants and coverage, place,
+floorplan check, early sign-off) in about 14 minutes, with the figures of P3. Run P1 ran on the work tree of commit 736d390, with array and capture units
 that were still being edited and were committed later, in 2d00188. The synthesis
 runs that set ``COLUMNS`` are recorded in ``synth_width.rst``.

@@ -23,8 +23,9 @@ sign-off run are not done yet. The table below gives the targets against the
 measured results, each with the run that made it.
 
 Runs are recorded in [runs/index.rst](runs/index.rst). P3 is the placement
-run of commit 1ad69f8. C1 is the CI script on a clean clone of commit
-5b51905, whose placement repeated run P2 exactly. B1 is the testbench of
+run of commit 1ad69f8, repeated with the same figures by the CI script (run
+C2) on a clean clone of commit 01e48d0. C1 is the CI script on commit
+5b51905. B1 is the testbench of
 commit 1ad69f8 as `tb/run_local.sh` and `make test` run it. Placement figures use clocks without a
 tree and parasitics estimated from placement, so they are not sign-off
 figures.
@@ -34,11 +35,11 @@ figures.
 | Core clock, setup at slow | 135 MHz (7.407 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.181 ns, TNS 0 after placement | P3 |
 | Hold at fast | met, 0.05 ns uncertainty | -0.241 ns before the clock tree, at SRAM data inputs | P3 |
 | APB clock | 50 MHz, asynchronous | timed with clk in P3; crossings bounded to 7.407 ns | P3 |
-| Modes | `func`, and `shift` at 25 MHz | both constrained; early sign-off passes sdc, constrained and exceptions in both | C1 |
-| Port budgets | pixel 2.6 ns, through bus 3.3 in and out, result 3.0, APB 8 | in the SDC through `at_mean_arrival`; slack not yet judged at sign-off | C1 |
+| Modes | `func`, and `shift` at 25 MHz | both constrained; early sign-off passes sdc, constrained and exceptions in both | C2 |
+| Port budgets | pixel 2.6 ns, through bus 3.3 in and out, result 3.0, APB 8 | in the SDC through `at_mean_arrival`; slack not yet judged at sign-off | C2 |
 | Outline | 3:2, 52% starting utilization | core 2135.52 x 1421.28 um (1.503), 52.00%; die 2145.12 x 1428.84 um | P3 |
-| Edges | through bus west to east, same order and heights; pixel and APB north; result south | floorplan check passes | C1 |
-| Layers | Metal1 to TopMetal1 | floorplan check passes | C1 |
+| Edges | through bus west to east, same order and heights; pixel and APB north; result south | floorplan check passes | C2 |
+| Layers | Metal1 to TopMetal1 | floorplan check passes | C2 |
 | Static IR drop | 3% per rail | 0.47% (VSS), estimate with default activity, fed over all TopMetal1 straps | P3 |
 | Hold-fix cells | under 8% of cell area | not measured: no clock tree in the flow yet | none |
 | Update time | within 2,500 cycles | 1,883 cycles at COLUMNS 12; 1,918 at 8 and 1,937 at 24 | B1 |
