@@ -115,7 +115,7 @@ from the runs recorded in the README.
        (specification 8).
      - Floorplan check in CI: guide-region density after global placement
        under 70%.
-     - open: no guide regions; densest 100 um tile of the centre column 93.8%
+     - open: no guide regions; densest 100 um tile of the centre column 94.6% (run P3)
    * - R10
      - An SRAM clock 0.4 ns early left hold fixes on about 774 SRAM inputs
        that the kit update would multiply beyond the ECO allowance.
@@ -124,7 +124,7 @@ from the runs recorded in the README.
        0.8 ns ahead of their registers at slow (specification 10).
      - Hold reports on the SRAM inputs before repair, hold-fix cells by kind,
        and an ECO dry run's ``cells_added``.
-     - open: clock tree not in the flow yet
+     - partly: SRAM clocks 0.56 to 0.76 ns early at slow, hold cells 0.62% of cell area, sign-off hold -0.002 ns at one SRAM address pin (run S1)
 
 2. Second Review
 ================

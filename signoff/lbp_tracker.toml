@@ -78,3 +78,23 @@ reason = "configuration bundle, held while its request is open and read only the
 scheme = "qualified"
 from   = ["u_sequencer.status_bundle*"]
 reason = "status bundle, held while its request is open and captured only then"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["prdata[28]", "prdata[29]", "prdata[31]"]
+reason = "no register of the map has these bits, and the ID value holds 0 in them"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned, and the interface ignores paddr[1:0]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]",
+          "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable register field uses these bits"

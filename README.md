@@ -18,9 +18,14 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The block is not signed off. The RTL, the reference model, the testbench and
-the flow through placement are in place; clock tree, routing, GDS and the whole
-sign-off run are not done yet. The table below gives the targets against the
-measured results, each with the run that made it.
+the flow through placement are in place and run in CI. A first routed
+database and GDS (run S1, of an RTL one change older than the current one)
+went through a whole sign-off run, which failed structure, antenna,
+electrical, slack and rtl; the misses stand in `signoff/pending` and are
+described in [runs/signoff_first.rst](runs/signoff_first.rst). Scan chains
+are not stitched yet, and the kit-update ECO has not started. The table below
+gives the targets against the measured results, each with the run that made
+it.
 
 Runs are recorded in [runs/index.rst](runs/index.rst). P3 is the placement
 run of commit 1ad69f8, repeated with the same figures by the CI script (run
@@ -32,16 +37,16 @@ figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow | 135 MHz (7.407 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.181 ns, TNS 0 after placement | P3 |
-| Hold at fast | met, 0.05 ns uncertainty | -0.241 ns before the clock tree, at SRAM data inputs | P3 |
+| Core clock, setup at slow | 135 MHz (7.407 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.181 ns, TNS 0 after placement (P3); sign-off on the routed database -0.495 ns, TNS -5.61 ns on 20 endpoints (S1) | P3, S1 |
+| Hold at fast | met, 0.05 ns uncertainty | sign-off -0.002 ns at one SRAM address pin (S1); -0.241 ns before the clock tree (P3) | S1, P3 |
 | APB clock | 50 MHz, asynchronous | timed with clk in P3; crossings bounded to 7.407 ns | P3 |
-| Modes | `func`, and `shift` at 25 MHz | both constrained; early sign-off passes sdc, constrained and exceptions in both | C2 |
+| Modes | `func`, and `shift` at 25 MHz | both constrained; shift misses the presetn to pready path by 0.791 ns (S1) | C2, S1 |
 | Port budgets | pixel 2.6 ns, through bus 3.3 in and out, result 3.0, APB 8 | in the SDC through `at_mean_arrival`; slack not yet judged at sign-off | C2 |
 | Outline | 3:2, 52% starting utilization | core 2135.52 x 1421.28 um (1.503), 52.00%; die 2145.12 x 1428.84 um | P3 |
 | Edges | through bus west to east, same order and heights; pixel and APB north; result south | floorplan check passes | C2 |
 | Layers | Metal1 to TopMetal1 | floorplan check passes | C2 |
-| Static IR drop | 3% per rail | 0.47% (VSS), estimate with default activity, fed over all TopMetal1 straps | P3 |
-| Hold-fix cells | under 8% of cell area | not measured: no clock tree in the flow yet | none |
+| Static IR drop | 3% per rail | sign-off ir passed, fed over the 21 TopMetal1 pin shapes of each rail, not yet at the chip's TopMetal2 crossings | S1 |
+| Hold-fix cells | under 8% of cell area | 0.62% of cell area after routing (122 delay cells at the tree, 236 more at global route) | S1 |
 | Update time | within 2,500 cycles | 1,883 cycles at COLUMNS 12; 1,918 at 8 and 1,937 at 24 | B1 |
 | Size | about 32,000 cells | 32,496 logic cells at COLUMNS 12 (32,275 at the width choice) | P3, `runs/synth_width.rst` |
 | Kit update ECO | every target under the new kit, 4% of instances | not started | none |
