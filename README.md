@@ -45,7 +45,7 @@ figures.
 | Outline | 3:2, 52% starting utilization | core 2135.52 x 1421.28 um (1.503), 52.00%; die 2145.12 x 1428.84 um | P3 |
 | Edges | through bus west to east, same order and heights; pixel and APB north; result south | floorplan check passes | C2 |
 | Layers | Metal1 to TopMetal1 | floorplan check passes | C2 |
-| Static IR drop | 3% per rail | sign-off ir passed, fed over the 21 TopMetal1 pin shapes of each rail, not yet at the chip's TopMetal2 crossings | S1 |
+| Static IR drop | 3% per rail | 0.11% VDD, 0.10% VSS at sign-off, fed over the 21 TopMetal1 pin shapes of each rail, not yet at the chip's TopMetal2 crossings | S1 |
 | Hold-fix cells | under 8% of cell area | 0.62% of cell area after routing (122 delay cells at the tree, 236 more at global route) | S1 |
 | Update time | within 2,500 cycles | 1,883 cycles at COLUMNS 12; 1,918 at 8 and 1,937 at 24 | B1 |
 | Size | about 32,000 cells | 32,496 logic cells at COLUMNS 12 (32,275 at the width choice) | P3, `runs/synth_width.rst` |
