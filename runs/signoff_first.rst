@@ -39,8 +39,18 @@ Finish, 163 s           71,389 fill cells; hold cells 0.62% of cell area;
 
 The sign-off passed lock, design, size, placement, grid, crossings, equiv,
 parasitics, corners, bench, coverage, exceptions, clocks, constrained, sdc,
-routing, macros, gatesim, power, ir, mutants and lvs. The following lines are
-the tool's own, for the checks that failed::
+routing, macros, gatesim, power, ir, mutants, lvs and drc (2,532 s, no
+marker; the density rules were not checked). Its last line was::
+
+    SIGNOFF FAIL lbp_tracker (not signed off): 24 passed; failed: rtl,
+    structure, antenna, slack, electrical, record
+
+with the figures ``power_mw=57.491``, ``setup_slack_ns=-0.79106``,
+``hold_slack_ns=-0.002346``, ``die_area_um2=3.0657e+06``,
+``wire_length_um=2.7874e+06``. The record check failed because
+``runs/signoff.csv`` does not exist yet: figures are recorded once a whole run
+on the current RTL has been made. The following lines are the tool's own, for
+the other checks that failed::
 
     FAIL  structure    fail constant_output: 12 constant outputs ... prdata[28],
                        prdata[29], prdata[31], scan_out[0], scan_out[1] and 7 more
@@ -83,7 +93,6 @@ with a proof. The
 port-buffer failure is answered by the port buffers now in the clock-tree
 stage. Two nets remain over the antenna ratio after repair.
 
-The static IR drop passed with the grid fed over its 21 TopMetal1 pin shapes
-per rail, so it is not yet the figure at the chip's TopMetal2 crossings. DRC
-was still running when this record was written, with no marker in any of the
-rule groups that had finished.
+The static IR drop passed at 0.11% on VDD and 0.10% on VSS with the grid fed
+over its 21 TopMetal1 pin shapes per rail, so it is not yet the figure at the
+chip's TopMetal2 crossings.

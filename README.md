@@ -20,8 +20,8 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 The block is not signed off. The RTL, the reference model, the testbench and
 the flow through placement are in place and run in CI. A first routed
 database and GDS (run S1, of an RTL one change older than the current one)
-went through a whole sign-off run, which failed structure, antenna,
-electrical, slack and rtl; the misses stand in `signoff/pending` and are
+went through a whole sign-off run: 24 checks passed, DRC and LVS among them,
+and structure, antenna, electrical, slack, rtl and record failed; the misses stand in `signoff/pending` and are
 described in [runs/signoff_first.rst](runs/signoff_first.rst). Scan chains
 are not stitched yet, and the kit-update ECO has not started. The table below
 gives the targets against the measured results, each with the run that made
@@ -49,6 +49,7 @@ figures.
 | Hold-fix cells | under 8% of cell area | 0.62% of cell area after routing (122 delay cells at the tree, 236 more at global route) | S1 |
 | Update time | within 2,500 cycles | 1,883 cycles at COLUMNS 12; 1,918 at 8 and 1,937 at 24 | B1 |
 | Size | about 32,000 cells | 32,496 logic cells at COLUMNS 12 (32,275 at the width choice) | P3, `runs/synth_width.rst` |
+| Layout decks | DRC and LVS with no waiver | both pass on the routed database (DRC in 2,532 s, density rules not checked) | S1 |
 | Kit update ECO | every target under the new kit, 4% of instances | not started | none |
 
 ## Layout of the repository
