@@ -23,6 +23,7 @@ P2     bb79e4c  12       place   +0.112  0.000   -0.239  n/a       n/a    865,48
 C1     5b51905  12       place   +0.112  0.000   -0.239  n/a       n/a    865,482     this table
 P3     1ad69f8  12       place   +0.181  0.000   -0.241  n/a       n/a    871,948     ``place_publish.rst``
 C2     01e48d0  12       place   +0.181  0.000   -0.241  n/a       n/a    871,948     this table
+C3     461245a  12       place   +0.181  0.000   -0.241  n/a       n/a    871,948     this table
 S1     bb79e4c  12       route   -0.495  -5.61   -0.002  0         0      936,675     ``signoff_first.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
@@ -30,7 +31,8 @@ Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
 C1 passed its six steps in about 10 minutes, with netlist and placement
 figures equal to those of P2. C2 passed all eight steps (model, unit benches,
 four-state check, update bound, function with mutants and coverage, place,
-floorplan check, early sign-off) in about 14 minutes, with the figures of P3. Run P1 ran on the work tree of commit 736d390, with array and capture units
+floorplan check, early sign-off) in about 14 minutes, with the figures of P3,
+and C3 passed them again on the back-end scripts' commit in about 16 minutes. Run P1 ran on the work tree of commit 736d390, with array and capture units
 that were still being edited and were committed later, in 2d00188. Run S1 gives
 the sign-off's own figures on the routed database (extracted parasitics, each
 mode and corner in its own session); its DRC column is the router's count,
