@@ -9,8 +9,7 @@ LBP Target Tracker: Design Review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. Each finding below was
+The findings below are faults found in the plan before design work, each
 shown with a failing case. The table gives the fix taken into the
 specification and the test or run that covers it. The status column says
 whether that test has run on the current design, and with what outcome. The
@@ -65,7 +64,8 @@ from the runs recorded in the README.
      - serious
      - The core's ready level crosses back and its rise resends the whole
        bundle; the bundle register is held while a request is open and has no
-       reset; ``pready`` follows the synchronized reset (specification 6.3).
+       reset; ``pready`` is a register that rises on the first ``pclk`` edge
+       after the release of the synchronized reset (specification 6.3).
      - Bench runs ``core_reset`` (odd and even write counts, open handshake)
        and ``apb_reset`` (write in the first ``pclk`` cycle after release).
      - passes: ``core_reset``, ``apb_reset``

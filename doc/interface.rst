@@ -88,9 +88,11 @@ that is not in the map, and of a write to a read-only register. Such a write
 changes nothing. Bits [1:0] of ``paddr`` are ignored, and unused bits of a
 register read 0.
 
-While the register file is in reset, up to the release of its synchronized
-reset, ``pready`` is 0, and no transfer completes. The first access cycle
-after the release completes normally.
+While the register file is in reset, and up to the first ``pclk`` edge after
+the release of its synchronized reset, ``pready`` is 0 and no transfer
+completes. Every access cycle after that edge completes normally. ``pready``
+is driven by a register, so that in test mode no path leads from ``presetn``
+to ``pready`` without one.
 
 The following table gives the register map.
 

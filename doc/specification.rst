@@ -369,8 +369,8 @@ has no reset.
 After a core reset the sequencer clears all ten slots of every processor and
 holds its ready level low until the clear has finished, at least 75 cycles.
 No pixel beat is accepted and no result is presented while the core is in
-reset. While the register file is in reset, up to the release of its
-synchronized reset, ``pready`` is 0.
+reset. While the register file is in reset, and up to the first ``pclk`` edge
+after the release of its synchronized reset, ``pready`` is 0.
 
 6.3 Crossings
 -------------

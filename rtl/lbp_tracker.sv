@@ -134,6 +134,9 @@ module lbp_tracker #(
     logic [7:0]  patch_busy;
     logic [10:0] frame_width;
     logic [10:0] frame_height;
+    logic [10:0] move_high_x;
+    logic [10:0] move_high_y;
+    logic        move_size_ok;
     logic [10:0] initial_x;
     logic [10:0] initial_y;
     logic        position_init;
@@ -176,6 +179,9 @@ module lbp_tracker #(
         .patch_busy         (patch_busy),
         .frame_width        (frame_width),
         .frame_height       (frame_height),
+        .move_high_x        (move_high_x),
+        .move_high_y        (move_high_y),
+        .move_size_ok       (move_size_ok),
         .initial_x          (initial_x),
         .initial_y          (initial_y),
         .position_init      (position_init),
@@ -322,6 +328,9 @@ module lbp_tracker #(
         .rst_n          (core_rst_n),
         .frame_width    (frame_width),
         .frame_height   (frame_height),
+        .move_high_x    (move_high_x),
+        .move_high_y    (move_high_y),
+        .move_size_ok   (move_size_ok),
         .initial_x      (initial_x),
         .initial_y      (initial_y),
         .position_init  (position_init),

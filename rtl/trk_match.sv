@@ -8,6 +8,9 @@ module trk_match (
 
     input  logic [10:0] frame_width,
     input  logic [10:0] frame_height,
+    input  logic [10:0] move_high_x,
+    input  logic [10:0] move_high_y,
+    input  logic        move_size_ok,
     input  logic [10:0] initial_x,
     input  logic [10:0] initial_y,
     input  logic        position_init,
@@ -145,10 +148,8 @@ module trk_match (
         end
     end
 
-    function automatic logic [10:0] clamp(input logic [10:0] value, input logic [10:0] size);
-        logic [10:0] high;
+    function automatic logic [10:0] clamp(input logic [10:0] value, input logic [10:0] high);
         logic [10:0] result;
-        high = size - MARGIN;
         result = value;
         if (value < BORDER) begin
             result = BORDER;
@@ -159,15 +160,26 @@ module trk_match (
     endfunction
 
     // position_init arrives late in the cycle from the frame decision, so
-    // it selects between two finished clamps.
-    assign next_x = position_init ? clamp(initial_x, frame_width) : clamp(moved_x, frame_width);
-    assign next_y = position_init ? clamp(initial_y, frame_height) : clamp(moved_y, frame_height);
+    // it selects between finished clamps. frame_width and frame_height are
+    // the sizes of the bundle being decided. A publish never meets a
+    // decision (one_position_command), and its move is clamped by the
+    // limits of the applied sizes, width - 36 and height - 36, which the
+    // sequencer registers when it applies them (its rule move_limits).
+    logic [10:0] decided_x;
+    logic [10:0] decided_y;
+
+    assign decided_x = position_init ? clamp(initial_x, frame_width - MARGIN) :
+                                       clamp(position_x, frame_width - MARGIN);
+    assign decided_y = position_init ? clamp(initial_y, frame_height - MARGIN) :
+                                       clamp(position_y, frame_height - MARGIN);
+    assign next_x = publish ? clamp(moved_x, move_high_x) : decided_x;
+    assign next_y = publish ? clamp(moved_y, move_high_y) : decided_y;
 
     // With a width or height below 40 the range is empty and size - 36
     // may wrap, so the position is left as it was. Only a clamp by a
     // disabled bundle can meet this case.
     assign size_ok = frame_width >= SMALLEST && frame_height >= SMALLEST;
-    assign position_load = size_ok && (position_init || position_clamp || publish);
+    assign position_load = publish ? move_size_ok : size_ok && (position_init || position_clamp);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

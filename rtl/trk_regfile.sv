@@ -86,7 +86,16 @@ module trk_regfile (
     assign writable = index == CTRL || index == INIT_POS || index == FRAME_SIZE;
     assign write = psel && penable && pwrite && writable;
 
-    assign pready = presetn;
+    // pready comes from a register of its own, one pclk edge after the
+    // synchronized release. Taken straight from the reset, it would join
+    // presetn to pready through the test bypass with no register between.
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            pready <= 1'b0;
+        end else begin
+            pready <= 1'b1;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Configuration registers

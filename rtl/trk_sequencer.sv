@@ -35,6 +35,9 @@ module trk_sequencer (
 
     output logic [10:0]  frame_width,
     output logic [10:0]  frame_height,
+    output logic [10:0]  move_high_x,
+    output logic [10:0]  move_high_y,
+    output logic         move_size_ok,
     output logic [10:0]  initial_x,
     output logic [10:0]  initial_y,
     output logic         position_init,
@@ -51,6 +54,7 @@ module trk_sequencer (
 );
 
     localparam logic [10:0] SMALLEST   = 11'd40;
+    localparam logic [10:0] MARGIN     = 11'd36;
     localparam logic [3:0]  CENTRE     = 4'd4;
     localparam logic [2:0]  FLUSH_LAST = 3'd7;
 
@@ -123,7 +127,6 @@ module trk_sequencer (
     logic        region_ready;
 
     logic        request_open;
-    logic        bundle_view;
     logic        bundle_refused;
     logic        region_closing;
     logic        region_complete;
@@ -159,13 +162,14 @@ module trk_sequencer (
     assign abandoned = tracked && capture_open;
 
     // The match moves the position on the edge that ends the decision, so
-    // the two pulses are not registered, and it reads the bundle's sizes
-    // while a bundle can be decided on.
+    // the two pulses are not registered. For a decision it clamps by the
+    // sizes of the bundle being decided, and for a publish by limits
+    // registered when the sizes were applied, so that neither the phase
+    // decode nor a subtraction lies on the path of a move.
     assign position_init = acquisition;
     assign position_clamp = apply && !acquisition;
-    assign bundle_view = request_open && phase == IDLE;
-    assign frame_width = bundle_view ? bundle_width : width;
-    assign frame_height = bundle_view ? bundle_height : height;
+    assign frame_width = bundle_width;
+    assign frame_height = bundle_height;
     assign patch_step2 = step2;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -174,6 +178,9 @@ module trk_sequencer (
             enabled <= 1'b0;
             width <= '0;
             height <= '0;
+            move_high_x <= '0 - MARGIN;
+            move_high_y <= '0 - MARGIN;
+            move_size_ok <= 1'b0;
             step2 <= 1'b0;
             acquire <= 1'b0;
             refused <= 1'b0;
@@ -192,6 +199,9 @@ module trk_sequencer (
                 enabled <= bundle_enable;
                 width <= bundle_width;
                 height <= bundle_height;
+                move_high_x <= bundle_width - MARGIN;
+                move_high_y <= bundle_height - MARGIN;
+                move_size_ok <= bundle_width >= SMALLEST && bundle_height >= SMALLEST;
                 step2 <= bundle_step2;
                 acquire <= bundle_acquire;
             end
@@ -426,5 +436,11 @@ module trk_sequencer (
     winner_in_sad_phase : assert property (@(posedge clk)
         !winner_valid || (phase == SADS && patches_idle))
         else $error("winner_valid outside the SAD phase or with a processor busy");
+
+    // The move limits are those of the applied sizes in every cycle.
+    move_limits : assert property (@(posedge clk) disable iff (!rst_n)
+        move_high_x == width - MARGIN && move_high_y == height - MARGIN &&
+        move_size_ok == (width >= SMALLEST && height >= SMALLEST))
+        else $error("move limits %0d, %0d for applied sizes %0d, %0d", move_high_x, move_high_y, width, height);
 
 endmodule

@@ -32,6 +32,8 @@ module trk_match_tb;
     logic [33:0] res_data;
     logic        res_valid;
     logic        res_ready = 1'b0;
+    int          width = 0;
+    int          height = 0;
 
     // The clock stops at the end, so the run ends with an empty event queue
     // and the verdict stays the last line.
@@ -41,6 +43,16 @@ module trk_match_tb;
             clk = !clk;
         end
     end
+
+    // Move limits of the applied sizes, which the sequencer registers when
+    // it applies them: width - 36, height - 36 and both at least 40.
+    logic [10:0] move_high_x;
+    logic [10:0] move_high_y;
+    logic        move_size_ok;
+
+    assign move_high_x = 11'(width - 36);
+    assign move_high_y = 11'(height - 36);
+    assign move_size_ok = width >= 40 && height >= 40;
 
     trk_match dut (.*);
 
@@ -55,8 +67,6 @@ module trk_match_tb;
     // Expected state
     int          x_expected = 0;
     int          y_expected = 0;
-    int          width = 0;
-    int          height = 0;
     int          sad_expected = 0;
     logic [33:0] data_expected = '0;
     logic        valid_expected = 1'b0;

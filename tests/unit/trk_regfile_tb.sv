@@ -220,10 +220,18 @@ module trk_regfile_tb;
     // Checks at every falling pclk edge
     int pclk_edges = 0;
 
+    // pready is 0 in reset and rises on the first pclk edge after the
+    // release of the synchronized reset.
+    logic ready_expected = 1'b0;
+
+    always @(posedge pclk or negedge presetn) begin
+        ready_expected <= presetn;
+    end
+
     always @(negedge pclk) begin
         pclk_edges++;
         if (pclk_edges > 2) begin
-            check(pready === presetn, "pready differs from the synchronized reset");
+            check(pready === ready_expected, "pready is not the synchronized reset delayed by one pclk edge");
             if (!(psel && penable)) begin
                 check(prdata === 32'd0 && pslverr === 1'b0, "prdata or pslverr outside an access cycle");
             end else if (pwrite) begin

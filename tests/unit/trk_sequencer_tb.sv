@@ -79,6 +79,9 @@ module trk_sequencer_tb;
     logic         patch_step2;
     logic         patch_busy_bit = 1'b0;
     logic [10:0]  frame_width;
+    logic [10:0]  move_high_x;
+    logic [10:0]  move_high_y;
+    logic         move_size_ok;
     logic [10:0]  frame_height;
     logic [10:0]  initial_x;
     logic [10:0]  initial_y;
@@ -162,6 +165,9 @@ module trk_sequencer_tb;
         .patch_busy         ({8{patch_busy_bit}}),
         .frame_width        (frame_width),
         .frame_height       (frame_height),
+        .move_high_x        (move_high_x),
+        .move_high_y        (move_high_y),
+        .move_size_ok       (move_size_ok),
         .initial_x          (initial_x),
         .initial_y          (initial_y),
         .position_init      (position_init),
@@ -182,6 +188,9 @@ module trk_sequencer_tb;
         .rst_n          (core_rst_n),
         .frame_width    (frame_width),
         .frame_height   (frame_height),
+        .move_high_x    (move_high_x),
+        .move_high_y    (move_high_y),
+        .move_size_ok   (move_size_ok),
         .initial_x      (initial_x),
         .initial_y      (initial_y),
         .position_init  (position_init),
