@@ -36,7 +36,9 @@ check_macros
 # placement would leave them anywhere along the bus. They are set out
 # here beside the array instead, in the rows of the band, bit i in the
 # row at the height of its pins, so that every bit runs straight across
-# on Metal5. The flops stay FIRM from here on.
+# on Metal5. A gap of one flop width is left after each, because packed
+# flop against flop the band's tiles reached 95% density. The flops stay
+# FIRM from here on.
 proc bus_pin_y {inst terminal} {
     set net [[$inst findITerm $terminal] getNet]
     foreach bterm [$net getBTerms] {
@@ -73,7 +75,7 @@ proc place_stage {flops terminal edge_x direction} {
             set next($index) $edge_x
         }
         set x [expr {$direction > 0 ? $next($index) : $next($index) - $width}]
-        set next($index) [expr {$direction > 0 ? $x + $width : $x}]
+        set next($index) [expr {$direction > 0 ? $x + 2 * $width : $x - $width}]
         $inst setOrient [$row getOrient]
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
         $inst setPlacementStatus FIRM
@@ -132,6 +134,15 @@ puts [format "Stage 2       %8.2f to %8.2f um" [expr {$east_x - $width_2}] $east
 # left to the placer.
 global_placement -density 0.65 -timing_driven -routability_driven
 elapsed "global placement"
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+# Nine chains stitched by the flops' global placement, ahead of repair,
+# which then buffers the long hops like any other net.
+source [file join $flow_dir scan_stitch.tcl]
+elapsed "scan stitching"
 
 # ------------------------------------------------------------------
 # Repair and detailed placement
@@ -197,6 +208,8 @@ foreach net {VDD VSS} {
 
 write_db  $build/4_place.odb
 write_def $build/4_place.def
+# The scan shift simulation reads the stitched netlist
+write_verilog $build/4_place.v
 estimate_parasitics -placement -spef_file $build/4_place.spef
 elapsed "written"
 

@@ -48,22 +48,37 @@ proc scan_stitch::location {inst} {
     return [list $x $y]
 }
 
-# Chains of one domain: strips of equal count from west to east, each
-# going north on its west half and back south on its east half, so
-# that every chain starts and ends near the scan pins on the south edge.
+# Chains of one domain: strips of equal count from west to east, each cut
+# into an even number of columns about 30 um wide, also of equal count.
+# A chain goes north in its first column, south in the next and so on,
+# so that it starts and ends at the south edge, where the scan pins are,
+# and each step is short.
 proc scan_stitch::order {flops count} {
     set placed [lmap inst $flops {list $inst {*}[location $inst]}]
     set placed [lsort -integer -index 1 $placed]
     set total  [llength $placed]
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
     set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last  [expr {($chain + 1) * $total / $count - 1}]
         set strip [lrange $placed $first $last]
-        set half  [expr {[llength $strip] / 2}]
-        set west  [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-        set east  [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-        set order [lmap entry [concat $west $east] {lindex $entry 0}]
+        set size  [llength $strip]
+        set width [expr {([lindex $strip end 1] - [lindex $strip 0 1]) / double($dbu)}]
+        set columns [expr {max(2, 2 * int(round($width / 60.0)))}]
+        set columns [expr {min($columns, 2 * ($size / 2))}]
+        set order {}
+        for {set column 0} {$column < $columns} {incr column} {
+            set from  [expr {$column * $size / $columns}]
+            set to    [expr {($column + 1) * $size / $columns - 1}]
+            set slice [lrange $strip $from $to]
+            if {$column % 2 == 0} {
+                set slice [lsort -integer -index 2 $slice]
+            } else {
+                set slice [lsort -integer -decreasing -index 2 $slice]
+            }
+            lappend order {*}[lmap entry $slice {lindex $entry 0}]
+        }
 
         # No chain may end on a synchronizer's first stage
         set end [expr {[llength $order] - 1}]

@@ -323,6 +323,37 @@ def clock_root(iterm, seen=0):
     return clock_root(clock[0], seen + 1) if clock else None
 
 
+# Cells that may stand between two scan flops: buffers, inverters,
+# delay cells and lockup latches, each with one data input
+PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|dlhq|dllrq)")
+FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[\d+\\?\])?_reg$")
+
+
+# What drives a pin through pass-through cells: a port name, a scan flop,
+# or None for anything else
+def scan_source(iterm):
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        source = driver(net)
+        if source is None:
+            return None
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_sdf") and source.getMTerm().getName() == "Q":
+            return inst
+        if not PASS_THROUGH.match(master):
+            return None
+        inputs = [i for i in inst.getITerms()
+                  if i.isInputSignal() and i.getMTerm().getName() in ("A", "D")]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return None
+
+
 def check_scan(report, block, require):
     flops = [inst for inst in block.getInsts()
              if inst.getMaster().getName().startswith("sg13g2_sdf")]
@@ -331,54 +362,73 @@ def check_scan(report, block, require):
     report.check("scan flops", bool(flops) and not plain_flops,
                  f"{len(flops)} scan flops, {len(plain_flops)} flip-flops without scan")
 
-    # A chain runs from scan_in[k] through SCD and Q of each flop, and
-    # through any buffer or lockup latch between them, to scan_out[k].
-    chains = []
-    for bterm in block.getBTerms():
-        match = re.fullmatch(r"scan_in\[(\d+)\]", bterm.getName())
-        if not match or bterm.getNet() is None:
-            continue
-        net, members, seen = bterm.getNet(), [], set()
-        while net is not None and net.getId() not in seen:
-            seen.add(net.getId())
-            step = None
-            for iterm in net.getITerms():
-                name = iterm.getMTerm().getName()
-                inst = iterm.getInst()
-                if inst in members:
-                    continue
-                if name == "SCD":
-                    members.append(inst)
-                    step = inst.findITerm("Q").getNet()
-                    break
-                outputs = [o for o in inst.getITerms() if o.isOutputSignal()]
-                if iterm.isInputSignal() and len(outputs) == 1 and not inst.getMaster().isBlock() \
-                        and len([i for i in inst.getITerms() if i.isInputSignal()]) <= 2:
-                    step = outputs[0].getNet()
-            ends = {b.getName() for b in net.getBTerms()} if net is not None else set()
-            if f"scan_out[{match.group(1)}]" in ends or step is None:
-                break
-            net = step
-        if members:
-            domains = {clock_root(inst.findITerm("CLK")) for inst in members}
-            chains.append((int(match.group(1)), members, domains))
-
-    if not chains:
+    # Each flop's SCD is traced back to the flop or scan_in port before it.
+    # A flop whose SCD comes from its own Q is a chain of one, as the
+    # floorplan leaves them before stitching.
+    following = {}
+    unstitched = 0
+    broken = []
+    for inst in flops:
+        source = scan_source(inst.findITerm("SCD"))
+        if not isinstance(source, str) and source is not None and source.getName() == inst.getName():
+            unstitched += 1
+        elif source is None:
+            broken.append(inst.getName())
+        else:
+            key = source if isinstance(source, str) else source.getName()
+            if key in following:
+                broken.append(inst.getName())
+            following[key] = inst
+    if unstitched == len(flops):
         report.note("scan chains", "not stitched yet")
         report.check("scan chains stitched", not require, "required" if require else "not required")
         return
+
+    # Ends: what drives each scan_out port
+    ends = {}
+    for bterm in block.getBTerms():
+        match = re.fullmatch(r"scan_out\[(\d+)\]", bterm.getName())
+        if match and bterm.getNet() is not None:
+            source = driver(bterm.getNet())
+            if source is not None:
+                ends[int(match.group(1))] = scan_source(source.getInst().findITerm("A")) \
+                    if PASS_THROUGH.match(source.getInst().getMaster().getName()) else source.getInst()
+    chains = []
+    chained = set()
+    for index in range(sum(CHAINS.values())):
+        members = []
+        inst = following.get(f"scan_in[{index}]")
+        while inst is not None and inst.getName() not in chained:
+            members.append(inst)
+            chained.add(inst.getName())
+            inst = following.get(inst.getName())
+        domains = {clock_root(member.findITerm("CLK")) for member in members}
+        end = ends.get(index)
+        closed = bool(members) and end is not None and not isinstance(end, str) \
+            and end.getName() == members[-1].getName()
+        chains.append((index, members, domains, closed))
+
     counts = {clock: 0 for clock in CHAINS}
     mixed = []
-    for index, members, domains in chains:
+    for index, members, domains, _ in chains:
         if len(domains) == 1 and next(iter(domains)) in counts:
             counts[next(iter(domains))] += 1
         else:
             mixed.append(index)
-    chained = sum(len(members) for _, members, _ in chains)
-    report.check("scan chain count", len(chains) == sum(CHAINS.values()),
-                 f"{len(chains)} chains, {chained} of {len(flops)} flops")
+    open_ends = [index for index, _, _, closed in chains if not closed]
+    report.check("scan chain ends", not open_ends and not broken,
+                 f"chains not reaching their scan_out: {open_ends}, flops with a foreign SCD: {broken[:5]}")
+    report.check("scan chain count", len(chained) == len(flops),
+                 f"{len(chains)} chains, {len(chained)} of {len(flops)} flops")
     report.check("scan chain clocks", counts == CHAINS and not mixed,
                  f"{counts}, mixed or unknown: {mixed}")
+    clk_lengths = [len(members) for _, members, domains, _ in chains if domains == {"clk"}]
+    report.check("scan chain balance", bool(clk_lengths) and max(clk_lengths) - min(clk_lengths) <= 1,
+                 f"clk chains of {min(clk_lengths, default=0)} to {max(clk_lengths, default=0)} flops")
+    last = [members[-1].getName() for _, members, _, _ in chains
+            if members and FIRST_STAGE.search(members[-1].getName())]
+    report.check("scan chain last flops", not last,
+                 f"ending on a synchronizer's first stage: {last}")
 
 
 def check_centre_density(report, block, um, require):

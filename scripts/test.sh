@@ -57,7 +57,7 @@ step function     signoff_step build/signoff/function --only lock,design,bench,m
 # ------------------------------------------------------------------
 
 step place        make place THREADS="$threads"
-step floorplan    "$python" scripts/check_floorplan.py build/lbp_tracker/4_place.odb
+step floorplan    "$python" scripts/check_floorplan.py build/lbp_tracker/4_place.odb --require-chains
 step early        signoff_step build/signoff/early --early build/lbp_tracker/4_place.odb
 
 echo "$passed passed, $failed failed"
