@@ -32,7 +32,7 @@ $(BUILD)/stamp/pdn: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/pdn.tcl
 
 $(BUILD)/stamp/place: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/place.tcl flow/sta_report.tcl $(SDC)
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/sta_report.tcl $(SDC)
 
 # ------------------------------------------------------------------
 # Flow stages
@@ -75,7 +75,7 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamp/place
 ROUTE_THREADS  ?= 8
 ROUTE_END_ITER ?=
 
-.PHONY: cts route finish gds
+.PHONY: cts route finish gds signoff
 
 $(BUILD)/stamp/cts: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/cts.tcl flow/hold_cells.tcl \
@@ -84,6 +84,10 @@ $(BUILD)/stamp/cts: FORCE
 $(BUILD)/stamp/route: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/route.tcl flow/hold_cells.tcl $(SDC) \
 	    ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
+
+$(BUILD)/stamp/route_repair: FORCE
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/route_repair.tcl flow/route_eco.tcl \
+	    flow/extract.tcl flow/hold_cells.tcl $(SDC) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 $(BUILD)/stamp/finish: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
@@ -101,9 +105,14 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/stamp/cts
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log > /dev/null
 	test -f $@
 
-$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(BUILD)/stamp/route
+$(BUILD)/6_detail.odb: $(BUILD)/5_cts.odb $(BUILD)/stamp/route
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) openroad -exit -no_init -threads $(THREADS) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log > /dev/null
+	test -f $@
+
+$(BUILD)/6_route.odb: $(BUILD)/6_detail.odb $(BUILD)/stamp/route_repair
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) openroad -exit -no_init -threads $(THREADS) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/6_route_repair.log > /dev/null
 	test -f $@
 
 # final.def and final.v are written with final.odb
@@ -129,3 +138,21 @@ model-test:
 
 test:
 	scripts/test.sh
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The whole sign-off run on the routed database, then the project's own
+# checks of what the command does not measure. Every step runs, and the
+# target fails if any of them failed.
+
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN) || status=1; \
+	tests/scan/run.sh $(BUILD)/final.v || status=1; \
+	$(PYTHON) scripts/hold_share.py $(BUILD)/final.odb || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/4_place.odb --require-chains || status=1; \
+	tests/xprop/run.sh || status=1; \
+	scripts/update_bound.sh || status=1; \
+	exit $$status

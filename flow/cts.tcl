@@ -29,7 +29,9 @@ proc microns {value} {
 
 # Every port that switches must meet a buffer rather than logic, and the
 # placed database has none, so the ports are buffered ahead of the tree.
-# buffer_ports leaves the clocks and the inputs under case analysis.
+# buffer_ports leaves the clocks and the inputs under case analysis, and
+# puts each buffer at its port. Moved beside the through-bus stages
+# instead, the 354 bus buffers overflowed global routing in the band.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 detailed_placement
 elapsed "port buffers"

@@ -40,7 +40,8 @@ proc from_port {net} {
 # constraints' half-period budget leaves them no recovery slack: the
 # functional mode bounds them by a max delay that ignores clock latency,
 # and in shift the period is 40 ns. The cells are named hold_delay_N.
-# Returns how many were placed.
+# parasitics is the estimate_parasitics option, or empty where the
+# parasitics come from a SPEF. Returns how many were placed.
 proc place_hold_delays {corners parasitics} {
     set block [ord::get_db_block]
     set cell_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -71,7 +72,9 @@ proc place_hold_delays {corners parasitics} {
             puts "Delay cell $name in front of $pin_name ($corner)"
             incr placed
         }
-        estimate_parasitics $parasitics
+        if {$parasitics ne ""} {
+            estimate_parasitics $parasitics
+        }
     }
     return $placed
 }

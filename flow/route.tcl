@@ -34,14 +34,12 @@ proc report_slack {label} {
 # gaps of 0.26 um between them. Global routing counts those gaps as
 # capacity that detailed routing cannot use, and the routes across the
 # macros then short to the supply pins. Metal4 is blocked over every
-# SRAM until detailed routing is done.
+# SRAM until route_repair.tcl has finished routing.
 set metal4 [[[ord::get_db] getTech] findLayer Metal4]
-set sram_blockages {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend sram_blockages [odb::dbObstruction_create $block $metal4 \
-                                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 }
 
@@ -147,53 +145,13 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
 detailed_route {*}$route_args
 elapsed "detailed route"
 
-# Up to three more rounds where the routed wires break the antenna rules
-set rounds 0
-while {[check_antennas -report_file $reports/6_route_antennas.txt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    connect_supplies
-    detailed_route {*}$route_args
-    incr rounds
-    elapsed "antenna round $rounds"
-}
+set_figure route_markers [detailed_route_num_drvs]
+puts "Router markers: [detailed_route_num_drvs]"
 set_thread_count $threads
 
-# ------------------------------------------------------------------
-# Results
-# ------------------------------------------------------------------
-
-# The router's own count is the figure. Its last report gives the kinds.
-proc count_markers {file} {
-    set markers [dict create]
-    if {![file exists $file]} {
-        return $markers
-    }
-    set handle [open $file]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {violation type: *(.*)$} $line -> type]} {
-            dict incr markers [string trim $type]
-        }
-    }
-    close $handle
-    return $markers
-}
-
-set total   [detailed_route_num_drvs]
-set markers [count_markers $reports/6_route_drc.rpt]
-set listed  [tcl::mathop::+ 0 {*}[dict values $markers]]
-puts "Router markers: $total"
-dict for {type count} $markers {
-    puts [format "  %-40s %6d" $type $count]
-}
-if {$listed != $total} {
-    puts "Warning: the router counts $total markers, its report lists $listed"
-}
-set_figure route_markers $total
-
-foreach blockage $sram_blockages {
-    odb::dbObstruction_destroy $blockage
-}
+# The Metal4 blockages over the SRAMs stay for the repair's rerouting,
+# which route_repair.tcl runs in a session of its own.
 check_placement -verbose
 connect_supplies
-write_db $build/6_route.odb
+write_db $build/6_detail.odb
 elapsed "written"

@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------
+# route_eco.tcl    Timing repair on the routed database
+# ------------------------------------------------------------------
+
+# Master and place of every instance, to find what a repair changed
+proc placement_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+
+# Extracted parasitics at both corners, from the flow's nominal rules.
+# Extraction in this session would rewrite the routed wires, which the
+# router then refuses (DRT-1010), so it runs on a saved copy elsewhere.
+proc read_extracted {odb spef corners} {
+    global flow_dir threads
+    write_db $odb
+    set ::env(ODB)  $odb
+    set ::env(SPEF) $spef
+    exec openroad -exit -no_init -threads $threads [file join $flow_dir extract.tcl] \
+        >@ stdout 2>@ stderr
+    unset ::env(ODB) ::env(SPEF)
+    file delete $odb
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Repairs setup in the functional mode and hold with the test controls
+# free, on extracted parasitics, then reroutes what the repair touched.
+# The caller has loaded the repair constraints. Returns the number of
+# instances added or changed.
+proc repair_routed_timing {odb spef corners route_args} {
+    # The resizer's own estimates must match the routed database before
+    # the SPEF replaces them, or it stops with EST-0104.
+    estimate_parasitics -global_routing
+    read_extracted $odb $spef $corners
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts [format "Routed, func  setup slow WNS %.3f TNS %.3f, hold fast WNS %.3f, hold slow WNS %.3f" \
+              [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+              [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+
+    # Routed detours load some SRAM outputs and drive some SRAM inputs
+    # past their pins' limits (64 fF, 0.595 ns at slow). Sign-off's slow
+    # corner has 12 % more capacitance than the flow's nominal rules.
+    set before [placement_state]
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 15
+    repair_timing -setup -setup_margin 0.05 -max_utilization 70
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin 0.05 -max_utilization 70
+    place_hold_delays $corners ""
+    detailed_placement
+
+    # Wires of every net on a new, resized or moved instance go, so that
+    # the router connects them afresh.
+    set block   [ord::get_db_block]
+    set changed 0
+    set nets    [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "Routed repair: $changed instances added or changed, [dict size $nets] nets rerouted"
+    if {$changed > 0} {
+        detailed_route {*}$route_args
+    }
+    return $changed
+}
