@@ -778,12 +778,12 @@ COLUMNS  Update, cycles   Margin to 2,500
 12.3 Outline
 ------------
 
-The core holds the synthesized cells (709,265 um2 by Liberty, before scan) and
-the macros (869,110 um2) at 52% utilization, so its area is 3,035,172 um2.
-At 3:2 that gives a core of 2135.52 x 1421.28 um on the row and site grid,
-inside a die of 2145.12 x 1428.84 um (3.065 mm2). Scan replacement raises the
-starting utilization to 56.1%. These figures are from run P3 and move with
-the netlist.
+The core holds the synthesized cells (710,346 um2 by Liberty, before scan) and
+the macros (869,110 um2) at 52% utilization, so its area is 3,037,219 um2.
+At 3:2 that gives a core of 2136.96 x 1421.28 um on the row and site grid,
+inside a die of 2146.56 x 1428.84 um (3.067 mm2). Scan replacement raises the
+starting utilization to 56.1%. These figures are from the netlist of the RTL
+freeze (run S2), and the die is frozen at that size.
 
 Each macro column is one SRAM wide, 702.83 um, flush with its core edge, which
 leaves a centre column of 729.9 um between them. The SRAMs carry halos of

@@ -18,6 +18,8 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+# Frozen with the RTL
+DIE_UM = (2146.56, 1428.84)
 HALO_X_UM = 20.0
 HALO_Y_UM = 40.0
 TOP_LAYER = "TopMetal1"
@@ -97,6 +99,10 @@ def check_outline(report, block, um):
                      f"{area:.0f} um2")
     aspect = core.dx() / core.dy()
     report.check("core aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.3f}")
+    die = block.getDieArea()
+    size = (die.dx() / um, die.dy() / um)
+    report.check("die as frozen", all(abs(a - b) < 0.005 for a, b in zip(size, DIE_UM)),
+                 f"{size[0]:.2f} x {size[1]:.2f} um against {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um")
 
 
 def find_srams(block):
