@@ -125,6 +125,38 @@ puts [format "Stage 1       %8.2f to %8.2f um" $west_x [expr {$west_x + $width_1
 puts [format "Stage 2       %8.2f to %8.2f um" [expr {$east_x - $width_2}] $east_x]
 
 # ------------------------------------------------------------------
+# Macro column keep-outs
+# ------------------------------------------------------------------
+
+# Each SRAM's pins face its partner across a channel, so logic that the
+# placer puts in the band between the second and third SRAM of a column,
+# or at the column's ends, reaches its pins only over a macro. In the
+# first layout with scan chains that crowded Metal4 to TopMetal1 there,
+# and the router stalled at about 400 markers. Soft blockages keep global
+# placement out of those strips; buffers may still be legalized there.
+proc column_keepout {lx ly ux uy} {
+    global block dbu
+    set blockage [odb::dbBlockage_create $block [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+                      [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
+    $blockage setSoft
+    puts [format "Keep-out      %8.2f %8.2f to %8.2f %8.2f um" $lx $ly $ux $uy]
+}
+
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $value}] \
+    core_box_lx core_box_ly core_box_ux core_box_uy
+foreach {top upper lower bottom} {patch0 patch1 patch2 patch3 patch4 patch5 patch6 patch7} {
+    lassign [box_of [dict get $srams $top]] lx - ux top_uy
+    lassign [box_of [dict get $srams $upper]] - upper_ly
+    lassign [box_of [dict get $srams $lower]] - - - lower_uy
+    lassign [box_of [dict get $srams $bottom]] - bottom_ly
+    set lx [expr {max($core_box_lx, $lx - 20.0)}]
+    set ux [expr {min($core_box_ux, $ux + 20.0)}]
+    column_keepout $lx $top_uy $ux $core_box_uy
+    column_keepout $lx $lower_uy $ux $upper_ly
+    column_keepout $lx $core_box_ly $ux $bottom_ly
+}
+
+# ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
 
