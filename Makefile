@@ -75,7 +75,7 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamp/place
 ROUTE_THREADS  ?= 8
 ROUTE_END_ITER ?=
 
-.PHONY: cts route finish gds signoff
+.PHONY: cts route finish gds views signoff
 
 $(BUILD)/stamp/cts: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/cts.tcl flow/hold_cells.tcl \
@@ -127,6 +127,23 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stamp/gds
 	test -f $@
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+$(BUILD)/stamp/views: FORCE
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/extract.tcl flow/views.tcl \
+	    flow/views_corner.tcl $(SDC)
+
+views: $(BUILD)/views/$(DESIGN).lef
+
+# The SPEF, both netlists, the SDC and a Liberty model for each corner
+# are written with the abstract into $(BUILD)/views.
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/final.odb $(BUILD)/stamp/views
+	mkdir -p $(BUILD)/logs
+	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/logs/9_views.log > /dev/null
+	test -f $@
+
+# ------------------------------------------------------------------
 # Model and tests
 # ------------------------------------------------------------------
 
@@ -147,7 +164,7 @@ test:
 # checks of what the command does not measure. Every step runs, and the
 # target fails if any of them failed.
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN) || status=1; \
 	tests/scan/run.sh $(BUILD)/final.v || status=1; \
