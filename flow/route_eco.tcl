@@ -33,12 +33,14 @@ proc read_extracted {odb spef corners} {
 # The caller has loaded the repair constraints. Returns the number of
 # instances added or changed.
 proc repair_routed_timing {odb spef corners route_args} {
-    # The resizer's own estimates must match the routed database before
-    # the SPEF replaces them, or it stops with EST-0104.
-    estimate_parasitics -global_routing
+    # The resizer needs estimates of its own before the SPEF replaces
+    # them, or it stops with EST-0104. Taken from global routes, they
+    # stopped repair_design with RSZ-0074 on a net whose guides no longer
+    # reached both pins, so new nets are estimated from placement.
+    estimate_parasitics -placement
     read_extracted $odb $spef $corners
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    puts [format "Routed, func  setup slow WNS %.3f TNS %.3f, hold fast WNS %.3f, hold slow WNS %.3f" \
+    puts [format "Routed, repair SDC  setup slow WNS %.3f TNS %.3f, hold fast WNS %.3f, hold slow WNS %.3f" \
               [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
               [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 
