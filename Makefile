@@ -89,6 +89,10 @@ $(BUILD)/stamp/route_repair: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/route_repair.tcl flow/route_eco.tcl \
 	    flow/extract.tcl flow/hold_cells.tcl $(SDC) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER)
 
+$(BUILD)/stamp/eco: FORCE
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/eco.tcl flow/route_eco.tcl flow/extract.tcl \
+	    $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
+
 $(BUILD)/stamp/finish: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
 
@@ -115,8 +119,14 @@ $(BUILD)/6_route.odb: $(BUILD)/6_detail.odb $(BUILD)/stamp/route_repair
 	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) openroad -exit -no_init -threads $(THREADS) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/6_route_repair.log > /dev/null
 	test -f $@
 
+# The last fixes on the routed database, as an ECO of their own
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(BUILD)/stamp/eco
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_eco.log > /dev/null
+	test -f $@
+
 # final.def and final.v are written with final.odb
-$(BUILD)/final.odb: $(BUILD)/6_route.odb $(BUILD)/stamp/finish
+$(BUILD)/final.odb: $(BUILD)/6_eco.odb $(BUILD)/stamp/finish
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/7_finish.log > /dev/null
 	test -f $@

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir .. scripts clock_report.tcl]
 
 set ::clock_tree_built 1
-load_design $build/6_route.odb $sdc_func
+load_design $build/6_eco.odb $sdc_func
 set_layers_and_rc
 set_propagated_clock [all_clocks]
 
@@ -41,8 +41,8 @@ foreach net {VDD VSS} {
 set antenna_nets [check_antennas -report_file $reports/final_antennas.txt]
 puts "Antenna violations: $antenna_nets nets"
 
-# Hold cells of both repairs: repair_timing names its own holdN, the
-# delay cells placed after it are hold_delay_N.
+# Hold cells: repair_timing names its own holdN, the delay cells placed
+# after it are hold_delay_N, and those of the ECO eco_hold_N.
 set dbu        [$block getDbUnitsPerMicron]
 set fills      0
 set cell_area  0.0
@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold(_delay_)?[0-9]+$} [$inst getName]]} {
+    if {[regexp {^(hold(_delay_)?|eco_hold_)[0-9]+$} [$inst getName]]} {
         dict incr hold_kinds [$master getName]
         set hold_area [expr {$hold_area + $area}]
     }

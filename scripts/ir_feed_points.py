@@ -59,7 +59,8 @@ def block_straps(die_width, die_height):
     for index, net in enumerate(STRAP_NETS):
         x = core[0] + offset + index * pitch / 2
         straps[net] = []
-        while x + width / 2 <= core[2] + 1e-6:
+        # pdngen keeps a strap whose centre lies on the core's edge
+        while x <= core[2] + 1e-6:
             straps[net].append(round(x, 2))
             x += pitch
     return straps, core

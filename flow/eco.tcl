@@ -1,0 +1,247 @@
+# ------------------------------------------------------------------
+# eco.tcl    Last hold, slew and load fixes on the routed block
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir route_eco.tcl]
+
+set ::clock_tree_built 1
+load_design $build/6_route.odb $sdc_func
+set_layers_and_rc
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_sdc $sdc_repair
+set_propagated_clock [all_clocks]
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $build/reports
+set start   [clock seconds]
+set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)}]
+
+proc elapsed {step} {
+    puts [format "%-24s %6d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+# Sign-off reads the flow's nominal extraction with 12% more capacitance
+# at slow and 12% less at fast. The routed repair of run S4 left misses
+# of up to 5% on SRAM pin limits there, and hold misses of 23 ps and 7 ps
+# on endpoints that read +27 ps and +32 ps here, so the fixes below are
+# judged with margins that cover that spread.
+set hold_margin     0.035
+set slew_share      0.85
+set load_share      0.85
+set delay_master    [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set buffer_master   [[ord::get_db] findMaster sg13g2_buf_4]
+
+estimate_parasitics -placement
+read_extracted $build/6_eco_extract.odb $build/6_eco_extract.spef $flow_corners
+elapsed "extracted"
+set before [placement_state]
+
+# ------------------------------------------------------------------
+# Cell insertion
+# ------------------------------------------------------------------
+
+set added 0
+
+# A new cell between a net and the given loads, at the given place
+proc insert_cell {master name net iterms x y} {
+    global block
+    set cell [odb::dbInst_create $block $master $name]
+    set load [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $load
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $load
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr ::added
+    return $cell
+}
+
+proc free_name {prefix} {
+    global block
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+        incr index
+    }
+    return ${prefix}_$index
+}
+
+# A place just off an SRAM pin, outside the macro on the pin's edge
+proc beside_pin {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    set box [[$iterm getInst] getBBox]
+    set step [expr {round(2.0 * $::dbu)}]
+    if {abs($y - [$box yMax]) < abs($y - [$box yMin])} {
+        set y [expr {[$box yMax] + $step}]
+    } else {
+        set y [expr {[$box yMin] - $step}]
+    }
+    return [list $x $y]
+}
+
+# ------------------------------------------------------------------
+# Hold and removal
+# ------------------------------------------------------------------
+
+# Endpoints within the margin at fast, with the test controls free so
+# that shift paths and the reset bypass count
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin   [get_property $path endpoint]
+    set name  [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {[string first / $name] < 0} {
+        continue
+    }
+    set reset [string match */RESET_B $name]
+    lappend hold_pins [list $name $slack $reset]
+}
+puts "Hold endpoints within margin at fast: [llength $hold_pins]"
+foreach entry $hold_pins {
+    lassign $entry name slack reset
+    set setup [get_property [get_pins $name] slack_max]
+    if {!$reset && $setup < 1.0} {
+        puts [format "  %-60s hold %.3f, setup %.3f: left" $name $slack $setup]
+        continue
+    }
+    puts [format "  %-60s hold %.3f, setup %.3f: delay cell" $name $slack $setup]
+    if {!$dry_run} {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        insert_cell $delay_master [free_name eco_hold] [$iterm getNet] [list $iterm] \
+            {*}[[$iterm getInst] getLocation]
+    }
+}
+elapsed "hold"
+
+# ------------------------------------------------------------------
+# SRAM pin limits
+# ------------------------------------------------------------------
+
+# Slew into each SRAM input and load on each SRAM output at slow. An
+# input over the share of its limit gets a buffer of its own beside the
+# pin, and so does an output, which then drives that buffer alone. The
+# kit's SRAM views give every data and address input a 0.5952 ns limit
+# and every output 64 fF.
+set slew_limit 0.5952
+set load_limit 0.064
+if {!$dry_run} {
+    estimate_parasitics -placement
+    read_spef -corner slow $build/6_eco_extract.spef
+    read_spef -corner fast $build/6_eco_extract.spef
+}
+set_max_capacitance [expr {$load_share * $load_limit}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -corner slow
+set loaded {}
+foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {^(\S+/\S*DOUT\[\d+\])\s+\S+\s+(\S+)} $line -> name value]} {
+        lappend loaded $name $value
+    }
+}
+
+set pin_fixes {}
+dict for {role inst} [find_srams] {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$iterm getNet] eq "NULL" || [$mterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]
+            || [$mterm getName] in {A_CLK B_CLK}} {
+            continue
+        }
+        set slew [get_property [get_pins $inst_name/[$mterm getName]] slew_max]
+        if {$slew > $slew_share * $slew_limit} {
+            lappend pin_fixes $iterm
+            puts [format "  %-60s slew %.3f ns: buffer" $inst_name/[$mterm getName] $slew]
+        }
+    }
+}
+foreach {name value} $loaded {
+    lappend pin_fixes [sta::sta_to_db_pin [get_pins $name]]
+    puts [format "  %-60s load %.1f fF: buffer" $name [expr {1000 * $value}]]
+}
+
+if {!$dry_run} {
+    foreach iterm $pin_fixes {
+        set net   [$iterm getNet]
+        set loads [list $iterm]
+        if {[$iterm isOutputSignal]} {
+            set loads [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
+        }
+        insert_cell $buffer_master [free_name eco_pin] $net $loads {*}[beside_pin $iterm]
+    }
+}
+elapsed "SRAM pins"
+
+if {$dry_run} {
+    puts "ECO_DRY_RUN is set: nothing changed"
+    exit
+}
+
+# ------------------------------------------------------------------
+# Placement and routing of the changes
+# ------------------------------------------------------------------
+
+# Only the new cells move: the rest stays locked while they are
+# legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set nets [dict create]
+dict for {name state} [placement_state] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "ECO: $added cells added, [dict size $nets] nets rerouted"
+elapsed "placed"
+
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set_thread_count $route_threads
+set route_args [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas -report_file $reports/6_eco_antennas.txt] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    connect_supplies
+    detailed_route {*}$route_args
+    incr rounds
+}
+set_thread_count $threads
+set markers [detailed_route_num_drvs]
+puts "Router markers after the ECO: $markers"
+set_figure eco_cells $added
+set_figure route_markers $markers
+elapsed "routed"
+
+check_placement -verbose
+connect_supplies
+write_db $build/6_eco.odb
+elapsed "written"
