@@ -112,9 +112,13 @@ foreach entry $hold_pins {
     }
     puts [format "  %-60s hold %.3f, setup %.3f: delay cell" $name $slack $setup]
     if {!$dry_run} {
+        # Incremental global routing left a new net without guides when
+        # the cell was legalized into its load's routing cell, so the
+        # cell starts two cells' width away.
         set iterm [sta::sta_to_db_pin [get_pins $name]]
+        lassign [[$iterm getInst] getLocation] x y
         insert_cell $delay_master [free_name eco_hold] [$iterm getNet] [list $iterm] \
-            {*}[[$iterm getInst] getLocation]
+            [expr {$x + round(15.0 * $dbu)}] $y
     }
 }
 elapsed "hold"
@@ -235,6 +239,28 @@ while {[check_antennas -report_file $reports/6_eco_antennas.txt] && $rounds < 3}
     incr rounds
 }
 set_thread_count $threads
+
+# Every net that the ECO touched must be routed
+set unrouted {}
+foreach inst [$block getInsts] {
+    if {![string match eco_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted $name
+    }
+}
+if {[llength $unrouted]} {
+    error "ECO nets left without wires: $unrouted"
+}
 set markers [detailed_route_num_drvs]
 puts "Router markers after the ECO: $markers"
 set_figure eco_cells $added
