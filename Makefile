@@ -75,7 +75,7 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamp/place
 ROUTE_THREADS  ?= 8
 ROUTE_END_ITER ?=
 
-.PHONY: cts route finish gds views signoff
+.PHONY: cts route finish gds views picture signoff
 
 $(BUILD)/stamp/cts: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/cts.tcl flow/hold_cells.tcl \
@@ -152,6 +152,12 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/final.odb $(BUILD)/stamp/views
 	mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/logs/9_views.log > /dev/null
 	test -f $@
+
+# The README's picture: the routed layout, 600 pixels wide in 32 colours
+picture: $(BUILD)/final.odb
+	ODB=$(BUILD)/final.odb PNG=$(BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -gui -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/reports/final.png -resize 600x -colors 32 -strip PNG8:runs/layout.png
 
 # ------------------------------------------------------------------
 # Model and tests

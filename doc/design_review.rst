@@ -115,7 +115,7 @@ from the runs recorded in the README.
        (specification 8).
      - Floorplan check in CI: guide-region density after global placement
        under 70%.
-     - open: no guide regions; densest 100 um tile of the centre column 94.6% (run P3)
+     - open: no guide regions; densest 100 um tile of the centre column 83.7% (run S3, with a gap after each through-bus flop and the macro columns' strips kept free)
    * - R10
      - An SRAM clock 0.4 ns early left hold fixes on about 774 SRAM inputs
        that the kit update would multiply beyond the ECO allowance.
@@ -124,7 +124,7 @@ from the runs recorded in the README.
        0.8 ns ahead of their registers at slow (specification 10).
      - Hold reports on the SRAM inputs before repair, hold-fix cells by kind,
        and an ECO dry run's ``cells_added``.
-     - partly: SRAM clocks 0.56 to 0.76 ns early at slow, hold cells 0.62% of cell area, sign-off hold -0.002 ns at one SRAM address pin (run S1)
+     - partly: SRAM clocks 0.58 to 0.79 ns early at slow, hold cells 1.12% of cell area, sign-off hold +0.015 ns at fast (run S6); no ECO dry run yet
 
 2. Second Review
 ================
@@ -170,3 +170,27 @@ They were settled in the specification before the RTL was written.
        over 550 ns (specification 6.2, 6.3).
      - Bench run ``core_reset`` (one-cycle ``rst_n`` pulse).
      - passes: ``core_reset``
+
+3. Surviving Mutants
+====================
+
+The sign-off's mutant runs kill every mutant but two of the control group
+(18 of 20), and both survivors remove a reset that no output can observe. No
+test can kill them, so they stand as equivalent mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Mutant
+     - Reason it cannot change an output
+   * - ``u_sequencer.acquire`` never reset
+     - ``acquire`` is read only through ``bundle_acquire != acquire`` in the
+       acquisition term, which is qualified by ``enabled``. ``enabled`` is
+       reset, and the bundle application that sets it also loads
+       ``acquire``, so its reset value is overwritten before it is first read.
+   * - ``u_array.group_select`` never reset
+     - While ``row_select`` is 0 after reset, nothing is drained. The selected
+       word and ``drain_end`` are ANDed with ``row_select``, ``group_valid``
+       follows ``draining``, and a capture loads both selects before the
+       next drain. A stray ``group_select`` bit only reloads ``FIRST_GROUP``.

@@ -13,17 +13,15 @@ LBP Target Tracker: Integration Notes
 flat on Metal1 to TopMetal1 and holds ten SRAM macros of the kit. TopMetal2 is
 left entirely to the chip. The block has one supply pair, ``VDD`` at 1.20 V
 nominal and ``VSS``, and two asynchronous clocks, ``clk`` at 135 MHz and
-``pclk`` at 50 MHz. Every figure below was taken from the layout of run S1
+``pclk`` at 50 MHz. Every figure below was taken from the layout of run S6
 unless stated otherwise.
 
 2. Outline and Pins
 ===================
 
-The die of run S1 measures 2145.60 x 1428.84 um. The core lies 4.80 um inside
-the west and east edges and 3.78 um inside the north and south edges, and the
-origin is the die's lower left corner. Section 12.3 of the specification
-derives 2145.12 um from the netlist of run P3, so the width moves with the
-netlist in whole sites.
+The die measures 2146.56 x 1428.84 um and is frozen with the RTL. The core
+lies 4.80 um inside the west and east edges and 3.78 um inside the north and
+south edges, and the origin is the die's lower left corner.
 
 Every signal pin sits on the die edge. The following table lists the pin
 groups. North and south pins are Metal4 shapes of 0.20 x 1.00 um at a pitch of
@@ -56,7 +54,7 @@ their positions.
 Net     Straps  Centre x, um                y, um
 ======  ======  ==========================  ==============
 VDD     21      75.36 + 100.8 k, k = 0..20  3.56-1425.28
-VSS     21      24.96 + 100.8 k, k = 0..20  3.15-1425.69
+VSS     22      24.96 + 100.8 k, k = 0..21  3.15-1425.69
 ======  ======  ==========================  ==============
 
 3.2 Feed from the chip
@@ -79,21 +77,28 @@ Pitch of each net                     150 um
 VSS strap from the VDD strap          75 um north
 First VDD strap                       y = 37.5 um
 Chip straps over the block            10 VDD, 9 VSS
-Feed points                           210 on VDD, 189 on VSS
+Feed points                           210 on VDD, 198 on VSS
 ====================================  ===========================
 
 The points stand in ``power.sources`` of ``signoff/lbp_tracker.toml`` and are
 written by ``scripts/ir_feed_points.py`` from the strap settings of
-``flow/pdn.tcl``. They must be written again when the chip grid or the outline
-changes, for example with ``scripts/ir_feed_points.py --pitch 120 --die 2145.60
-1428.84 --write signoff/lbp_tracker.toml``. The script keeps every crossing
-whose chip strap lies wholly inside the core.
+``flow/pdn.tcl``. They must be written again when the chip grid changes, for
+example with ``scripts/ir_feed_points.py --pitch 120 --write
+signoff/lbp_tracker.toml``. The script keeps every crossing whose chip strap
+lies wholly inside the core.
 
 4. Static IR Drop
 =================
 
-The static drop was measured with the sign-off IR check by the probe on the
-layout of run S1, at the power of the sign-off workload (57.5 mW at the
+The sign-off IR check of run S6, fed at the 210 VDD and 198 VSS crossings of
+section 3.2, gave a worst drop of 2.06 mV (0.17%) on VDD, at the west edge in
+the through-bus band (11.0, 718.2 um), and 1.19 mV (0.10%) on VSS, at
+``u_through.out_data[7]_reg`` (1409.7, 646.7 um), at the power of the
+sign-off workload. The band holds no Metal5 strap, and both worst
+points lie in it.
+
+The dependence on the chip's pitch was measured earlier, by the same check on
+the layout of run S1, at the power of its workload (57.5 mW at the
 typical corner, 1.20 V and 25 C). Each feed point was an ideal source of
 4 x 4 um on the block strap, so the resistance of the chip's own straps and
 of the TopVia2 arrays is not included and belongs to the chip's budget. The
@@ -189,7 +194,7 @@ neighbours abut the band or meet it with straight wires.
 
 The block uses every layer from Metal1 to TopMetal1 over its whole outline,
 and the chip must not route on them over the block. TopMetal2 is free for
-the chip, for its supply straps and its own signals. No wire of run S1 lies
+the chip, for its supply straps and its own signals. No wire of run S6 lies
 on TopMetal2, and the kit's SRAMs hold no shape on TopVia2 or TopMetal2, so
 TopMetal2 fill over the block is left to the chip.
 
@@ -211,27 +216,76 @@ Port                Dir  Function
 ``scan_out[8]``     out  chain 8, on ``pclk``
 ==================  ===  ====================================================
 
-Note that in the layout of run S1 the chains are not yet connected to the
-ports. ``scan_out[8:0]`` are tied low and ``scan_in[8:0]`` drive nothing, so
-the chain lengths will be given with the views of section 10.
+Chains 0 to 7 hold 1,048 flops each and chain 8 holds 252. Each chain runs
+from its ``scan_in`` pin on the south edge up and down columns about 30 um
+wide of its own strip of the core and back to its ``scan_out`` pin, and none
+ends on a synchronizer's first stage. Data passes without inversion.
+``tests/scan/run.sh`` shifts a pattern through every chain of the routed
+netlist.
 
 10. Views
 =========
 
-The block will be handed over with the views of the following table. None
-of them has been written yet.
+The views are written by ``flow/views.tcl`` (``make views``) from the routed
+database into ``build/lbp_tracker/views``. The parasitics are extracted again
+from that database, and each Liberty model is written in an openroad session
+that has loaded its own corner alone. The following table lists the views.
 
-=================================  ====================================  ============================
-View                               Content                               State
-=================================  ====================================  ============================
-LEF                                outline, pins, obstructions to        to be written by the flow
-                                   TopMetal1
-Liberty, slow_1p08V_125C           timing and power at each corner       to be written by the flow
-Liberty, typ_1p20V_25C
-Liberty, fast_1p32V_m40C
-SPEF                               extracted parasitics of the layout    to be written by the flow
-SDC                                modes func and shift                  to be written by the flow
-GDS                                layout, with the kit's SRAMs          to be written by the flow
-Netlist                            Verilog, with and without supply      to be written by the flow
-                                   pins
-=================================  ====================================  ============================
+=================================  ===================================================
+File                               Content
+=================================  ===================================================
+lbp_tracker.lef                    outline, 530 signal pins, VDD and VSS as their
+                                   TopMetal1 straps, obstructions on Metal1 to TopMetal1
+lbp_tracker_slow_1p08V_125C.lib    timing model and leakage at slow
+lbp_tracker_typ_1p20V_25C.lib      timing model and leakage at typical
+lbp_tracker_fast_1p32V_m40C.lib    timing model and leakage at fast
+lbp_tracker.spef                   extracted parasitics of the layout
+lbp_tracker.sdc                    mode func, as written by the timing tool
+lbp_tracker.v, lbp_tracker_pg.v    netlist without and with supply pins, no fill
+=================================  ===================================================
+
+The GDS is written by the gds stage. The SDC of the mode shift is the
+project's own ``constraints/lbp_tracker_shift.sdc``, and no timing model of
+that mode is written.
+
+10.1 Abstract
+-------------
+
+Every layer from Metal1 to TopMetal1 is obstructed over the whole outline, as
+section 8 requires, except around the pins. Each pin is cut out of the
+obstruction on its own layer with that layer's minimum spacing around it
+(0.21 um on Metal4 and Metal5, 1.64 um on TopMetal1), so that the edge pins
+can be reached and TopVia2 can be placed on the supply straps. The abstract
+holds nothing on TopVia2 or TopMetal2.
+
+10.2 Timing models
+------------------
+
+The models are written from the func SDC with its driving cells removed,
+because the chip drives the ports itself. They hold bare delays. The derates
+and clock uncertainty of section 5 are not in the arcs and must be applied by
+the chip's constraints. Clock latency is given at ``clk`` and ``pclk`` as
+clock tree paths, so the chip's tree can balance the block. The area is that
+of the outline, and the leakage is the block's total at the corner. Note that
+the kit's SRAM models for the fast corner are characterized at -55 C, while
+the standard cells are at -40 C. Compared with the netlist and SPEF in the
+timing tool, the slow model's ``res_valid`` clock-to-output read 58 ps
+optimistic on an earlier layout, and the cause was not found.
+
+In the mode func ``scan_en`` and ``test_mode`` are held at 0, so they and
+``scan_in`` have no arcs. ``rst_n`` and ``presetn`` have setup arcs only.
+``paddr[1:0]``, ``pwdata[15:11]`` and ``pwdata[31:27]`` are unread, and
+``prdata[28]``, ``prdata[29]`` and ``prdata[31]`` are constant.
+
+The following table gives figures of the models of run S6, read at an output
+load of 20 fF.
+
+==============================  ==============  ==============  ==============
+Figure                          fast            typ             slow
+==============================  ==============  ==============  ==============
+clk latency, max, ns            1.470           2.120           3.229
+clk to output, ns               1.439 to 2.120  2.086 to 3.112  3.224 to 4.858
+pclk latency, max, ns           0.262           0.374           0.563
+pclk to output, ns              0.576 to 0.783  0.848 to 1.170  1.324 to 1.831
+Leakage, uW                     31.6            13.8            63.2
+==============================  ==============  ==============  ==============

@@ -25,6 +25,12 @@ P3     1ad69f8  12       place   +0.181  0.000   -0.241  n/a       n/a    871,94
 C2     01e48d0  12       place   +0.181  0.000   -0.241  n/a       n/a    871,948     this table
 C3     461245a  12       place   +0.181  0.000   -0.241  n/a       n/a    871,948     this table
 S1     bb79e4c  12       route   -0.495  -5.61   -0.002  0         0      936,675     ``signoff_first.rst``
+S2     dd53d73  12       route   -0.259  -0.895  -0.162  0         229    936,971     ``route_keepout.rst``
+S3     678e4ec  12       route   +0.633  0.000   +0.001  0         0      946,748     ``signoff_freeze.rst``
+S4     2d1207a  12       route   +0.682  0.000   +0.027  0         0      948,100     ``signoff_freeze.rst``
+S5     c949094  12       eco     +0.682  0.000   +0.039  0         0      948,249     ``signoff_freeze.rst``
+S6     41c5cf8  12       eco     +0.405  0.000   +0.015  0         0      948,249     ``signoff_freeze.rst``
+C4     41c5cf8  12       place   +0.049  0.000   -0.240  n/a       n/a    865,986     this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -32,9 +38,14 @@ C1 passed its six steps in about 10 minutes, with netlist and placement
 figures equal to those of P2. C2 passed all eight steps (model, unit benches,
 four-state check, update bound, function with mutants and coverage, place,
 floorplan check, early sign-off) in about 14 minutes, with the figures of P3,
-and C3 passed them again on the back-end scripts' commit in about 16 minutes. Run P1 ran on the work tree of commit 736d390, with array and capture units
+and C3 passed them again on the back-end scripts' commit in about 16 minutes.
+C4 passed nine steps, the scan shift simulation among them, on commit 41c5cf8
+in 18.5 minutes, with the placement figures of S3 to S6. Run P1 ran on the work tree of commit 736d390, with array and capture units
 that were still being edited and were committed later, in 2d00188. Run S1 gives
 the sign-off's own figures on the routed database (extracted parasitics, each
 mode and corner in its own session); its DRC column is the router's count,
-and its cell area is the flow's figure after fill cells were left out. The
+and its cell area is the flow's figure after fill cells were left out. Run
+S2 stopped in detailed routing, so its row gives global-route figures before
+repair and the router's markers in its eleventh pass. Rows S3 to S5 give the
+flow's own extraction after routing, and S6 the sign-off's figures again. The
 synthesis runs that set ``COLUMNS`` are recorded in ``synth_width.rst``.
