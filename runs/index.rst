@@ -31,6 +31,7 @@ S4     2d1207a  12       route   +0.682  0.000   +0.027  0         0      948,10
 S5     c949094  12       eco     +0.682  0.000   +0.039  0         0      948,249     ``signoff_freeze.rst``
 S6     41c5cf8  12       eco     +0.405  0.000   +0.015  0         0      948,249     ``signoff_freeze.rst``
 C4     41c5cf8  12       place   +0.049  0.000   -0.240  n/a       n/a    865,986     this table
+C5     e47b41c  12       place   +0.049  0.000   -0.240  n/a       n/a    865,986     this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -40,7 +41,8 @@ four-state check, update bound, function with mutants and coverage, place,
 floorplan check, early sign-off) in about 14 minutes, with the figures of P3,
 and C3 passed them again on the back-end scripts' commit in about 16 minutes.
 C4 passed nine steps, the scan shift simulation among them, on commit 41c5cf8
-in 18.5 minutes, with the placement figures of S3 to S6. Run P1 ran on the work tree of commit 736d390, with array and capture units
+in 18.5 minutes, with the placement figures of S3 to S6, and C5 passed them
+again on the sign-off records' commit e47b41c in 12.5 minutes. Run P1 ran on the work tree of commit 736d390, with array and capture units
 that were still being edited and were committed later, in 2d00188. Run S1 gives
 the sign-off's own figures on the routed database (extracted parasitics, each
 mode and corner in its own session); its DRC column is the router's count,
