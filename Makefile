@@ -31,6 +31,10 @@ $(BUILD)/stamp/floorplan: FORCE
 $(BUILD)/stamp/pdn: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/pdn.tcl
 
+$(BUILD)/stamp/global_place: FORCE
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/global_place.tcl flow/sram_registers.tcl \
+	    flow/tie_share.tcl $(SDC)
+
 $(BUILD)/stamp/place: FORCE
 	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/sta_report.tcl $(SDC)
 
@@ -63,7 +67,12 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamp/pdn
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/3_pdn.log > /dev/null
 	test -f $@
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamp/place
+$(BUILD)/4_global.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamp/global_place
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/4_global.log > /dev/null
+	test -f $@
+
+$(BUILD)/4_place.odb: $(BUILD)/4_global.odb $(BUILD)/stamp/place
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log > /dev/null
 	test -f $@
@@ -180,12 +189,19 @@ test:
 # checks of what the command does not measure. Every step runs, and the
 # target fails if any of them failed.
 
+SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
 signoff: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN) || status=1; \
 	tests/scan/run.sh $(BUILD)/final.v || status=1; \
 	$(PYTHON) scripts/hold_share.py $(BUILD)/final.odb || status=1; \
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/4_place.odb --require-chains || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/4_place.odb --require-chains --require-density || status=1; \
+	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef LIBS="$(SLOW_LIBS)" SDC=constraints/$(DESIGN)_func.sdc \
+	    openroad -exit -no_init -threads $(THREADS) scripts/sram_pins.tcl || status=1; \
 	tests/xprop/run.sh || status=1; \
 	scripts/update_bound.sh || status=1; \
 	exit $$status
+include flow/kit.mk

@@ -70,8 +70,8 @@ proc load_design {odb sdc_file} {
 
 # TopMetal2 belongs to the chip, so the block stops at TopMetal1.
 proc set_layers_and_rc {} {
-    global platform_dir
-    source $platform_dir/setRC.tcl
+    global rc_script
+    source $rc_script
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 }
 

@@ -31,3 +31,21 @@ foreach corner $corner_names {
         $sram_dir/lib/${sram_1p}_$macro_suffix($corner).lib \
         $sram_dir/lib/${sram_2p}_$macro_suffix($corner).lib]
 }
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+set rc_script       $platform_dir/setRC.tcl
+set rcx_rules       $platform_dir/rcx_patterns.rules
+
+# The late kit update, built by make kit, takes the place of the cell
+# Liberty, the placement and routing RC and the extraction rules in the
+# sessions that set KIT. The frozen database is built without it.
+if {[info exists ::env(KIT)] && $::env(KIT) ne ""} {
+    foreach corner $corner_names {
+        set cell_lib($corner) $::env(KIT)/lib/[file tail $cell_lib($corner)]
+    }
+    set rc_script   $::env(KIT)/setRC.tcl
+    set rcx_rules   $::env(KIT)/rcx_patterns.rules
+}

@@ -8,5 +8,5 @@ source [file join [file dirname [info script]] config.tcl]
 
 read_db $::env(ODB)
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $::env(SPEF)

@@ -93,7 +93,7 @@ elapsed "written"
 # it comes after the database and the DEF are written. The flow's rules
 # are nominal, and both corners read the one SPEF.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
 elapsed "extraction"
 

@@ -45,6 +45,7 @@ step model        "$python" -m pytest -q tests/test_model.py
 step unit         tests/unit/run.sh
 step xprop        tests/xprop/run.sh
 step bound        scripts/update_bound.sh
+step kit          tests/kit/run.sh build/test/kit
 
 # ------------------------------------------------------------------
 # Function: lock, design, bench, mutants and coverage
@@ -57,7 +58,7 @@ step function     signoff_step build/signoff/function --only lock,design,bench,m
 # ------------------------------------------------------------------
 
 step place        make place THREADS="$threads"
-step floorplan    "$python" scripts/check_floorplan.py build/lbp_tracker/4_place.odb --require-chains
+step floorplan    "$python" scripts/check_floorplan.py build/lbp_tracker/4_place.odb --require-chains --require-density
 step scan         tests/scan/run.sh build/lbp_tracker/4_place.v
 step early        signoff_step build/signoff/early --early build/lbp_tracker/4_place.odb
 
