@@ -149,14 +149,18 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stamp/gds
 # Hand-off views
 # ------------------------------------------------------------------
 
+VIEW_SCRIPTS := flow/config.tcl flow/common.tcl flow/extract.tcl flow/views.tcl flow/views_corner.tcl \
+                flow/views_sdc.tcl flow/views_slews.tcl scripts/check_views.py scripts/port_timing.tcl $(SDC)
+
 $(BUILD)/stamp/views: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/extract.tcl flow/views.tcl \
-	    flow/views_corner.tcl $(SDC)
+	@scripts/stamp.sh $@ $(VIEW_SCRIPTS)
 
 views: $(BUILD)/views/$(DESIGN).lef
 
-# The SPEF, both netlists, the SDC and a Liberty model for each corner
-# are written with the abstract into $(BUILD)/views.
+# A SPEF for each extraction corner, both netlists, an SDC for each mode
+# and a Liberty model for each mode and corner are written with the
+# abstract into $(BUILD)/views, and the models' port timing is checked
+# against the full timing of the database.
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/final.odb $(BUILD)/stamp/views
 	mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/logs/9_views.log > /dev/null
@@ -167,6 +171,56 @@ picture: $(BUILD)/final.odb
 	ODB=$(BUILD)/final.odb PNG=$(BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -gui -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	convert $(BUILD)/reports/final.png -resize 600x -colors 32 -strip PNG8:runs/layout.png
+
+# ------------------------------------------------------------------
+# Kit-update ECO
+# ------------------------------------------------------------------
+
+# The late kit update is built from the installed kit (flow/kit.mk), and
+# the ECO runs on a copy of the frozen routed database in a folder of its
+# own. The frozen RTL and flow scripts are not patched: eco/ would hold
+# any change to them as a patch, and holds none.
+
+include flow/kit.mk
+
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_ENV   := DESIGN=$(DESIGN) BUILD=$(ECO_BUILD) COLUMNS=$(COLUMNS) THREADS=$(THREADS) KIT=$(KIT)
+
+.PHONY: eco eco-views
+
+$(ECO_BUILD)/stamp/kit_eco: FORCE
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/kit_eco.tcl flow/route_eco.tcl flow/hold_cells.tcl \
+	    flow/extract.tcl $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
+
+$(ECO_BUILD)/stamp/finish: FORCE
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
+
+$(ECO_BUILD)/stamp/gds: FORCE
+	@scripts/stamp.sh $@ flow/gds.py
+
+$(ECO_BUILD)/6_eco.odb: $(BUILD)/final.odb $(KIT)/banned_cells.txt $(ECO_BUILD)/stamp/kit_eco
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_ENV) FROZEN=$(BUILD)/final.odb ROUTE_THREADS=$(ROUTE_THREADS) \
+	    openroad -exit -no_init -threads $(THREADS) flow/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_kit_eco.log > /dev/null
+	test -f $@
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/6_eco.odb $(ECO_BUILD)/stamp/finish
+	$(ECO_ENV) openroad -exit -no_init -threads $(THREADS) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/7_finish.log > /dev/null
+	test -f $@
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BUILD)/stamp/gds
+	$(ECO_ENV) klayout -b -r flow/gds.py 2>&1 | tee $(ECO_BUILD)/logs/8_gds.log > /dev/null
+	test -f $@
+
+$(ECO_BUILD)/stamp/views: FORCE
+	@scripts/stamp.sh $@ $(VIEW_SCRIPTS)
+
+$(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_BUILD)/final.odb $(ECO_BUILD)/stamp/views
+	$(ECO_ENV) openroad -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(ECO_BUILD)/logs/9_views.log > /dev/null
+	test -f $@
+
+eco: $(ECO_BUILD)/final.gds
+eco-views: $(ECO_BUILD)/views/$(DESIGN).lef
 
 # ------------------------------------------------------------------
 # Model and tests
@@ -193,15 +247,31 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-signoff: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef
+SIGNOFF_CORES ?= 7
+
+# Both sign-off runs go side by side, each on its own share of the cores,
+# while the project's own checks run.
+signoff: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/final.gds $(ECO_BUILD)/views/$(DESIGN).lef
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN) || status=1; \
-	tests/scan/run.sh $(BUILD)/final.v || status=1; \
-	$(PYTHON) scripts/hold_share.py $(BUILD)/final.odb || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN) \
+	    > $(BUILD)/logs/signoff.log 2>&1 & frozen=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN)_eco \
+	    > $(ECO_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
+	for build in $(BUILD) $(ECO_BUILD); do \
+	    echo "Own checks of $$build"; \
+	    tests/scan/run.sh $$build/final.v || status=1; \
+	    $(PYTHON) scripts/hold_share.py $$build/final.odb || status=1; \
+	    ODB=$$build/final.odb SPEF=$$build/final.spef LIBS="$(SLOW_LIBS)" SDC=constraints/$(DESIGN)_func.sdc \
+	        openroad -exit -no_init -threads 2 scripts/sram_pins.tcl || status=1; \
+	done; \
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/4_place.odb --require-chains --require-density || status=1; \
-	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef LIBS="$(SLOW_LIBS)" SDC=constraints/$(DESIGN)_func.sdc \
-	    openroad -exit -no_init -threads $(THREADS) scripts/sram_pins.tcl || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(ECO_BUILD)/final.odb --require-chains || status=1; \
+	openroad -python -exit scripts/eco_changes.py $(BUILD)/final.odb $(ECO_BUILD)/final.odb \
+	    --banned $(KIT)/banned_cells.txt --report $(ECO_BUILD)/reports/eco_changes.txt || status=1; \
 	tests/xprop/run.sh || status=1; \
 	scripts/update_bound.sh || status=1; \
+	wait $$frozen || status=1; \
+	tail -1 $(BUILD)/logs/signoff.log; \
+	wait $$eco || status=1; \
+	tail -1 $(ECO_BUILD)/logs/signoff.log; \
 	exit $$status
-include flow/kit.mk

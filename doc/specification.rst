@@ -695,6 +695,17 @@ SRAM's pin edge. Two SRAMs face each channel. The through-bus pins lie in a band
 at mid-height of the west and east edges, bit i at the same height on both, and
 the band crosses each macro column between the second and third SRAM on Metal5.
 
+After global placement, every register on an SRAM pin is set just outside the
+macro's halo at its pin, or at the mean of its pins where it serves several,
+together with any buffer between them. An address multiplexer that serves
+only SRAM pins is set there too. Each SRAM output thus drives one register
+over at most about 100 um, and each input is driven from that distance. The
+limits that this keeps are 80% of the kit's SRAM pin limits at the slow
+corner: 51.2 fF of load on an output and 0.476 ns of slew on an input.
+Constant pins within a 25 um tile share one tie cell, up to the fanout limit
+of 8. Soft blockages keep global placement out of the through-bus stage
+strips, whose flops leave a flop's width free after each.
+
 9. Power Grid
 =============
 
@@ -791,3 +802,61 @@ leaves a centre column of 729.9 um between them. The SRAMs carry halos of
 channel of 276.4 um for the processors' logic. The through-bus band is
 148.7 um high for 177 bits, one bit on every second Metal5 track, inside a gap
 of 160.7 um between the second and third SRAM of each column.
+
+13. Kit Update
+==============
+
+13.1 Update
+-----------
+
+The late kit update is made at build time from the installed kit by
+``scripts/kit_update.py`` (``make kit``) and held by
+``scripts/check_kit_update.py`` to exactly the changes below. The frozen
+database is built and signed off without it. Only the ECO database uses it.
+
+The banned cells are found in the kit's Liberty by function. A buffer or an
+inverter is a cell with one input and one output whose function is the input
+or its complement. Drive 1 is the kit's ``_1`` suffix. A delay cell is a
+buffer of the ``dlygate`` family, whose delay is 2.3 to 7.3 times that of
+``sg13g2_buf_1`` at every corner, against at most 1.31 times for any other
+buffer. The following table lists the cells that the rule finds, the same at
+every corner.
+
+==========================  ========  =======================
+Cell                        Kind      Replaced by
+==========================  ========  =======================
+``sg13g2_dlygate4sd1_1``    delay     ``sg13g2_buf_2``
+``sg13g2_dlygate4sd2_1``    delay     ``sg13g2_buf_2``
+``sg13g2_dlygate4sd3_1``    delay     ``sg13g2_buf_2``
+``sg13g2_buf_1``            buffer    ``sg13g2_buf_2``
+``sg13g2_inv_1``            inverter  ``sg13g2_inv_2``
+==========================  ========  =======================
+
+The wire capacitance of Metal1 to TopMetal1 rises by 10%. In the placement
+and routing RC this is each layer's capacitance per micron and the two
+``set_wire_rc`` values. In the extraction rules it is every coupling and
+fringe term of the tables of those six layers. Resistance, vias and TopMetal2
+are unchanged.
+
+13.2 ECO changes
+----------------
+
+The ECO starts from the frozen routed database and keeps its outline, pins,
+ports, macro placement and logic. Each banned instance takes its replacement
+master in place. Hold repair then restores the delay that a delay cell gave,
+with allowed buffers.
+
+Changes are counted against the frozen database's placed standard-cell
+instances, fill cells aside; ties and antenna diodes count. An instance is
+added or removed when its name is in one database only, resized when its
+master differs, and moved when its location or orientation differs. A banned
+cell, or a run of banned cells joined output to input, is replaced when in
+the ECO database every load that it drove is reached from the same driver
+through its own resized instances and new instances only, with the same
+number of inverters on each path, one buffer for each buffer and at least one
+buffer for each delay cell, and when those instances drive nothing else. Such
+instances count as replacements, moved or not. Every other added, removed,
+resized or moved instance is a change, and at most 4% of the frozen
+database's counted instances may be changes. ``scripts/eco_changes.py``
+counts them and fails above the limit, on any banned cell left, and on any
+moved macro or changed pin.

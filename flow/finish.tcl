@@ -42,7 +42,8 @@ set antenna_nets [check_antennas -report_file $reports/final_antennas.txt]
 puts "Antenna violations: $antenna_nets nets"
 
 # Hold cells: repair_timing names its own holdN, the delay cells placed
-# after it are hold_delay_N, and those of the ECO eco_hold_N.
+# after it are hold_delay_N, those of the ECO eco_hold_N, and the reset
+# pin buffers of the kit-update ECO eco_kit_hold_N.
 set dbu        [$block getDbUnitsPerMicron]
 set fills      0
 set cell_area  0.0
@@ -59,7 +60,7 @@ foreach inst [$block getInsts] {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^(hold(_delay_)?|eco_hold_)[0-9]+$} [$inst getName]]} {
+    if {[regexp {^(hold(_delay_)?|eco_hold_|eco_kit_hold_)[0-9]+$} [$inst getName]]} {
         dict incr hold_kinds [$master getName]
         set hold_area [expr {$hold_area + $area}]
     }

@@ -24,8 +24,9 @@ $(KIT)/banned_cells.txt: $(KIT)/stamp
 	rm -rf $(KIT)/next
 	$(PYTHON) scripts/kit_update.py $(KIT)/next
 	$(PYTHON) scripts/check_kit_update.py $(KIT)/next
-	mkdir -p $(KIT)/lib
+	mkdir -p $(KIT)/lib $(KIT)/banned
 	mv $(KIT)/next/lib/*.lib $(KIT)/lib/
+	mv $(KIT)/next/banned/*.lib $(KIT)/banned/
 	mv $(KIT)/next/setRC.tcl $(KIT)/next/rcx_patterns.rules $(KIT)/
 	mv $(KIT)/next/banned_cells.txt $@
 	rm -rf $(KIT)/next

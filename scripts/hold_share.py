@@ -18,7 +18,7 @@ LIMIT = 0.08
 
 # repair_timing names its hold buffers holdN, the flow's own delay cells
 # in front of pins are hold_delay_N, and those of the ECO eco_hold_N.
-HOLD_NAME = re.compile(r"^(hold(_delay_)?|eco_hold_)\d+$")
+HOLD_NAME = re.compile(r"^(hold(_delay_)?|eco_hold_|eco_kit_hold_)\d+$")
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 
 

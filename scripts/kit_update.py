@@ -498,6 +498,7 @@ def main():
     # Liberty
     listing = None
     liberty = {}
+    banned_liberty = {}
     for corner in CORNERS:
         path = liberty_path(corner)
         text = read_text(path)
@@ -514,6 +515,15 @@ def main():
         name = os.path.basename(path)
         liberty[name] = f"/* {header(name, args.factor)} */\n" + remove_cells(text, library, banned)
 
+        # The banned cells alone, under a library name of their own, so that
+        # the frozen netlist can still be read beside the updated Liberty
+        others = {cell.name() for cell in library.children("cell")} - set(banned)
+        alone, count = re.subn(r"^(\s*library\s*\(\s*\"?)([A-Za-z0-9_]+)", r"\1\2_banned",
+                               remove_cells(text, library, others), count=1, flags=re.M)
+        if count != 1:
+            raise KitError(f"{path}: no library group to rename")
+        banned_liberty[name] = f"/* {header(name, args.factor)}, banned cells only */\n" + alone
+
     # RC and extraction rules
     layers = routing_layers(TECH_LEF)
     set_rc, rc_terms, added = update_set_rc(read_text(SET_RC), layers, factor)
@@ -524,6 +534,8 @@ def main():
     # Output
     for name, text in liberty.items():
         write_text(os.path.join(args.outdir, "lib", name), text)
+    for name, text in banned_liberty.items():
+        write_text(os.path.join(args.outdir, "banned", name), text)
     write_text(os.path.join(args.outdir, "setRC.tcl"), f"# {header('setRC.tcl', args.factor)}\n" + set_rc)
     write_text(os.path.join(args.outdir, "rcx_patterns.rules"),
                f"# {header('rcx_patterns.rules', args.factor)}\n" + rules)

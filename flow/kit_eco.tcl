@@ -1,0 +1,285 @@
+# ------------------------------------------------------------------
+# kit_eco.tcl    Kit-update ECO on the frozen routed database
+# ------------------------------------------------------------------
+
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir config.tcl]
+
+if {![info exists ::env(KIT)] || ![info exists ::env(FROZEN)]} {
+    error "kit_eco.tcl needs KIT and FROZEN"
+}
+set kit    $::env(KIT)
+set frozen $::env(FROZEN)
+set start  [clock seconds]
+
+proc elapsed {step} {
+    puts [format "%-24s %6d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+# ------------------------------------------------------------------
+# Banned cells
+# ------------------------------------------------------------------
+
+# Each banned cell gives way to the allowed cell of its function with
+# the next drive: a buffer or inverter of drive 1 to drive 2, and a
+# delay cell to a buffer of drive 2, whose missing delay hold repair
+# then restores. The swap is made before any Liberty is read: the timer
+# crashed on a master change to a cell that its libraries lack.
+set replacement [dict create buffer sg13g2_buf_2 inverter sg13g2_inv_2 delay sg13g2_buf_2]
+set banned [dict create]
+set file [open $kit/banned_cells.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {![regexp {^(\S+)\s+(delay|buffer|inverter)\s*$} $line -> cell kind]} {
+        error "banned_cells.txt: cannot read '$line'"
+    }
+    dict set banned $cell [dict get $replacement $kind]
+}
+close $file
+if {[dict size $banned] == 0} {
+    error "no banned cell listed in $kit/banned_cells.txt"
+}
+
+read_db $frozen
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set swapped [dict create]
+set counts  [dict create]
+foreach inst [$block getInsts] {
+    set old [[$inst getMaster] getName]
+    if {![dict exists $banned $old]} {
+        continue
+    }
+    set new_master [[ord::get_db] findMaster [dict get $banned $old]]
+    if {![$inst swapMaster $new_master]} {
+        error "[$inst getName]: $old cannot give way to [$new_master getName]"
+    }
+    dict set swapped [$inst getName] $old
+    dict incr counts "$old to [$new_master getName]"
+}
+dict for {swap count} $counts {
+    puts [format "Replaced  %-40s %6d" $swap $count]
+}
+
+# A replacement's pins lie elsewhere than its banned cell's, so the old
+# wires no longer reach them and extraction would write their nets
+# without connections. Those nets lose their wires here and are routed
+# afresh; until then they are estimated from placement.
+set swapped_nets [dict create]
+dict for {name old} $swapped {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set swapped_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $swapped_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Nets of replaced cells unrouted: [dict size $swapped_nets]"
+elapsed "banned cells replaced"
+
+# ------------------------------------------------------------------
+# Timing views of the updated kit
+# ------------------------------------------------------------------
+
+source [file join $eco_dir common.tcl]
+source [file join $eco_dir route_eco.tcl]
+source [file join $eco_dir hold_cells.tcl]
+
+set ::clock_tree_built 1
+read_sdc $sdc_repair
+set_propagated_clock [all_clocks]
+set_layers_and_rc
+set_dont_use $dont_use_cells
+foreach cell [dict keys $banned] {
+    if {[llength [get_lib_cells -quiet */$cell]]} {
+        error "$cell is banned but the updated Liberty still holds it"
+    }
+}
+
+set reports $build/reports
+remove_fillers
+set frozen_state [placement_state]
+
+# Sign-off reads the nominal extraction with its capacitance scaled by
+# 1.12 at slow and 0.88 at fast. The repairs read the same scaling, and
+# new nets are estimated from placement.
+proc read_corner_spefs {spef} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
+        if {$count != 1} {
+            error "$spef has no *C_UNIT 1 PF line"
+        }
+        set path [file rootname $spef]_$corner.spef
+        set file [open $path w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $path
+    }
+}
+
+estimate_parasitics -placement
+write_db $build/6_kit_extract.odb
+set ::env(ODB)  $build/6_kit_extract.odb
+set ::env(SPEF) $build/6_kit_extract.spef
+exec openroad -exit -no_init -threads $threads [file join $eco_dir extract.tcl] >@ stdout 2>@ stderr
+file delete $build/6_kit_extract.odb
+read_corner_spefs $build/6_kit_extract.spef
+elapsed "extracted"
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "Swapped, functional   setup slow WNS %.3f TNS %.3f" \
+          [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts [format "Swapped, repair SDC   hold fast WNS %.3f TNS %.3f, hold slow WNS %.3f" \
+          [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] \
+          [worst_slack -min -corner slow]]
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Unchanged cells are locked, so that only replacements and new cells
+# are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $swapped [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.05 -max_utilization 70
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.04 -max_utilization 70
+elapsed "repaired"
+
+# Hold misses that repair leaves on the reset synchronizers' pins, fed
+# from rst_n or presetn. repair_timing will not spend the recovery slack
+# of the repair constraints' half-period budget, which sign-off replaces
+# by a max delay in func and by the 40 ns period in shift. The frozen
+# flow put a delay cell in front of each such pin; here a chain of
+# buffers takes its place, one buffer at a time until the margin holds.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set chain_cells 0
+foreach pin_name [hold_misses fast] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {[[$iterm getMTerm] getName] ne "RESET_B" || ![from_port [$iterm getNet]]} {
+        puts "Hold miss left at $pin_name"
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set count 0
+    while {[get_property [get_pins $pin_name] slack_min] < 0.05 && $count < 16} {
+        set index 0
+        while {[$block findInst eco_kit_hold_$index] ne "NULL"} {
+            incr index
+        }
+        set cell [odb::dbInst_create $block $buffer_master eco_kit_hold_$index]
+        set load [odb::dbNet_create $block eco_kit_hold_${index}_net]
+        [$cell findITerm A] connect [$iterm getNet]
+        [$cell findITerm X] connect $load
+        $iterm disconnect
+        $iterm connect $load
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr count
+    }
+    incr chain_cells $count
+    puts [format "%-50s %2d buffers, hold %.3f ns" $pin_name $count \
+              [get_property [get_pins $pin_name] slack_min]]
+}
+puts "Reset pin buffers: $chain_cells"
+
+# Locked cells that repair resized are legalized with the new ones
+foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $frozen_state [$inst getName]] 0]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+elapsed "legalized"
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# A replacement's pins lie elsewhere than its banned cell's, so every net
+# on a new, resized or moved instance is routed afresh.
+set changed 0
+set nets    [dict create]
+dict for {name state} [placement_state] {
+    if {[dict exists $frozen_state $name] && [dict get $frozen_state $name] eq $state
+        && ![dict exists $swapped $name]} {
+        continue
+    }
+    incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set nets [dict merge $swapped_nets $nets]
+global_route -end_incremental
+puts "Kit ECO: $changed instances replaced, added, resized or moved, [dict size $nets] nets rerouted"
+set_figure kit_eco_instances $changed
+set_figure kit_eco_nets [dict size $nets]
+elapsed "global route"
+
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set_thread_count $route_threads
+set route_args [list -output_drc $reports/6_kit_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas -report_file $reports/6_kit_antennas.txt] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    connect_supplies
+    detailed_route {*}$route_args
+    incr rounds
+}
+set_thread_count $threads
+
+# Every net that the ECO touched must be routed
+set unrouted {}
+dict for {name net} $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted $name
+    }
+}
+if {[llength $unrouted]} {
+    error "ECO nets left without wires: [lrange $unrouted 0 19]"
+}
+set markers [detailed_route_num_drvs]
+puts "Router markers after the kit ECO: $markers"
+set_figure route_markers $markers
+elapsed "routed"
+
+connect_supplies
+write_db $build/6_eco.odb
+elapsed "written"
