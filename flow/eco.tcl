@@ -90,6 +90,11 @@ proc beside_pin {iterm} {
 
 # Endpoints within the margin at fast, with the test controls free so
 # that shift paths and the reset bypass count
+# New nets join the incremental global route only when they are made
+# after its start. In run R1 a delay cell's net made before the start got
+# no guides and was left unrouted.
+global_route -start_incremental
+
 set hold_pins {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
@@ -200,7 +205,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -35,8 +35,11 @@ elapsed "scan stitching"
 # Repair and detailed placement
 # ------------------------------------------------------------------
 
+# The cells' own slew limit is 2.5 ns, so a margin of 30% binds only the
+# SRAM inputs (0.595 ns). It holds them near 80% of their limit at
+# sign-off, which reads 12% more capacitance at slow than the flow.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30
 elapsed "repair design"
 
 detailed_placement

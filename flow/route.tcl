@@ -69,11 +69,12 @@ set_figure route_global_wns [worst_slack -max -corner slow]
 # Routed wires load the SRAM outputs and some long nets past their
 # limits, which placement estimates did not show. The margins of 20 %
 # cover sign-off's slow corner, whose capacitance is 12 % above the
-# flow's nominal rules. Setup gets a small margin here, since the
+# flow's nominal rules; the slew margin of 30 % holds the SRAM inputs
+# near 80 % of their limit there. Setup gets a small margin here, since the
 # extracted slack of the first routed runs came out 0.4 ns below the
 # estimate after the tree.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -max_utilization 70
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_design.rpt

@@ -46,10 +46,11 @@ proc repair_routed_timing {odb spef corners route_args} {
 
     # Routed detours load some SRAM outputs and drive some SRAM inputs
     # past their pins' limits (64 fF, 0.595 ns at slow). Sign-off's slow
-    # corner has 12 % more capacitance than the flow's nominal rules.
+    # corner has 12 % more capacitance than the flow's nominal rules, and
+    # the SRAM inputs are held near 80 % of their limit there.
     set before [placement_state]
     global_route -start_incremental
-    repair_design -slew_margin 15 -cap_margin 15
+    repair_design -slew_margin 30 -cap_margin 15
     repair_timing -setup -setup_margin 0.05 -max_utilization 70
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 0.05 -max_utilization 70
