@@ -222,6 +222,11 @@ $(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_BUILD)/final.odb $(ECO_BUILD)/stamp/view
 eco: $(ECO_BUILD)/final.gds
 eco-views: $(ECO_BUILD)/views/$(DESIGN).lef
 
+# The frozen database timed under the updated kit, before the ECO
+.PHONY: kit-dry-run
+kit-dry-run: $(BUILD)/final.odb $(KIT)/banned_cells.txt
+	scripts/kit_dry_run.sh $(BUILD)/final.odb $(KIT) $(BUILD)/kit_dry_run
+
 # ------------------------------------------------------------------
 # Model and tests
 # ------------------------------------------------------------------
@@ -251,7 +256,7 @@ SIGNOFF_CORES ?= 7
 
 # Both sign-off runs go side by side, each on its own share of the cores,
 # while the project's own checks run.
-signoff: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/final.gds $(ECO_BUILD)/views/$(DESIGN).lef
+signoff: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/final.gds $(ECO_BUILD)/views/$(DESIGN).lef kit-dry-run
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN) \
 	    > $(BUILD)/logs/signoff.log 2>&1 & frozen=$$!; \

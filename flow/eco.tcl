@@ -234,12 +234,12 @@ elapsed "placed"
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set_thread_count $route_threads
 set route_args [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
+detailed_route_changes $route_args
 set rounds 0
 while {[check_antennas -report_file $reports/6_eco_antennas.txt] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     connect_supplies
-    detailed_route {*}$route_args
+    detailed_route_changes $route_args
     incr rounds
 }
 set_thread_count $threads

@@ -23,8 +23,7 @@ proc elapsed {step} {
 # Each banned cell gives way to the allowed cell of its function with
 # the next drive: a buffer or inverter of drive 1 to drive 2, and a
 # delay cell to a buffer of drive 2, whose missing delay hold repair
-# then restores. The swap is made before any Liberty is read: the timer
-# crashed on a master change to a cell that its libraries lack.
+# then restores.
 set replacement [dict create buffer sg13g2_buf_2 inverter sg13g2_inv_2 delay sg13g2_buf_2]
 set banned [dict create]
 set file [open $kit/banned_cells.txt]
@@ -42,49 +41,6 @@ if {[dict size $banned] == 0} {
     error "no banned cell listed in $kit/banned_cells.txt"
 }
 
-read_db $frozen
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-set swapped [dict create]
-set counts  [dict create]
-foreach inst [$block getInsts] {
-    set old [[$inst getMaster] getName]
-    if {![dict exists $banned $old]} {
-        continue
-    }
-    set new_master [[ord::get_db] findMaster [dict get $banned $old]]
-    if {![$inst swapMaster $new_master]} {
-        error "[$inst getName]: $old cannot give way to [$new_master getName]"
-    }
-    dict set swapped [$inst getName] $old
-    dict incr counts "$old to [$new_master getName]"
-}
-dict for {swap count} $counts {
-    puts [format "Replaced  %-40s %6d" $swap $count]
-}
-
-# A replacement's pins lie elsewhere than its banned cell's, so the old
-# wires no longer reach them and extraction would write their nets
-# without connections. Those nets lose their wires here and are routed
-# afresh; until then they are estimated from placement.
-set swapped_nets [dict create]
-dict for {name old} $swapped {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set swapped_nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $swapped_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "Nets of replaced cells unrouted: [dict size $swapped_nets]"
-elapsed "banned cells replaced"
-
 # ------------------------------------------------------------------
 # Timing views of the updated kit
 # ------------------------------------------------------------------
@@ -93,24 +49,30 @@ source [file join $eco_dir common.tcl]
 source [file join $eco_dir route_eco.tcl]
 source [file join $eco_dir hold_cells.tcl]
 
+# The banned cells' own views are read beside the updated Liberty, since
+# the timer crashed on a master change from a cell that its libraries
+# lack. Repair may not use them.
+foreach corner $flow_corners {
+    read_liberty -corner $corner $kit/banned/[file tail $cell_lib($corner)]
+}
+
+read_db $frozen
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_dont_use [concat $dont_use_cells [dict keys $banned]]
+
 set ::clock_tree_built 1
 read_sdc $sdc_repair
 set_propagated_clock [all_clocks]
 set_layers_and_rc
-set_dont_use $dont_use_cells
-foreach cell [dict keys $banned] {
-    if {[llength [get_lib_cells -quiet */$cell]]} {
-        error "$cell is banned but the updated Liberty still holds it"
-    }
-}
 
 set reports $build/reports
 remove_fillers
-set frozen_state [placement_state]
 
 # Sign-off reads the nominal extraction with its capacitance scaled by
 # 1.12 at slow and 0.88 at fast. The repairs read the same scaling, and
-# new nets are estimated from placement.
+# new nets are estimated from placement. The frozen wires are extracted
+# before the swap, which keeps every instance and pin name.
 proc read_corner_spefs {spef} {
     set file [open $spef]
     set text [read $file]
@@ -137,6 +99,36 @@ file delete $build/6_kit_extract.odb
 read_corner_spefs $build/6_kit_extract.spef
 elapsed "extracted"
 
+# ------------------------------------------------------------------
+# Replacement
+# ------------------------------------------------------------------
+
+set swapped [dict create]
+set counts  [dict create]
+foreach inst [$block getInsts] {
+    set old [[$inst getMaster] getName]
+    if {![dict exists $banned $old]} {
+        continue
+    }
+    set new_master [[ord::get_db] findMaster [dict get $banned $old]]
+    if {![$inst swapMaster $new_master]} {
+        error "[$inst getName]: $old cannot give way to [$new_master getName]"
+    }
+    dict set swapped [$inst getName] $old
+    dict incr counts "$old to [$new_master getName]"
+}
+dict for {swap count} $counts {
+    puts [format "Replaced  %-40s %6d" $swap $count]
+}
+set swap_state [placement_state]
+
+# The resizer stops with EST-0104 unless its estimates come first again
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_kit_extract_$corner.spef
+}
+elapsed "banned cells replaced"
+
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts [format "Swapped, functional   setup slow WNS %.3f TNS %.3f" \
           [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
@@ -159,7 +151,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-global_route -start_incremental
+# No incremental global route is open during repair. Open, it stopped
+# on nets whose pins the replacements had moved (GRT-0703).
 repair_design -slew_margin 30 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
@@ -205,30 +198,55 @@ foreach pin_name [hold_misses fast] {
 puts "Reset pin buffers: $chain_cells"
 
 # Locked cells that repair resized are legalized with the new ones
-foreach inst $locked {
-    if {[[$inst getMaster] getName] ne [lindex [dict get $frozen_state [$inst getName]] 0]} {
-        $inst setPlacementStatus PLACED
+proc legalize_changes {} {
+    global locked swap_state
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"
+            && [[$inst getMaster] getName] ne [lindex [dict get $swap_state [$inst getName]] 0]} {
+            $inst setPlacementStatus PLACED
+        }
     }
+    detailed_placement
 }
-detailed_placement
+legalize_changes
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "Legalized, functional setup slow WNS %.3f TNS %.3f" \
+          [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+elapsed "legalized"
+
+# Where the rows around a replacement were full, legalization moved it up
+# to 220 um (run E1), which cost the reset tree 1.1 ns of recovery slack.
+# A second repair on the legalized places mends those nets.
+repair_design -slew_margin 30 -cap_margin 15
+repair_timing -setup -setup_margin 0.05 -max_utilization 70
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.04 -max_utilization 70
+legalize_changes
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "Repaired again, functional setup slow WNS %.3f TNS %.3f" \
+          [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+unset_case_analysis [get_ports {scan_en test_mode}]
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
 check_placement -verbose
-elapsed "legalized"
+elapsed "repaired again"
 
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
-# A replacement's pins lie elsewhere than its banned cell's, so every net
-# on a new, resized or moved instance is routed afresh.
+# Every net on a replaced, new, resized or moved instance loses its
+# wires. The incremental global route gave no guides to nets made or
+# changed before it opened, so the whole design is routed globally again
+# with the routing stage's settings, and the detailed router keeps the
+# wires that are left.
 set changed 0
 set nets    [dict create]
 dict for {name state} [placement_state] {
-    if {[dict exists $frozen_state $name] && [dict get $frozen_state $name] eq $state
+    if {[dict exists $swap_state $name] && [dict get $swap_state $name] eq $state
         && ![dict exists $swapped $name]} {
         continue
     }
@@ -245,8 +263,19 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-set nets [dict merge $swapped_nets $nets]
-global_route -end_incremental
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_kit_congestion.rpt
+set unguided {}
+dict for {name net} $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided]} {
+    error "[llength $unguided] ECO nets have no global route: [lrange $unguided 0 9]"
+}
 puts "Kit ECO: $changed instances replaced, added, resized or moved, [dict size $nets] nets rerouted"
 set_figure kit_eco_instances $changed
 set_figure kit_eco_nets [dict size $nets]
@@ -255,12 +284,12 @@ elapsed "global route"
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set_thread_count $route_threads
 set route_args [list -output_drc $reports/6_kit_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
+detailed_route_changes $route_args
 set rounds 0
 while {[check_antennas -report_file $reports/6_kit_antennas.txt] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     connect_supplies
-    detailed_route {*}$route_args
+    detailed_route_changes $route_args
     incr rounds
 }
 set_thread_count $threads

@@ -84,7 +84,36 @@ proc repair_routed_timing {odb spef corners route_args} {
     global_route -end_incremental
     puts "Routed repair: $changed instances added or changed, [dict size $nets] nets rerouted"
     if {$changed > 0} {
-        detailed_route {*}$route_args
+        detailed_route_changes $route_args
     }
     return $changed
+}
+
+# Detailed routing of a change on the routed database. It can stop in pin
+# access with DRT-1231 on a pin whose net the change did not touch (run
+# R2, an SRAM tie pin far from the one new cell). That net then loses its
+# wires and the router runs again, at most five times.
+proc detailed_route_changes {route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set output [utl::redirectStringEnd]
+        puts -nonewline $output
+        if {!$failed} {
+            return
+        }
+        if {$attempt > 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+            error $message
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "no net on $inst_name/$pin_name after DRT-1231"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "Pin access failed on $inst_name/$pin_name: [$net getName] is routed again"
+    }
 }

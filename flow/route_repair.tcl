@@ -60,7 +60,7 @@ set rounds 0
 while {[check_antennas -report_file $reports/6_route_antennas.txt] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     connect_supplies
-    detailed_route {*}$route_args
+    detailed_route_changes $route_args
     set rerouted 1
     incr rounds
     elapsed "antenna round $rounds"
