@@ -115,7 +115,11 @@ from the runs recorded in the README.
        (specification 8).
      - Floorplan check in CI: guide-region density after global placement
        under 70%.
-     - open: no guide regions; densest 100 um tile of the centre column 83.7% (run S3, with a gap after each through-bus flop and the macro columns' strips kept free)
+     - passes: densest 100 um tile of the centre column 67.1% after
+       placement (runs R1 to R3), with the SRAM pin registers at their pins,
+       ties shared and the through-bus stage strips kept clear; the floorplan
+       check in CI fails above 70% (``--require-density``). No guide regions
+       are set.
    * - R10
      - An SRAM clock 0.4 ns early left hold fixes on about 774 SRAM inputs
        that the kit update would multiply beyond the ECO allowance.
@@ -124,7 +128,33 @@ from the runs recorded in the README.
        0.8 ns ahead of their registers at slow (specification 10).
      - Hold reports on the SRAM inputs before repair, hold-fix cells by kind,
        and an ECO dry run's ``cells_added``.
-     - partly: SRAM clocks 0.58 to 0.79 ns early at slow, hold cells 1.12% of cell area, sign-off hold +0.015 ns at fast (run S6); no ECO dry run yet
+     - passes: SRAM clocks 0.58 to 0.79 ns early at slow; the kit-update
+       dry run and the ECO are rows R11 and R12
+
+   * - R11
+     - SRAM outputs drove their registers up to 737 um away and SRAM inputs
+       were driven from as far, so run S6 needed buffers on the pins and
+       still left 61.4 fF of 64 on ``u_capture.u_bank1`` ``A_DOUT[3]`` and
+       0.543 ns of 0.595 on ``u_patch[6]`` ``B_DIN[6]``, which 10% more wire
+       capacitance would break.
+     - serious
+     - Placement sets every SRAM pin register, with the buffers and
+       multiplexers between, beside its pins, and repair holds the SRAM
+       inputs to a 30% slew margin (specification 8).
+     - ``scripts/sram_pins.tcl`` at slow with sign-off's capacitance, failing
+       above 80% of a limit, in ``make signoff`` on both databases.
+     - see the README for the release run's figures
+   * - R12
+     - The kit update bans the cells of 7,942 frozen instances, 650 of them
+       hold delay cells, and raises wire capacitance 10%; an ECO that
+       replaced them naively would miss hold at 267 endpoints at fast.
+     - serious
+     - The ECO replaces each banned cell in place and restores hold with
+       allowed buffers, counted as replacements where they stand on the
+       delay cell's connection (specification 13).
+     - Kit-update dry run (``make kit-dry-run``), the ECO's own sign-off and
+       ``scripts/eco_changes.py``.
+     - see ``doc/eco.rst`` and the README
 
 2. Second Review
 ================

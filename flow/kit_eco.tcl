@@ -122,6 +122,22 @@ dict for {swap count} $counts {
 }
 set swap_state [placement_state]
 
+# Pins of every signal net, to find the nets that repair joined or split
+proc net_state {} {
+    set state [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        dict set state [$net getName] [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+    }
+    return $state
+}
+set swap_nets [net_state]
+
 # The resizer stops with EST-0104 unless its estimates come first again
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -151,11 +167,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# No incremental global route is open during repair. Open, it stopped
+# Buffers of the frozen database stay, since each one removed counts as
+# a change. No incremental global route is open during repair. Open, it stopped
 # on nets whose pins the replacements had moved (GRT-0703).
 repair_design -slew_margin 30 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 -max_utilization 70
+repair_timing -setup -setup_margin 0.05 -max_utilization 70 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.04 -max_utilization 70
 elapsed "repaired"
@@ -214,53 +231,90 @@ puts [format "Legalized, functional setup slow WNS %.3f TNS %.3f" \
           [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 elapsed "legalized"
 
-# Where the rows around a replacement were full, legalization moved it up
-# to 220 um (run E1), which cost the reset tree 1.1 ns of recovery slack.
-# A second repair on the legalized places mends those nets.
-repair_design -slew_margin 30 -cap_margin 15
-repair_timing -setup -setup_margin 0.05 -max_utilization 70
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.04 -max_utilization 70
-legalize_changes
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts [format "Repaired again, functional setup slow WNS %.3f TNS %.3f" \
-          [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
-unset_case_analysis [get_ports {scan_en test_mode}]
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
 check_placement -verbose
-elapsed "repaired again"
 
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
-# Every net on a replaced, new, resized or moved instance loses its
-# wires. The incremental global route gave no guides to nets made or
-# changed before it opened, so the whole design is routed globally again
-# with the routing stage's settings, and the detailed router keeps the
-# wires that are left.
-set changed 0
-set nets    [dict create]
-dict for {name state} [placement_state] {
-    if {[dict exists $swap_state $name] && [dict get $swap_state $name] eq $state
-        && ![dict exists $swapped $name]} {
-        continue
+# Every net on a replaced, new, resized or moved instance, and every net
+# whose pins repair changed, loses its wires. In run E1 a net that
+# removing a buffer had joined kept its wires, and the router stopped on
+# it (DRT-0206). Returns those nets.
+proc changed_nets {place_before nets_before} {
+    set block [ord::get_db_block]
+    set nets  [dict create]
+    dict for {name state} [placement_state] {
+        if {[dict exists $place_before $name] && [dict get $place_before $name] eq $state} {
+            continue
+        }
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
     }
-    incr changed
+    dict for {name pins} [net_state] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set nets $name [$block findNet $name]
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $nets
+}
+
+# Detailed routing of the changed nets, antenna repair, and the check
+# that every one of them is routed
+proc route_changes {nets route_args} {
+    global threads reports
+    set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+    set_thread_count $route_threads
+    detailed_route_changes $route_args
+    set rounds 0
+    while {[check_antennas -report_file $reports/6_kit_antennas.txt] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        connect_supplies
+        detailed_route_changes $route_args
+        incr rounds
+    }
+    set_thread_count $threads
+    set unrouted {}
+    dict for {name net} $nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted $name
+        }
+    }
+    if {[llength $unrouted]} {
+        error "ECO nets left without wires: [lrange $unrouted 0 19]"
+    }
+    set_figure route_markers [detailed_route_num_drvs]
+    puts "Router markers: [detailed_route_num_drvs]"
+}
+
+# The replacements' nets lose their wires, and since the incremental global
+# route gave no guides to nets made or changed before it opened, the
+# whole design is routed globally again with the routing stage's settings.
+# The detailed router keeps the wires that are left.
+set nets [changed_nets $swap_state $swap_nets]
+dict for {name old} $swapped {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
             dict set nets [$net getName] $net
         }
-    }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
     }
 }
 set_global_routing_layer_adjustment Metal2 0.65
@@ -276,38 +330,66 @@ dict for {name net} $nets {
 if {[llength $unguided]} {
     error "[llength $unguided] ECO nets have no global route: [lrange $unguided 0 9]"
 }
-puts "Kit ECO: $changed instances replaced, added, resized or moved, [dict size $nets] nets rerouted"
-set_figure kit_eco_instances $changed
-set_figure kit_eco_nets [dict size $nets]
+puts "Kit ECO: [dict size $nets] nets rerouted"
 elapsed "global route"
 
-set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
-set_thread_count $route_threads
 set route_args [list -output_drc $reports/6_kit_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route_changes $route_args
-set rounds 0
-while {[check_antennas -report_file $reports/6_kit_antennas.txt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    connect_supplies
-    detailed_route_changes $route_args
-    incr rounds
-}
-set_thread_count $threads
+route_changes $nets $route_args
+elapsed "routed"
 
-# Every net that the ECO touched must be routed
-set unrouted {}
-dict for {name net} $nets {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        lappend unrouted $name
+# ------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------
+
+# Legalization moved replacements in full rows up to 220 um (run E1),
+# which the first repair could not see and which cost the reset tree
+# 1.1 ns of recovery slack. The routed layout is extracted again and
+# repaired once more, now with the incremental route open, and only the
+# nets that this round changes are routed again.
+estimate_parasitics -placement
+write_db $build/6_kit_extract.odb
+set ::env(ODB)  $build/6_kit_extract.odb
+set ::env(SPEF) $build/6_kit_routed.spef
+exec openroad -exit -no_init -threads $threads [file join $eco_dir extract.tcl] >@ stdout 2>@ stderr
+file delete $build/6_kit_extract.odb
+read_corner_spefs $build/6_kit_routed.spef
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "Routed, functional    setup slow WNS %.3f TNS %.3f" \
+          [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts [format "Routed, repair SDC    hold fast WNS %.3f TNS %.3f" \
+          [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+elapsed "routed and extracted"
+
+set routed_state [placement_state]
+set routed_nets  [net_state]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
-if {[llength $unrouted]} {
-    error "ECO nets left without wires: [lrange $unrouted 0 19]"
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.05 -max_utilization 70 -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.04 -max_utilization 70
+set swap_state $routed_state
+legalize_changes
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
 }
-set markers [detailed_route_num_drvs]
-puts "Router markers after the kit ECO: $markers"
-set_figure route_markers $markers
-elapsed "routed"
+set repair_nets [changed_nets $routed_state $routed_nets]
+global_route -end_incremental
+puts "Routed repair: [dict size $repair_nets] nets rerouted"
+if {[dict size $repair_nets]} {
+    route_changes $repair_nets $route_args
+}
+elapsed "routed repair"
 
 connect_supplies
 write_db $build/6_eco.odb
