@@ -341,55 +341,83 @@ elapsed "routed"
 # Routed repair
 # ------------------------------------------------------------------
 
-# Legalization moved replacements in full rows up to 220 um (run E1),
-# which the first repair could not see and which cost the reset tree
-# 1.1 ns of recovery slack. The routed layout is extracted again and
-# repaired once more, now with the incremental route open, and only the
-# nets that this round changes are routed again.
-estimate_parasitics -placement
-write_db $build/6_kit_extract.odb
-set ::env(ODB)  $build/6_kit_extract.odb
-set ::env(SPEF) $build/6_kit_routed.spef
-exec openroad -exit -no_init -threads $threads [file join $eco_dir extract.tcl] >@ stdout 2>@ stderr
-file delete $build/6_kit_extract.odb
-read_corner_spefs $build/6_kit_routed.spef
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts [format "Routed, functional    setup slow WNS %.3f TNS %.3f" \
-          [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
-unset_case_analysis [get_ports {scan_en test_mode}]
-puts [format "Routed, repair SDC    hold fast WNS %.3f TNS %.3f" \
-          [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
-elapsed "routed and extracted"
+# Legalization moved replacements in full rows up to 234 um (run E1),
+# which the repair before it could not see: in one round the reset tree
+# lost 1.1 ns of recovery slack, and after a routed repair the moves of
+# its own cells still cost a counter path 0.2 ns. The routed layout is
+# therefore extracted and repaired again, with the incremental route open
+# and only the changed nets routed again, until a round finds no setup
+# miss in the functional mode and no hold miss, at most three times. The
+# two reset synchronizer pins fed from rst_n do not count: their setup
+# under the repair constraints' half-period budget is bounded in sign-off
+# by a max delay instead.
+proc timing_misses {} {
+    set misses 0
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+                      -group_path_count 200 -endpoint_path_count 1] {
+        if {![string match u_core_reset.* [get_full_name [get_property $path endpoint]]]} {
+            incr misses
+        }
+    }
+    puts [format "Functional setup slow WNS %.3f TNS %.3f" \
+              [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set misses [expr {$misses + [llength [find_timing_paths -path_delay min -corner fast -slack_max 0.0 \
+                                               -group_path_count 200 -endpoint_path_count 1]]}]
+    puts [format "Repair SDC hold fast WNS %.3f TNS %.3f" \
+              [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+    return $misses
+}
 
-set routed_state [placement_state]
-set routed_nets  [net_state]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    write_db $build/6_kit_extract.odb
+    set ::env(ODB)  $build/6_kit_extract.odb
+    set ::env(SPEF) $build/6_kit_routed.spef
+    exec openroad -exit -no_init -threads $threads [file join $eco_dir extract.tcl] >@ stdout 2>@ stderr
+    file delete $build/6_kit_extract.odb
+    read_corner_spefs $build/6_kit_routed.spef
+    set misses [timing_misses]
+    puts "Routed repair round $round: $misses endpoints miss"
+    elapsed "round $round extracted"
+    if {$misses == 0} {
+        break
     }
-}
-global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 15
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 -max_utilization 70 -skip_buffer_removal
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.04 -max_utilization 70
-set swap_state $routed_state
-legalize_changes
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+
+    set routed_state [placement_state]
+    set routed_nets  [net_state]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    global_route -start_incremental
+    repair_design -slew_margin 30 -cap_margin 15
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 0.05 -max_utilization 70 -skip_buffer_removal
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin 0.04 -max_utilization 70
+    set swap_state $routed_state
+    legalize_changes
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set repair_nets [changed_nets $routed_state $routed_nets]
+    global_route -end_incremental
+    puts "Routed repair round $round: [dict size $repair_nets] nets rerouted"
+    if {[dict size $repair_nets]} {
+        route_changes $repair_nets $route_args
+    }
+    elapsed "round $round routed"
 }
-set repair_nets [changed_nets $routed_state $routed_nets]
-global_route -end_incremental
-puts "Routed repair: [dict size $repair_nets] nets rerouted"
-if {[dict size $repair_nets]} {
-    route_changes $repair_nets $route_args
+if {$round > 3} {
+    puts "Routed repair: misses left after three rounds"
 }
-elapsed "routed repair"
 
 connect_supplies
 write_db $build/6_eco.odb
