@@ -214,16 +214,80 @@ foreach pin_name [hold_misses fast] {
 }
 puts "Reset pin buffers: $chain_cells"
 
-# Locked cells that repair resized are legalized with the new ones
+# Locked cells that repair resized are legalized with the new ones.
+# Where the rows around a cell are full, legalization with every other
+# cell locked moved it up to 234 um (run E1), and the long nets that
+# followed cost 1.1 ns. A cell moved more than 10 um is set back, the
+# locked cells within 20 um of it in its own and the next rows are freed,
+# and legalization runs again, so that those neighbours make room. Each
+# such neighbour counts as a moved instance.
 proc legalize_changes {} {
-    global locked swap_state
+    global locked swap_state dbu
+    set block [ord::get_db_block]
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"
             && [[$inst getMaster] getName] ne [lindex [dict get $swap_state [$inst getName]] 0]} {
             $inst setPlacementStatus PLACED
         }
     }
+    set targets [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+            dict set targets [$inst getName] [$inst getLocation]
+        }
+    }
     detailed_placement
+
+    set limit [expr {round(10.0 * $dbu)}]
+    set far {}
+    dict for {name target} $targets {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        lassign $target target_x target_y
+        if {abs($x - $target_x) + abs($y - $target_y) > $limit} {
+            lappend far [list $inst $target_x $target_y]
+        }
+    }
+    if {[llength $far] == 0} {
+        return
+    }
+
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set window_x   [expr {round(20.0 * $dbu)}]
+    set rows [dict create]
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            lassign [$inst getLocation] x y
+            dict lappend rows $y [list $x $inst]
+        }
+    }
+    set freed 0
+    foreach entry $far {
+        lassign $entry inst target_x target_y
+        $inst setLocation $target_x $target_y
+        foreach y [list [expr {$target_y - $row_height}] $target_y [expr {$target_y + $row_height}]] {
+            if {![dict exists $rows $y]} {
+                continue
+            }
+            foreach neighbour [dict get $rows $y] {
+                lassign $neighbour x other
+                if {abs($x - $target_x) <= $window_x && [$other getPlacementStatus] eq "LOCKED"} {
+                    $other setPlacementStatus PLACED
+                    incr freed
+                }
+            }
+        }
+    }
+    detailed_placement
+    set still 0
+    foreach entry $far {
+        lassign $entry inst target_x target_y
+        lassign [$inst getLocation] x y
+        if {abs($x - $target_x) + abs($y - $target_y) > $limit} {
+            incr still
+        }
+    }
+    puts "Legalization: [llength $far] cells moved over 10 um were set back, $freed neighbours freed, $still still over 10 um"
 }
 legalize_changes
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -317,19 +381,23 @@ dict for {name old} $swapped {
         }
     }
 }
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_kit_congestion.rpt
-set unguided {}
-dict for {name net} $nets {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-        lappend unguided $name
+proc route_globally {nets} {
+    global reports
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+    global_route -congestion_iterations 50 -congestion_report_file $reports/6_kit_congestion.rpt
+    set unguided {}
+    dict for {name net} $nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+            lappend unguided $name
+        }
+    }
+    if {[llength $unguided]} {
+        error "[llength $unguided] ECO nets have no global route: [lrange $unguided 0 9]"
     }
 }
-if {[llength $unguided]} {
-    error "[llength $unguided] ECO nets have no global route: [lrange $unguided 0 9]"
-}
+route_globally $nets
 puts "Kit ECO: [dict size $nets] nets rerouted"
 elapsed "global route"
 
@@ -345,8 +413,8 @@ elapsed "routed"
 # which the repair before it could not see: in one round the reset tree
 # lost 1.1 ns of recovery slack, and after a routed repair the moves of
 # its own cells still cost a counter path 0.2 ns. The routed layout is
-# therefore extracted and repaired again, with the incremental route open
-# and only the changed nets routed again, until a round finds no setup
+# therefore extracted and repaired again, with only the changed nets
+# routed again, until a round finds no setup
 # miss in the functional mode and no hold miss, at most three times. The
 # two reset synchronizer pins fed from rst_n do not count: their setup
 # under the repair constraints' half-period budget is bounded in sign-off
@@ -394,7 +462,6 @@ for {set round 1} {$round <= 3} {incr round} {
             lappend locked $inst
         }
     }
-    global_route -start_incremental
     repair_design -slew_margin 30 -cap_margin 15
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 0.05 -max_utilization 70 -skip_buffer_removal
@@ -408,7 +475,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     set repair_nets [changed_nets $routed_state $routed_nets]
-    global_route -end_incremental
+    route_globally $repair_nets
     puts "Routed repair round $round: [dict size $repair_nets] nets rerouted"
     if {[dict size $repair_nets]} {
         route_changes $repair_nets $route_args
