@@ -58,12 +58,6 @@ proc load_design {odb sdc_file} {
         read_db $odb
     }
 
-    # Every drive-1 buffer and inverter keeps one free site on its right,
-    # where the kit update's ECO replaces it by the cell of drive 2, one
-    # site wider. Without it the ECO legalized 761 replacements more than
-    # 10 um away from their places, in rows that were full (run E1).
-    set_placement_padding -masters {sg13g2_buf_1 sg13g2_inv_1} -right 1
-
     if {![file exists $sdc_file]} {
         error "constraints $sdc_file not found"
     }
