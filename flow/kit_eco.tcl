@@ -214,80 +214,19 @@ foreach pin_name [hold_misses fast] {
 }
 puts "Reset pin buffers: $chain_cells"
 
-# Locked cells that repair resized are legalized with the new ones.
-# Where the rows around a cell are full, legalization with every other
-# cell locked moved it up to 234 um (run E1), and the long nets that
-# followed cost 1.1 ns. A cell moved more than 10 um is set back, the
-# locked cells within 20 um of it in its own and the next rows are freed,
-# and legalization runs again, so that those neighbours make room. Each
-# such neighbour counts as a moved instance.
+# Locked cells that repair resized are legalized with the new ones. Where
+# the rows around a replacement are full it moves far (up to 234 um in
+# run E1); freeing its neighbours to make room moved 2,012 unchanged cells
+# on the S6 layout, so the routed repair below mends those nets instead.
 proc legalize_changes {} {
-    global locked swap_state dbu
-    set block [ord::get_db_block]
+    global locked swap_state
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"
             && [[$inst getMaster] getName] ne [lindex [dict get $swap_state [$inst getName]] 0]} {
             $inst setPlacementStatus PLACED
         }
     }
-    set targets [dict create]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-            dict set targets [$inst getName] [$inst getLocation]
-        }
-    }
     detailed_placement
-
-    set limit [expr {round(10.0 * $dbu)}]
-    set far {}
-    dict for {name target} $targets {
-        set inst [$block findInst $name]
-        lassign [$inst getLocation] x y
-        lassign $target target_x target_y
-        if {abs($x - $target_x) + abs($y - $target_y) > $limit} {
-            lappend far [list $inst $target_x $target_y]
-        }
-    }
-    if {[llength $far] == 0} {
-        return
-    }
-
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set window_x   [expr {round(20.0 * $dbu)}]
-    set rows [dict create]
-    foreach inst $locked {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            lassign [$inst getLocation] x y
-            dict lappend rows $y [list $x $inst]
-        }
-    }
-    set freed 0
-    foreach entry $far {
-        lassign $entry inst target_x target_y
-        $inst setLocation $target_x $target_y
-        foreach y [list [expr {$target_y - $row_height}] $target_y [expr {$target_y + $row_height}]] {
-            if {![dict exists $rows $y]} {
-                continue
-            }
-            foreach neighbour [dict get $rows $y] {
-                lassign $neighbour x other
-                if {abs($x - $target_x) <= $window_x && [$other getPlacementStatus] eq "LOCKED"} {
-                    $other setPlacementStatus PLACED
-                    incr freed
-                }
-            }
-        }
-    }
-    detailed_placement
-    set still 0
-    foreach entry $far {
-        lassign $entry inst target_x target_y
-        lassign [$inst getLocation] x y
-        if {abs($x - $target_x) + abs($y - $target_y) > $limit} {
-            incr still
-        }
-    }
-    puts "Legalization: [llength $far] cells moved over 10 um were set back, $freed neighbours freed, $still still over 10 um"
 }
 legalize_changes
 set_case_analysis 0 [get_ports {scan_en test_mode}]

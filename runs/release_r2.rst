@@ -41,3 +41,27 @@ route                  15 min   repair; 0 router markers
 Routed repair          about    as R1
                        17 min
 =====================  =======  ==============================================
+
+Assembled layout
+================
+
+R2's routed database was taken on by hand: the fixed ECO stage (one delay
+cell, 538 s) and the finishing stage with the scripts of commit 8ed4cfb,
+which differ from R2's only in the router retry. It was not signed off as a
+whole. The sign-off's timing group alone (``--only timing``) gave the
+following::
+
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack  setup/func/slow_1p08V_125C: -0.9129 ns, u_regfile.config_bundle[2]_reg/Q
+          to u_match.position_x[3]_reg/D; 35 of 18012 endpoints miss, by 12.09 ns in all
+    hold_slack_ns=0.022784
+
+The 35 endpoints are the position and result registers behind the
+configuration bundle, a pclk to clk crossing bounded by one clk period. The
+path starts at a drive-1 flop that drives 120 fF at a slew of 0.76 ns, and
+neither repair upsized it. The cause was not found in this session.
+``scripts/sram_pins.tcl`` at slow gave a worst SRAM output load of
+15.66 fF (24.5% of 64 fF) and one input above 80%: ``u_capture.u_bank1``
+``A_ADDR[2]`` at 0.567 ns (95.3%), driven straight by the delay cell that
+the frozen ECO stage put in front of it for a 35 ps hold margin. No SRAM pin
+buffer was inserted. The hold-fix share is 1.05%.
