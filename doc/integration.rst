@@ -226,27 +226,33 @@ netlist.
 10. Views
 =========
 
-The views are written by ``flow/views.tcl`` (``make views``) from the routed
-database into ``build/lbp_tracker/views``. The parasitics are extracted again
-from that database, and each Liberty model is written in an openroad session
-that has loaded its own corner alone. The following table lists the views.
+Both databases have hand-off views, written by ``flow/views.tcl``:
+``make views`` writes those of the frozen database into
+``build/lbp_tracker/views``, and ``make eco-views`` those of the ECO database
+into ``build/lbp_tracker_eco/views``, with the updated kit's Liberty and
+extraction rules. The parasitics are extracted again from each database,
+and each Liberty model is written in an openroad session that has loaded
+its own corner alone. The following table lists the views of each folder.
 
-=================================  ===================================================
-File                               Content
-=================================  ===================================================
-lbp_tracker.lef                    outline, 530 signal pins, VDD and VSS as their
-                                   TopMetal1 straps, obstructions on Metal1 to TopMetal1
-lbp_tracker_slow_1p08V_125C.lib    timing model and leakage at slow
-lbp_tracker_typ_1p20V_25C.lib      timing model and leakage at typical
-lbp_tracker_fast_1p32V_m40C.lib    timing model and leakage at fast
-lbp_tracker.spef                   extracted parasitics of the layout
-lbp_tracker.sdc                    mode func, as written by the timing tool
-lbp_tracker.v, lbp_tracker_pg.v    netlist without and with supply pins, no fill
-=================================  ===================================================
+==========================================  =================================================
+File                                        Content
+==========================================  =================================================
+lbp_tracker.lef                             outline, 530 signal pins, VDD and VSS as their
+                                            TopMetal1 straps, obstructions on Metal1 to TopMetal1
+lbp_tracker_slow.spef                       extracted parasitics, capacitance x 1.12 (slow)
+lbp_tracker_typ.spef                        extracted parasitics, nominal (typical)
+lbp_tracker_fast.spef                       extracted parasitics, capacitance x 0.88 (fast)
+lbp_tracker_func.sdc                        mode func, as written by the timing tool
+lbp_tracker_shift.sdc                       mode shift, as written by the timing tool
+lbp_tracker_func_<corner>.lib               timing model and leakage of mode func
+lbp_tracker_shift_<corner>.lib              timing model and leakage of mode shift
+lbp_tracker.v, lbp_tracker_pg.v             netlist without and with supply pins, no fill
+==========================================  =================================================
 
-The GDS is written by the gds stage. The SDC of the mode shift is the
-project's own ``constraints/lbp_tracker_shift.sdc``, and no timing model of
-that mode is written.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+The GDS of each database is ``final.gds`` in its build folder. The ECO's
+models and SPEF describe the ECO database under the updated kit, and must be
+used with the updated kit's cell views.
 
 10.1 Abstract
 -------------
@@ -261,16 +267,30 @@ holds nothing on TopVia2 or TopMetal2.
 10.2 Timing models
 ------------------
 
-The models are written from the func SDC with its driving cells removed,
-because the chip drives the ports itself. They hold bare delays. The derates
+Each model is written from its mode's SDC with the driving cells and output
+loads removed, because the chip drives and loads the ports itself. In their
+place each input is given the transition that its driving cell gave, so that
+the clock latency and the port arcs match the block's timing with the
+specified drivers. They hold bare delays. The derates
 and clock uncertainty of section 5 are not in the arcs and must be applied by
 the chip's constraints. Clock latency is given at ``clk`` and ``pclk`` as
 clock tree paths, so the chip's tree can balance the block. The area is that
 of the outline, and the leakage is the block's total at the corner. Note that
 the kit's SRAM models for the fast corner are characterized at -55 C, while
-the standard cells are at -40 C. Compared with the netlist and SPEF in the
-timing tool, the slow model's ``res_valid`` clock-to-output read 58 ps
-optimistic on an earlier layout, and the cause was not found.
+the standard cells are at -40 C, and the fast views pair the two.
+
+``scripts/check_views.py`` compares every model's port timing with the full
+timing of its database at the same corner, netlist and corner SPEF, and
+fails beyond 40 ps. The models of each clock differ from the full timing by a
+near constant 25 to 33 ps, which is the lumped load of the model's clock pin
+and the ideal edge at the port. The 58 ps optimism of ``res_valid`` on an
+earlier layout came from writing every model from the nominal SPEF, with an
+ideal clock edge at the port and the output load counted twice; the
+scripts now write each model from its corner's SPEF with the driver's
+transition at each input and the load counted once. The models' setup and
+hold arcs hold bare margins without derates, and the reset inputs'
+``set_max_delay -ignore_clock_latency`` bounds cannot be represented, so
+the chip's constraints must carry both.
 
 In the mode func ``scan_en`` and ``test_mode`` are held at 0, so they and
 ``scan_in`` have no arcs. ``rst_n`` and ``presetn`` have setup arcs only.

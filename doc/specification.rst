@@ -843,8 +843,8 @@ are unchanged.
 
 The ECO starts from the frozen routed database and keeps its outline, pins,
 ports, macro placement and logic. Each banned instance takes its replacement
-master in place. Hold repair then restores the delay that a delay cell gave,
-with allowed buffers.
+master in place. Hold repair then restores the delay that a delay cell
+gave, with allowed buffers.
 
 Changes are counted against the frozen database's placed standard-cell
 instances, fill cells aside; ties and antenna diodes count. An instance is

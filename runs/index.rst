@@ -32,6 +32,15 @@ S5     c949094  12       eco     +0.682  0.000   +0.039  0         0      948,24
 S6     41c5cf8  12       eco     +0.405  0.000   +0.015  0         0      948,249     ``signoff_freeze.rst``
 C4     41c5cf8  12       place   +0.049  0.000   -0.240  n/a       n/a    865,986     this table
 C5     e47b41c  12       place   +0.049  0.000   -0.240  n/a       n/a    865,986     this table
+P4     c76aa96  12       place   +0.081  0.000   -0.243  n/a       n/a    814,477     ``release_r1.rst``
+C6     6a029b4  12       place   +0.081  0.000   -0.243  n/a       n/a    814,557     this table
+R1     c76aa96  12       eco     n/a     n/a     n/a     0         0      814,197     ``release_r1.rst``
+R2     6a029b4  12       eco     -0.913  -12.09  +0.023  0         0      893,291     ``release_r2.rst``
+E0     6fdde2c  12       eco     +0.618  0.000   -0.001  0         0      964,107     ``kit_eco_e0.rst``
+E1     7175d5b  12       eco     -0.202  -1.246  +0.011  0         0      910,687     ``kit_eco_e1.rst``
+C7     18b4ad0  12       place   +0.079  0.000   -0.243  n/a       n/a    814,557     this table
+R5     18b4ad0  12       route   n/a     n/a     n/a     0         0      814,557     ``release_r5.rst``
+D1     14baba8  12       dry     +0.404  0.000   -0.259  n/a       n/a    948,249     ``kit_dry_run.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -51,3 +60,15 @@ S2 stopped in detailed routing, so its row gives global-route figures before
 repair and the router's markers in its eleventh pass. Rows S3 to S5 give the
 flow's own extraction after routing, and S6 the sign-off's figures again. The
 synthesis runs that set ``COLUMNS`` are recorded in ``synth_width.rst``.
+
+Runs R1, R2 and R5 are ``make signoff`` on a clean clone, each of which
+stopped at a fault of the flow; their placement rows give the flow's figures
+and their cell area that of placement, except R2, whose row gives the
+sign-off's timing group on the layout finished by hand and the finished cell
+area. Runs R3 and R4 were stopped by hand during routing and give no
+figures. E0 and E1 are the kit-update ECO on the S6 and R1 layouts, run
+from the work tree ahead of the commits named: E0's row
+gives the flow's own extraction after finishing (setup) and the sign-off's
+hold, E1's the flow's own extraction after its fifth trial. D1 is the dry
+run on S6 in its ``swap`` view at slow (hold at fast). C6 and C7 are the CI
+script on a clean clone: both passed ten steps, in 692 s and 718 s.

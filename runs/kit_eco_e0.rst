@@ -6,8 +6,8 @@
 Run Record: First Kit-Update ECO on Run S6 (E0)
 ====================================================
 
-Run E0 took ``flow/kit_eco.tcl`` through its first versions on the routed
-database of run S6, on 4 threads and 8 router threads, and then ran the
+Run E0 took ``flow/kit_eco.tcl`` through its first versions, in the work
+tree before commit 6fdde2c, on the routed database of run S6, on 4 threads and 8 router threads, and then ran the
 whole sign-off with ``signoff/lbp_tracker_eco.toml`` on the result. S6 was
 the frozen database of that time; the release run repeats the ECO on the
 database that the current flow builds.

@@ -6,7 +6,8 @@
 Run Record: Kit-Update ECO Trials on R1 (E1)
 ==================================================
 
-Run E1 took the kit-update ECO through six versions of ``flow/kit_eco.tcl``
+Run E1 took the kit-update ECO through six versions of ``flow/kit_eco.tcl``,
+in the work tree between commits 8ed4cfb and 1e84e03,
 on the R1 layout, finished by the frozen ECO stage after its fix (the
 routed database of R1 plus one delay cell). That layout was the first with
 the SRAM pin registers beside their pins and shared ties. Each version ran
