@@ -40,10 +40,17 @@ runs in this order:
    repair leaves, get buffers in front of them until the margin holds.
 4. The replaced and new cells, and the cells that repair resized, are
    legalized while the rest stay where they are.
-5. Every net on a changed instance loses its wires, the design is routed
-   globally again with the routing stage's settings, and the detailed
-   router connects those nets while it keeps the other wires. Antenna
-   repair and the check that every changed net is routed follow.
+5. Every net on a changed instance, and every net whose pins repair
+   changed, loses its wires, the design is routed globally again with the
+   routing stage's settings, and the detailed router connects those nets
+   while it keeps the other wires. Antenna repair and the check that every
+   changed net is routed follow.
+6. The routed layout is extracted and repaired again, and only the nets
+   that this changes are routed again, until a round finds no setup miss
+   in ``func`` at slow and no hold miss at fast, at most three times. This
+   mends the nets of cells that legalization moved far, since a drive-2
+   cell is one site wider than the banned cell and some rows have no free
+   site beside it.
 
 ``make eco`` then adds fill, extracts and writes the netlist, DEF and GDS with
 the frozen flow's own finishing scripts, with ``KIT`` set so that they read
@@ -52,3 +59,51 @@ the same locked limits and modes, at corners that read the updated Liberty
 and rules, and with a ``[frozen]`` table that holds the outline, the pins,
 their order, the ports and the logic to the frozen database.
 ``scripts/eco_changes.py`` counts the changes (specification 13.2).
+
+3. Run on the S6 Database
+=========================
+
+The last signed-off frozen database is that of run S6, so the ECO was run
+on it (run E6, ``runs/kit_eco_e6.rst``). The current flow's own layout is
+not yet signed off (README), and the ECO has not been run from it by
+``make signoff``.
+
+The following table compares the sign-off figures of S6 with those of the
+ECO under the update, at the corners of the current configuration (the
+updated rules with the sign-off's factor of 1.12 at slow and 0.88 at fast),
+from the timing group of that configuration.
+
+=================================  ===================  ===========================
+Figure                             S6, installed kit    E6, updated kit
+=================================  ===================  ===========================
+Setup WNS at slow, func / shift    +0.405 / +0.833 ns   +0.200 / +0.294 ns
+TNS at slow                        0                    0
+Hold WNS at fast, both modes       +0.015 ns            +0.002 ns
+SRAM output load at slow, worst    61.4 fF of 64        68.26 fF of 64 (4 pins over)
+Banned cells                       7,942                0
+Hold-fix share                     1.12%                1.35%
+Changed instances                  none                 181 (0.36%), beside 7,881
+                                                        replaced in place and 738
+                                                        buffers on delay-cell
+                                                        connections
+=================================  ===================  ===========================
+
+The ECO replaced 3,911 ``inv_1`` (99 of them the clock tree's dummy loads),
+3,381 ``buf_1`` and 650 ``dlygate4sd3_1``, added 753 hold buffers and 4
+reset pin buffers, upsized 12 cells and rerouted 13,573 nets in its first
+round and 116 in its routed repair. The capacitance limit of four SRAM
+outputs is the one miss; the cause and the sign-off runs are in the record.
+
+4. Open Items
+=============
+
+- ``make signoff`` from a clean checkout has not run the ECO to the end. The
+  current flow's frozen layout misses setup on the configuration bundle's
+  crossing, and the ECO of run E6 starts from the S6 database, which that
+  flow no longer rebuilds.
+- Legalization with every unchanged cell locked moves some replacements
+  far, because a drive-2 cell is one site wider and some rows have no free
+  site. A free site kept beside every drive-1 buffer and inverter by
+  placement padding removed this on a trial placement, but its first full
+  run failed the placement check on antenna diodes in padded sites
+  (``runs/release_r5.rst``).

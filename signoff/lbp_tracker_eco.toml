@@ -25,7 +25,7 @@ role = "slow"
 rc   = "max"
 lib  = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 extra_lib = "build/kit/banned/sg13g2_stdcell_slow_1p08V_125C.lib"
-rcx  = "build/kit/rcx_patterns.rules"
+rcx  = "build/kit/rcx_patterns_slow.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -41,7 +41,7 @@ role = "fast"
 rc   = "min"
 lib  = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 extra_lib = "build/kit/banned/sg13g2_stdcell_fast_1p32V_m40C.lib"
-rcx  = "build/kit/rcx_patterns.rules"
+rcx  = "build/kit/rcx_patterns_fast.rules"
 
 # ------------------------------------------------------------------
 # Frozen database
