@@ -143,7 +143,9 @@ from the runs recorded in the README.
        inputs to a 30% slew margin (specification 8).
      - ``scripts/sram_pins.tcl`` at slow with sign-off's capacitance, failing
        above 80% of a limit, in ``make signoff`` on both databases.
-     - see the README for the release run's figures
+     - partly: outputs at most 15.7 fF (24.5%) on the R2 layout, no pin
+       buffer; one input at 95.3%, behind a delay cell of the frozen ECO
+       stage (``signoff/pending``)
    * - R12
      - The kit update bans the cells of 7,942 frozen instances, 650 of them
        hold delay cells, and raises wire capacitance 10%; an ECO that
@@ -154,7 +156,9 @@ from the runs recorded in the README.
        delay cell's connection (specification 13).
      - Kit-update dry run (``make kit-dry-run``), the ECO's own sign-off and
        ``scripts/eco_changes.py``.
-     - see ``doc/eco.rst`` and the README
+     - partly: dry run D1 on S6 as stated; the ECO of S6 (E6) changed 0.36%
+       and meets setup and hold, but four SRAM outputs exceed 64 fF
+       (``doc/eco.rst``, ``signoff/pending``)
 
 2. Second Review
 ================
