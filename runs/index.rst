@@ -41,6 +41,8 @@ E1     7175d5b  12       eco     -0.202  -1.246  +0.011  0         0      910,68
 C7     18b4ad0  12       place   +0.079  0.000   -0.243  n/a       n/a    814,557     this table
 R5     18b4ad0  12       route   n/a     n/a     n/a     0         0      814,557     ``release_r5.rst``
 D1     14baba8  12       dry     +0.404  0.000   -0.259  n/a       n/a    948,249     ``kit_dry_run.rst``
+E6     b207deb  12       eco     +0.200  0.000   +0.002  0         0      964,952     ``kit_eco_e6.rst``
+C8     8cbbc07  12       place   +0.081  0.000   -0.243  n/a       n/a    814,557     this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -70,5 +72,7 @@ figures. E0 and E1 are the kit-update ECO on the S6 and R1 layouts, run
 from the work tree ahead of the commits named: E0's row
 gives the flow's own extraction after finishing (setup) and the sign-off's
 hold, E1's the flow's own extraction after its fifth trial. D1 is the dry
-run on S6 in its ``swap`` view at slow (hold at fast). C6 and C7 are the CI
-script on a clean clone: both passed ten steps, in 692 s and 718 s.
+run on S6 in its ``swap`` view at slow (hold at fast). E6 is the ECO of the
+S6 database, with the figures of the sign-off's timing group at its own
+corner factors and the DRC count of its whole run. C6, C7 and C8 are the CI
+script on a clean clone: each passed ten steps, in 692 s, 718 s and 768 s.

@@ -9,61 +9,73 @@ write stream of the neighbouring blocks crosses it in exactly two cycles. The
 block holds about 32,000 logic cells and ten SRAMs, with an APB register file
 on its own 50 MHz clock.
 
-![Routed layout of run S6](runs/layout.png)
+![Floorplan of run S6: SRAMs named, cells coloured by unit, through-bus band](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review of the plan is in [doc/design_review.rst](doc/design_review.rst). The
-chip integration notes are in [doc/integration.rst](doc/integration.rst).
+chip integration notes are in [doc/integration.rst](doc/integration.rst),
+and the kit-update ECO is described in [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
-The whole sign-off run on the routed database of run S6 (commit 41c5cf8)
-gave SIGNOFF PASS with 29 checks passed, in the modes `func` and `shift` at
-slow, typical and fast. The command did not check the layout density rules,
-as its DRC note says. The project's own checks pass: on S6 the scan shift
-simulation of the routed netlist, the hold-fix share and the floorplan and
-scan check, and on the frozen RTL, in CI run C4, the four-state reset check
-and the update bound. One target of the
-plan stays open in `signoff/pending`: the densest 100 um tile of the centre
-column is 83.7% after placement, against 70%. The kit-update ECO has not
-started. The pieces of `make signoff` were run one by one on S6, and the
-target itself has not been run end to end.
+The last signed-off database is that of run S6 (flow commit 41c5cf8): the
+whole sign-off gave SIGNOFF PASS with 29 checks passed, in the modes `func`
+and `shift` at slow, typical and fast, and the project's own checks passed.
+The RTL is frozen at commit 56b5e42 and the die at 2146.56 x 1428.84 um
+(3.067 mm2), which the locked limits now hold as a goal.
 
-The RTL is frozen at commit 56b5e42, and the die at 2146.56 x 1428.84 um
-(3.067 mm2). `make gds` builds the routed database and GDS from a clean
-checkout, with nine scan chains stitched by placement and a scripted ECO
-stage for the last hold, slew and load fixes. The runs from the freeze to S6
-are recorded in [runs/signoff_freeze.rst](runs/signoff_freeze.rst). The
-table below gives the targets against the measured results, each with the
-run that made it and its commit.
+Since then the flow sets every SRAM pin register beside its pins, shares the
+tie cells and keeps the through-bus strips clear, which took the densest
+centre tile from 83.7% to 67.1% and the worst SRAM output load from 61.4 fF
+to 15.7 fF. No layout of this flow is signed off yet. Three release runs of
+`make signoff` from a clean clone failed (runs R1, R2 and R5, recorded in
+`runs/`); the faults of R1 and R2 were fixed, and the placement padding that
+R5 stopped on was taken out again, and the layout of R2,
+finished by hand, misses setup by 0.913 ns at slow on the configuration
+bundle's pclk to clk crossing (`runs/release_r2.rst`). `make signoff` from a
+clean checkout has therefore not given SIGNOFF PASS, and release 1.0 is not
+made.
 
-Runs are recorded in [runs/index.rst](runs/index.rst). Placement figures use
-clocks without a tree and parasitics estimated from placement, so they are not
-sign-off figures. Sign-off figures come from the command's own extraction,
-with each mode and corner in a session of its own.
+The late kit update is built from the installed kit by `make kit` and held
+to exactly its changes by a check. The kit-update ECO (`make eco`,
+`flow/kit_eco.tcl`) runs on the frozen routed database; its trials on the
+S6 and R1 layouts are recorded in `runs/kit_eco_e0.rst` and
+`runs/kit_eco_e1.rst`. Its run on the S6 database (E6,
+`runs/kit_eco_e6.rst`) changed 0.36% of the instances and meets setup and
+hold under the update, but four SRAM outputs exceed their 64 fF limit, so
+the ECO is not signed off either.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | S6, 41c5cf8 |
-| Core clock, setup at slow | 135 MHz (7.407 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.405 ns, TNS 0 (`u_match.position_y[2]` to `res_data[18]`); +2.400 ns at typical, +2.751 ns at fast | S6, 41c5cf8 |
-| Hold at fast | met, 0.05 ns uncertainty | +0.015 ns in both modes (`pix_line_start` to the capture port register); +0.104 ns at slow | S6, 41c5cf8 |
-| Modes | `func`, and `shift` at 25 MHz | both signed off at slow, typical and fast; shift setup +0.833 ns at slow, hold +0.015 ns at fast | S6, 41c5cf8 |
-| APB clock | 50 MHz, asynchronous | crossings pass (two-stage synchronizers, qualified bundles) | S6, 41c5cf8 |
-| Port budgets | pixel 2.6 ns, through bus 3.3 in and out, result 3.0, APB 8 | constrained and met at sign-off (clocks, constrained, slack) | S6, 41c5cf8 |
-| Outline | 3:2, 52% starting utilization | die 2146.56 x 1428.84 um (3.067 mm2, frozen), core 2136.96 x 1421.28 um, 52.00%; 57.13% placed, 60% with the tree, repair and ECO cells | S3, 678e4ec |
-| Layers | Metal1 to TopMetal1, TopMetal2 free | routing check passes, nothing on TopMetal2 | S6, 41c5cf8 |
-| Static IR drop | 3% per rail | 0.17% VDD (2.06 mV), 0.10% VSS (1.19 mV), fed at 210 VDD and 198 VSS crossings of chip TopMetal2 straps every 150 um (doc/integration.rst) | S6, 41c5cf8 |
-| Power | from the sustained workload | 57.45 mW at typical | S6, 41c5cf8 |
-| Clock tree | SRAM clocks about 0.8 ns ahead at slow, leaves of at most 8 | clk insertion 3.20 ns, leaf spread 0.572 ns at slow; SRAM clocks 0.58 to 0.79 ns ahead | S3, 678e4ec |
-| Hold-fix cells | under 8% of cell area | 1.12% (650 delay cells and 2 buffers, `scripts/hold_share.py`) | S6, 41c5cf8 |
-| Routing | no overflow, no DRC | global route overflow 0, router markers 0; DRC 0 markers in 862 rules, density rules not checked; LVS passes | S6, 41c5cf8 |
-| Scan | nine chains, 8 on clk, 1 on pclk | 8 x 1,048 and 252 flops, shift simulation passes on the routed netlist (`tests/scan/run.sh`) | S6, 41c5cf8 |
-| Update time | within 2,500 cycles | 1,883 cycles at COLUMNS 12; 1,918 at 8 and 1,937 at 24 | bench, 56b5e42 |
-| Size | about 32,000 cells | 32,496 logic cells at COLUMNS 12; 40,212 cells after scan, the tree, repair and the ECO, with 9,511 tie cells, 95 antenna diodes and fill aside | S5, c949094 |
-| Coverage and mutants | 90% lines and branches | 100% lines, 99.5% branches; 18 of 20 control mutants killed | function run, 56b5e42 |
-| Centre-column density | guide regions under 70% | 83.7% in the densest 100 um tile (open, `signoff/pending`) | S3, 678e4ec |
-| Kit update ECO | every target under the new kit, 4% of instances | not started | none |
+Runs are recorded in [runs/index.rst](runs/index.rst). Sign-off figures come
+from the command's own extraction, with each mode and corner in a session of
+its own; flow figures from the flow's own extraction are marked as such.
+The following table gives the targets against the measured results.
+
+| Target | Specification | Frozen database, run S6 (41c5cf8) | Current flow, layout of R2 (8ed4cfb) | Kit-update ECO on S6, run E6 (b207deb) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | timing only: SIGNOFF FAIL (slack) | at the sign-off's corner factors, timing group: SIGNOFF FAIL (electrical); whole run with the rules as given: SIGNOFF PASS, 30 checks passed (configuration of commit 8cbbc07, whose slow and fast corners read the updated rules without the corner factors) |
+| Setup at slow | 135 MHz (7.407 ns), 0.22 ns uncertainty, 5% OCV | func +0.405 ns, shift +0.833 ns, TNS 0 | func and shift -0.913 ns, 35 endpoints (configuration bundle to position) | func +0.200 ns, shift +0.294 ns, TNS 0 |
+| Hold at fast | met, 0.05 ns uncertainty | +0.015 ns in both modes | +0.023 ns | +0.002 ns in both modes |
+| Slew, capacitance, fanout | Liberty limits | pass | pass | fail: 4 SRAM outputs over 64 fF, worst 68.26 fF (`u_capture.u_bank1` `A_DOUT[3]`) |
+| SRAM pins at slow | own target: 80% of each limit | output 61.4 fF (96%), input 0.543 ns (91%); 22 pins over 80% | output 15.7 fF (24.5%); one input 0.567 ns (95%), behind the ECO stage's delay cell | output 68.26 fF (107%), input 0.473 ns (79%) |
+| Centre-column density | own target: 100 um tile under 70% | 83.7% | 67.1% after placement | S6's placement, 83.7% |
+| Static IR drop | 3% per rail | 0.17% VDD, 0.10% VSS | not run | 0.18% VDD (whole run, rules as given) |
+| Power | from the sustained workload | 57.45 mW at typical | not run | 58.35 mW at typical (whole run, rules as given) |
+| Hold-fix cells | under 8% of cell area | 1.12% | 1.05% | 1.35% |
+| Routing | no overflow, no DRC | overflow 0, DRC 0 in 862 rules, LVS passes | router markers 0; DRC not run | router markers 0; DRC 0 in 862 rules, LVS passes |
+| Scan | nine chains, shift simulation | 8 x 1,048 and 252 flops, passes | passes at placement (CI) | shift simulation of the ECO netlist passes |
+| Kit update | no banned cell; at most 4% of instances changed besides replacements | 7,942 banned instances (dry run D1) | not run | no banned cell; 181 instances changed (0.36%) beside 7,881 replaced in place |
+| Update time | within 2,500 cycles | 1,883 cycles at COLUMNS 12 | same RTL | same RTL |
+| Coverage and mutants | 90% lines and branches | 100% lines, 99.5% branches; 18 of 20 control mutants | same RTL | same RTL |
+
+The die and core are those of the freeze in every column. Figures of run E6
+come from the timing group of the current ECO configuration, whose slow and
+fast corners read the updated rules with the sign-off's own factors of 1.12
+and 0.88, except where a row names the whole run of the earlier
+configuration, which read the updated rules as given at every corner and so
+judged the update at nominal capacitance. Those of R2's layout come from the
+sign-off's timing group and the project's scripts. Open items stand in
+`signoff/pending`.
 
 ### RTL freeze
 
@@ -106,12 +118,16 @@ the port budgets, as the command requires.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command: model tests, unit benches, four-state reset check, update bound, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement, the floorplan and scan check, the scan shift simulation and the early sign-off run |
+| `make test` | the test command: model tests, unit benches, four-state reset check, update bound, kit-update check on good and bad builds, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement, the floorplan, density and scan check, the scan shift simulation and the early sign-off run |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages into `build/lbp_tracker/` |
 | `make cts`, `make route`, `make finish`, `make gds` | clock tree, routing with the routed repair, the ECO stage, fill and GDS |
-| `make views` | hand-off views (LEF, Liberty per corner, SPEF, SDC, netlists) into `build/lbp_tracker/views/` |
-| `make signoff` | the routed database, GDS and views, the whole sign-off run with `--record`, and the project's own checks: scan shift simulation on the routed netlist, hold-fix share, floorplan and scan check, four-state check, update bound |
+| `make views` | hand-off views of the frozen database (LEF, Liberty per mode and corner, SPEF per extraction corner, SDC per mode, netlists) into `build/lbp_tracker/views/`, with the models checked against full timing |
+| `make kit` | the late kit update, built from the installed kit into `build/kit/` and checked |
+| `make kit-dry-run` | the frozen database timed and checked under the updated kit |
+| `make eco`, `make eco-views` | the kit-update ECO on the frozen routed database into `build/lbp_tracker_eco/`, and its views |
+| `make signoff` | both databases with GDS and views, the dry run, both whole sign-off runs with `--record`, and the project's own checks of both: scan shift simulation, hold-fix share, SRAM pin limits, floorplan and scan check, change count of the ECO, four-state check, update bound |
 | `tests/scan/run.sh [--break] [NETLIST]` | scan shift simulation through the nine chains; `--break` breaks one chain to show the check failing |
+| `tests/eco/run.sh DIR` | the ECO change count on scratch copies of the frozen database, seen to fail on moved cells, a banned cell left, a moved macro and a moved pin |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `tb/run_local.sh` | the testbench alone, every run |
 
