@@ -40,6 +40,25 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ------------------------------------------------------------------
 
 # Netlist and views, or a stage database
+# Every drive-1 buffer and inverter keeps one free site on its right in
+# each legalization, where the kit update's ECO replaces it by the cell of
+# drive 2, one site wider. Without it the ECO legalized 761 replacements
+# more than 10 um away from their places, in rows that were full (run E1);
+# with it, 0 of 7,245 had that site taken on a trial placement.
+set padded_masters {sg13g2_buf_1 sg13g2_inv_1}
+
+# Legality is checked with the padding at zero: the padding keeps room for
+# the ECO and is no rule, and cells that other steps place without it,
+# such as antenna diodes, may take a padded site (run R5, DPL-0011).
+proc check_legal_placement {} {
+    set_placement_padding -masters $::padded_masters -right 0
+    set failed [catch {check_placement -verbose} message]
+    set_placement_padding -masters $::padded_masters -right 1
+    if {$failed} {
+        error $message
+    }
+}
+
 proc load_design {odb sdc_file} {
     global tech_lef cell_lef macro_lefs netlist design
 
@@ -57,6 +76,7 @@ proc load_design {odb sdc_file} {
     } else {
         read_db $odb
     }
+    set_placement_padding -masters $::padded_masters -right 1
 
     if {![file exists $sdc_file]} {
         error "constraints $sdc_file not found"
@@ -68,10 +88,38 @@ proc load_design {odb sdc_file} {
 # Parasitics and layers
 # ------------------------------------------------------------------
 
-# TopMetal2 belongs to the chip, so the block stops at TopMetal1.
+# TopMetal2 belongs to the chip, so the block stops at TopMetal1. Each
+# line of the RC script is applied at every flow corner with that
+# corner's capacitance scale (cap_scale in config.tcl).
 proc set_layers_and_rc {} {
-    global rc_script
-    source $rc_script
+    global rc_script cap_scale flow_corners
+    set file [open $rc_script]
+    set lines [split [read $file] \n]
+    close $file
+    set applied 0
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set words [regexp -inline -all {\S+} $line]
+        if {[lindex $words 0] ni {set_layer_rc set_wire_rc} || "-corner" in $words} {
+            error "set_layers_and_rc: $rc_script has a line that is not a plain RC setting: $line"
+        }
+        set index [lsearch -exact $words -capacitance]
+        foreach corner $flow_corners {
+            set command $words
+            if {$index >= 0} {
+                set value [lindex $words [expr {$index + 1}]]
+                lset command [expr {$index + 1}] [expr {$value * [dict get $cap_scale $corner]}]
+            }
+            {*}$command -corner $corner
+        }
+        incr applied
+    }
+    if {$applied == 0} {
+        error "set_layers_and_rc: no RC setting in $rc_script"
+    }
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 }
 

@@ -332,7 +332,7 @@ elapsed "hold repair"
 place_hold_delays $flow_corners -placement
 
 detailed_placement
-check_placement -verbose
+check_legal_placement
 check_macros
 connect_supplies
 estimate_parasitics -placement

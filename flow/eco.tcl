@@ -23,11 +23,10 @@ proc elapsed {step} {
     puts [format "%-24s %6d s" $step [expr {[clock seconds] - $::start}]]
 }
 
-# Sign-off reads the flow's nominal extraction with 12% more capacitance
-# at slow and 12% less at fast. The routed repair of run S4 left misses
-# of up to 5% on SRAM pin limits there, and hold misses of 23 ps and 7 ps
-# on endpoints that read +27 ps and +32 ps here, so the fixes below are
-# judged with margins that cover that spread.
+# The extraction is read with sign-off's capacitance scale at each
+# corner. The routed repair of run S4, which read it unscaled, left misses
+# of up to 5% on SRAM pin limits, and hold misses of 23 ps and 7 ps on
+# endpoints that read +27 ps and +32 ps here; the margins below stay.
 set hold_margin     0.035
 set slew_share      0.85
 set load_share      0.85
@@ -119,11 +118,18 @@ foreach entry $hold_pins {
     if {!$dry_run} {
         # Incremental global routing left a new net without guides when
         # the cell was legalized into its load's routing cell, so the
-        # cell starts two cells' width away.
+        # cell starts two cells' width away. A macro's origin can lie far
+        # from its pin, and a delay cell placed there drove an SRAM address
+        # pin at 95% of its slew limit (run R2), so an SRAM pin gets its
+        # delay cell beside the pin.
         set iterm [sta::sta_to_db_pin [get_pins $name]]
-        lassign [[$iterm getInst] getLocation] x y
-        insert_cell $delay_master [free_name eco_hold] [$iterm getNet] [list $iterm] \
-            [expr {$x + round(15.0 * $dbu)}] $y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [beside_pin $iterm] x y
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+            set x [expr {$x + round(15.0 * $dbu)}]
+        }
+        insert_cell $delay_master [free_name eco_hold] [$iterm getNet] [list $iterm] $x $y
     }
 }
 elapsed "hold"
@@ -141,8 +147,7 @@ set slew_limit 0.5952
 set load_limit 0.064
 if {!$dry_run} {
     estimate_parasitics -placement
-    read_spef -corner slow $build/6_eco_extract.spef
-    read_spef -corner fast $build/6_eco_extract.spef
+    read_corner_spefs $build/6_eco_extract.spef $flow_corners
 }
 set_max_capacitance [expr {$load_share * $load_limit}] [current_design]
 sta::redirect_string_begin
@@ -271,7 +276,7 @@ set_figure eco_cells $added
 set_figure route_markers $markers
 elapsed "routed"
 
-check_placement -verbose
+check_legal_placement
 connect_supplies
 write_db $build/6_eco.odb
 elapsed "written"

@@ -33,7 +33,7 @@ elapsed "fill"
 # Final checks
 # ------------------------------------------------------------------
 
-check_placement -verbose
+check_legal_placement
 check_macros
 foreach net {VDD VSS} {
     check_power_grid -net $net
@@ -92,14 +92,15 @@ elapsed "written"
 
 # Extraction drops the router's patches from the database in memory, so
 # it comes after the database and the DEF are written. The flow's rules
-# are nominal, and both corners read the one SPEF.
+# are nominal, and each corner reads a copy with its capacitance scale.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
 elapsed "extraction"
 
 foreach corner $flow_corners {
-    read_spef -corner $corner $build/final.spef
+    write_corner_spef $build/final.spef $build/final_$corner.spef $corner
+    read_spef -corner $corner $build/final_$corner.spef
 }
 puts [format "Final         setup slow WNS %.3f TNS %.3f, hold fast WNS %.3f TNS %.3f, hold slow WNS %.3f" \
           [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \

@@ -70,33 +70,16 @@ set reports $build/reports
 remove_fillers
 
 # Sign-off reads the nominal extraction with its capacitance scaled by
-# 1.12 at slow and 0.88 at fast. The repairs read the same scaling, and
-# new nets are estimated from placement. The frozen wires are extracted
+# corner (read_corner_spefs). The repairs read the same scaling, and new
+# nets are estimated from placement. The frozen wires are extracted
 # before the swap, which keeps every instance and pin name.
-proc read_corner_spefs {spef} {
-    set file [open $spef]
-    set text [read $file]
-    close $file
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
-        if {$count != 1} {
-            error "$spef has no *C_UNIT 1 PF line"
-        }
-        set path [file rootname $spef]_$corner.spef
-        set file [open $path w]
-        puts -nonewline $file $scaled
-        close $file
-        read_spef -corner $corner $path
-    }
-}
-
 estimate_parasitics -placement
 write_db $build/6_kit_extract.odb
 set ::env(ODB)  $build/6_kit_extract.odb
 set ::env(SPEF) $build/6_kit_extract.spef
 exec openroad -exit -no_init -threads $threads [file join $eco_dir extract.tcl] >@ stdout 2>@ stderr
 file delete $build/6_kit_extract.odb
-read_corner_spefs $build/6_kit_extract.spef
+read_corner_spefs $build/6_kit_extract.spef $flow_corners
 elapsed "extracted"
 
 # ------------------------------------------------------------------
@@ -140,7 +123,7 @@ set swap_nets [net_state]
 
 # The resizer stops with EST-0104 unless its estimates come first again
 estimate_parasitics -placement
-foreach corner {slow fast} {
+foreach corner $flow_corners {
     read_spef -corner $corner $build/6_kit_extract_$corner.spef
 }
 elapsed "banned cells replaced"
@@ -384,7 +367,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set ::env(SPEF) $build/6_kit_routed.spef
     exec openroad -exit -no_init -threads $threads [file join $eco_dir extract.tcl] >@ stdout 2>@ stderr
     file delete $build/6_kit_extract.odb
-    read_corner_spefs $build/6_kit_routed.spef
+    read_corner_spefs $build/6_kit_routed.spef $flow_corners
     set misses [timing_misses]
     puts "Routed repair round $round: $misses endpoints miss"
     elapsed "round $round extracted"

@@ -49,7 +49,7 @@ elapsed "repair timing"
 
 detailed_placement
 optimize_mirroring
-check_placement -verbose
+check_legal_placement
 check_macros
 connect_supplies
 foreach net {VDD VSS} {

@@ -111,7 +111,7 @@ elapsed "hold repair"
 # macro inputs too. A margin of 20 % leaves room for the detailed
 # router's detours.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
+check_legal_placement
 connect_supplies
 check_antennas -report_file $reports/6_route_antennas_global.txt
 elapsed "antenna repair"
@@ -152,7 +152,7 @@ set_thread_count $threads
 
 # The Metal4 blockages over the SRAMs stay for the repair's rerouting,
 # which route_repair.tcl runs in a session of its own.
-check_placement -verbose
+check_legal_placement
 connect_supplies
 write_db $build/6_detail.odb
 elapsed "written"

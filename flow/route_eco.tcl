@@ -11,7 +11,17 @@ proc placement_state {} {
     return $state
 }
 
-# Extracted parasitics at both corners, from the flow's nominal rules.
+# A nominal SPEF read at each corner through a copy with that corner's
+# capacitance scale, as the sign-off reads its extraction
+proc read_corner_spefs {spef corners} {
+    foreach corner $corners {
+        set path [file rootname $spef]_$corner.spef
+        write_corner_spef $spef $path $corner
+        read_spef -corner $corner $path
+    }
+}
+
+# Extracted parasitics at each corner, from the flow's nominal rules.
 # Extraction in this session would rewrite the routed wires, which the
 # router then refuses (DRT-1010), so it runs on a saved copy elsewhere.
 proc read_extracted {odb spef corners} {
@@ -23,9 +33,7 @@ proc read_extracted {odb spef corners} {
         >@ stdout 2>@ stderr
     unset ::env(ODB) ::env(SPEF)
     file delete $odb
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
+    read_corner_spefs $spef $corners
 }
 
 # Repairs setup in the functional mode and hold with the test controls

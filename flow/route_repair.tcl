@@ -39,17 +39,24 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
 # extracted parasitics, and the touched nets are routed again. This runs
 # in a fresh session: after detailed routing in the same session the
 # resizer stopped with EST-0104. A failed repair leaves the routing as
-# it was.
+# it was. The rerouted nets can come out longer than their estimates, so
+# a second round extracts and repairs again when the first changed
+# anything.
 set rerouted 0
-if {[catch {
-    if {[repair_routed_timing $build/6_route_extract.odb $build/6_route_extract.spef \
-             $flow_corners $route_args] > 0} {
-        set rerouted 1
+for {set round 1} {$round <= 2} {incr round} {
+    if {[catch {
+        set changed [repair_routed_timing $build/6_route_extract.odb $build/6_route_extract.spef \
+                         $flow_corners $route_args]
+    } message]} {
+        puts "Routed repair round $round failed, the routing stands as it was: $message"
+        break
     }
-} message]} {
-    puts "Routed repair failed, the routing stands as it was: $message"
+    elapsed "routed repair round $round"
+    if {$changed == 0} {
+        break
+    }
+    set rerouted 1
 }
-elapsed "routed repair"
 
 # ------------------------------------------------------------------
 # Antennas
@@ -106,7 +113,7 @@ foreach obstruction [$block getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
 }
-check_placement -verbose
+check_legal_placement
 connect_supplies
 write_db $build/6_route.odb
 elapsed "written"

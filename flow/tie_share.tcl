@@ -8,6 +8,20 @@ namespace eval tie_share {
     variable tile_um 25.0
 }
 
+# A tie cell with a net of its own, named tie_share_N
+proc tie_share::new_tie {block master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set index 0
+    while {[$block findInst tie_share_$index] ne "NULL" || [$block findNet tie_share_${index}_net] ne "NULL"} {
+        incr index
+    }
+    set tie [odb::dbInst_create $block $master tie_share_$index]
+    set net [odb::dbNet_create $block tie_share_${index}_net]
+    [$tie getFirstOutput] connect $net
+    $tie setPlacementStatus PLACED
+    return $tie
+}
+
 # Synthesis gives every constant pin its own tie cell: 9,511 in the first
 # layouts, one for each flop without a reset, 7% of the cell area and
 # most of the crowding in the centre column. Pins within one tile of
@@ -53,8 +67,10 @@ proc tie_share::share {master_name} {
                     break
                 }
             }
+            # A tie whose pins lie in several tiles is kept by the first
+            # of them; a later group with no tie of its own gets a new one.
             if {$tie eq ""} {
-                error "no free tie among [llength $group] pins at tile $key"
+                set tie [new_tie $block $master_name]
             }
             set net   [[$tie getFirstOutput] getNet]
             set sum_x 0
