@@ -40,12 +40,25 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ------------------------------------------------------------------
 
 # Netlist and views, or a stage database
-# Every drive-1 buffer and inverter keeps one free site on its right in
-# each legalization, where the kit update's ECO replaces it by the cell of
-# drive 2, one site wider. Without it the ECO legalized 761 replacements
-# more than 10 um away from their places, in rows that were full (run E1);
-# with it, 0 of 7,245 had that site taken on a trial placement.
+# Every drive-1 buffer and inverter keeps one free site on its right,
+# where the kit update's ECO replaces it by the cell of drive 2, one site
+# wider. Without it the ECO legalized 761 replacements more than 10 um
+# away from their places, in rows that were full (run E1); with it, 0 of
+# 7,245 had that site taken on a trial placement. The padding holds in
+# global placement and in the placement stage's legalization only. In the
+# routed repair of run R6 it was set in every stage, and the 58 cells
+# that repair added were legalized up to 188 um away, since the dense
+# rows had no padded room left; incremental global routing of their nets
+# then ran for over 20 minutes, and the run was stopped. From the clock
+# tree on, new cells may take a padded site, and no placed cell moves for
+# the padding.
 set padded_masters {sg13g2_buf_1 sg13g2_inv_1}
+set eco_padding    0
+
+proc keep_eco_sites {} {
+    set_placement_padding -masters $::padded_masters -right 1
+    set ::eco_padding 1
+}
 
 # Legality is checked with the padding at zero: the padding keeps room for
 # the ECO and is no rule, and cells that other steps place without it,
@@ -53,7 +66,9 @@ set padded_masters {sg13g2_buf_1 sg13g2_inv_1}
 proc check_legal_placement {} {
     set_placement_padding -masters $::padded_masters -right 0
     set failed [catch {check_placement -verbose} message]
-    set_placement_padding -masters $::padded_masters -right 1
+    if {$::eco_padding} {
+        set_placement_padding -masters $::padded_masters -right 1
+    }
     if {$failed} {
         error $message
     }
@@ -76,7 +91,6 @@ proc load_design {odb sdc_file} {
     } else {
         read_db $odb
     }
-    set_placement_padding -masters $::padded_masters -right 1
 
     if {![file exists $sdc_file]} {
         error "constraints $sdc_file not found"

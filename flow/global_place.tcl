@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_design $build/3_pdn.odb $sdc_repair
+keep_eco_sites
 set_layers_and_rc
 set_dont_use $dont_use_cells
 
