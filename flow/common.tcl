@@ -45,13 +45,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # wider. Without it the ECO legalized 761 replacements more than 10 um
 # away from their places, in rows that were full (run E1); with it, 0 of
 # 7,245 had that site taken on a trial placement. The padding holds in
-# global placement and in the placement stage's legalization only. In the
-# routed repair of run R6 it was set in every stage, and the 58 cells
-# that repair added were legalized up to 188 um away, since the dense
-# rows had no padded room left; incremental global routing of their nets
-# then ran for over 20 minutes, and the run was stopped. From the clock
-# tree on, new cells may take a padded site, and no placed cell moves for
-# the padding.
+# global placement and in the placement stage's legalization, where the
+# cells find their places. From the clock tree on, a new cell may take a
+# padded site, and no placed cell moves for the padding.
 set padded_masters {sg13g2_buf_1 sg13g2_inv_1}
 set eco_padding    0
 

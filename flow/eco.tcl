@@ -36,7 +36,8 @@ set buffer_master   [[ord::get_db] findMaster sg13g2_buf_4]
 estimate_parasitics -placement
 read_extracted $build/6_eco_extract.odb $build/6_eco_extract.spef $flow_corners
 elapsed "extracted"
-set before [placement_state]
+set before      [placement_state]
+set nets_before [net_state]
 
 # ------------------------------------------------------------------
 # Cell insertion
@@ -89,10 +90,6 @@ proc beside_pin {iterm} {
 
 # Endpoints within the margin at fast, with the test controls free so
 # that shift paths and the reset bypass count
-# New nets join the incremental global route only when they are made
-# after its start. In run R1 a delay cell's net made before the start got
-# no guides and was left unrouted.
-global_route -start_incremental
 
 set hold_pins {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
@@ -215,24 +212,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-set nets [dict create]
-dict for {name state} [placement_state] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-        continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
+# Every net on a new or moved instance loses its wires, and the design is
+# routed globally with the routing stage's settings. In runs R6 and R7 an
+# incremental global route opened in a fresh session ran for over 20
+# minutes in maze routing; in run R1 it left a net made before its start
+# without guides. route_globally fails if a changed net gets no route.
+set nets [changed_nets $before $nets_before]
+route_globally $nets $reports/6_eco_congestion.rpt
 puts "ECO: $added cells added, [dict size $nets] nets rerouted"
 elapsed "placed"
 

@@ -105,20 +105,6 @@ dict for {swap count} $counts {
 }
 set swap_state [placement_state]
 
-# Pins of every signal net, to find the nets that repair joined or split
-proc net_state {} {
-    set state [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-        }]
-        dict set state [$net getName] [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
-    }
-    return $state
-}
 set swap_nets [net_state]
 
 # The resizer stops with EST-0104 unless its estimates come first again
@@ -228,37 +214,6 @@ check_placement -verbose
 # Routing
 # ------------------------------------------------------------------
 
-# Every net on a replaced, new, resized or moved instance, and every net
-# whose pins repair changed, loses its wires. In run E1 a net that
-# removing a buffer had joined kept its wires, and the router stopped on
-# it (DRT-0206). Returns those nets.
-proc changed_nets {place_before nets_before} {
-    set block [ord::get_db_block]
-    set nets  [dict create]
-    dict for {name state} [placement_state] {
-        if {[dict exists $place_before $name] && [dict get $place_before $name] eq $state} {
-            continue
-        }
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name pins} [net_state] {
-        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-            dict set nets $name [$block findNet $name]
-        }
-    }
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    return $nets
-}
-
 # Detailed routing of the changed nets, antenna repair, and the check
 # that every one of them is routed
 proc route_changes {nets route_args} {
@@ -303,23 +258,7 @@ dict for {name old} $swapped {
         }
     }
 }
-proc route_globally {nets} {
-    global reports
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-    global_route -congestion_iterations 50 -congestion_report_file $reports/6_kit_congestion.rpt
-    set unguided {}
-    dict for {name net} $nets {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-            lappend unguided $name
-        }
-    }
-    if {[llength $unguided]} {
-        error "[llength $unguided] ECO nets have no global route: [lrange $unguided 0 9]"
-    }
-}
-route_globally $nets
+route_globally $nets $reports/6_kit_congestion.rpt
 puts "Kit ECO: [dict size $nets] nets rerouted"
 elapsed "global route"
 
@@ -397,7 +336,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     set repair_nets [changed_nets $routed_state $routed_nets]
-    route_globally $repair_nets
+    route_globally $repair_nets $reports/6_kit_congestion.rpt
     puts "Routed repair round $round: [dict size $repair_nets] nets rerouted"
     if {[dict size $repair_nets]} {
         route_changes $repair_nets $route_args

@@ -11,6 +11,71 @@ proc placement_state {} {
     return $state
 }
 
+# Pins of every signal net, to find the nets that repair joined or split
+proc net_state {} {
+    set state [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        dict set state [$net getName] [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+    }
+    return $state
+}
+
+# Every net on a new, replaced, resized or moved instance, and every net
+# whose pins repair changed, loses its wires. In run E1 a net that
+# removing a buffer had joined kept its wires, and the router stopped on
+# it (DRT-0206). Returns those nets.
+proc changed_nets {place_before nets_before} {
+    set block [ord::get_db_block]
+    set nets  [dict create]
+    dict for {name state} [placement_state] {
+        if {[dict exists $place_before $name] && [dict get $place_before $name] eq $state} {
+            continue
+        }
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name pins} [net_state] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set nets $name [$block findNet $name]
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $nets
+}
+
+# The changed nets are routed globally with the routing stage's settings,
+# the whole design at once, and each of them must get a route. The
+# detailed router then keeps the wires that are left.
+proc route_globally {nets congestion_report} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+    global_route -congestion_iterations 50 -congestion_report_file $congestion_report
+    set unguided {}
+    dict for {name net} $nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+            lappend unguided $name
+        }
+    }
+    if {[llength $unguided]} {
+        error "[llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
+    }
+}
+
 # A nominal SPEF read at each corner through a copy with that corner's
 # capacitance scale, as the sign-off reads its extraction
 proc read_corner_spefs {spef corners} {
@@ -56,8 +121,8 @@ proc repair_routed_timing {odb spef corners route_args} {
     # past their pins' limits (64 fF, 0.595 ns at slow). Sign-off's slow
     # corner has 12 % more capacitance than the flow's nominal rules, and
     # the SRAM inputs are held near 80 % of their limit there.
-    set before [placement_state]
-    global_route -start_incremental
+    set before      [placement_state]
+    set nets_before [net_state]
     repair_design -slew_margin 30 -cap_margin 15
     repair_timing -setup -setup_margin 0.05 -max_utilization 70
     unset_case_analysis [get_ports {scan_en test_mode}]
@@ -65,33 +130,23 @@ proc repair_routed_timing {odb spef corners route_args} {
     place_hold_delays $corners ""
     detailed_placement
 
-    # Wires of every net on a new, resized or moved instance go, so that
-    # the router connects them afresh.
-    set block   [ord::get_db_block]
+    # Every net on a new, resized or moved instance, or with changed pins,
+    # loses its wires and is routed afresh. An incremental global route
+    # opened in this fresh session, without the routing stage's layer
+    # adjustments, ran for over 20 minutes in maze routing in runs R6 and
+    # R7; a global route of the whole design with them takes under a
+    # minute (17 s in the routing stage of R7).
     set changed 0
-    set nets    [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
-        }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
-            }
+    dict for {name state} [placement_state] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            incr changed
         }
     }
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
+    set nets [changed_nets $before $nets_before]
     puts "Routed repair: $changed instances added or changed, [dict size $nets] nets rerouted"
-    if {$changed > 0} {
+    if {$changed > 0 || [dict size $nets] > 0} {
+        global reports
+        route_globally $nets $reports/6_repair_congestion.rpt
         detailed_route_changes $route_args
     }
     return $changed
