@@ -277,28 +277,8 @@ elapsed "routed"
 # therefore extracted and repaired again, with only the changed nets
 # routed again, until a round finds no setup
 # miss in the functional mode and no hold miss, at most three times. The
-# two reset synchronizer pins fed from rst_n do not count: their setup
-# under the repair constraints' half-period budget is bounded in sign-off
-# by a max delay instead.
-proc timing_misses {} {
-    set misses 0
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
-                      -group_path_count 200 -endpoint_path_count 1] {
-        if {![string match u_core_reset.* [get_full_name [get_property $path endpoint]]]} {
-            incr misses
-        }
-    }
-    puts [format "Functional setup slow WNS %.3f TNS %.3f" \
-              [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set misses [expr {$misses + [llength [find_timing_paths -path_delay min -corner fast -slack_max 0.0 \
-                                               -group_path_count 200 -endpoint_path_count 1]]}]
-    puts [format "Repair SDC hold fast WNS %.3f TNS %.3f" \
-              [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
-    return $misses
-}
-
+# two reset synchronizer pins fed from rst_n do not count (timing_misses
+# in route_eco.tcl).
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     write_db $build/6_kit_extract.odb

@@ -65,6 +65,7 @@ proc route_globally {nets congestion_report} {
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
     global_route -congestion_iterations 50 -congestion_report_file $congestion_report
+    set ::global_routes 1
     set unguided {}
     dict for {name net} $nets {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
@@ -101,10 +102,36 @@ proc read_extracted {odb spef corners} {
     read_corner_spefs $spef $corners
 }
 
+# Endpoints that miss: functional setup at slow and hold at fast with the
+# test controls free. The two reset synchronizer pins fed from rst_n do
+# not count: their setup under the repair constraints' half-period budget
+# is bounded in sign-off by a max delay instead. The caller has loaded
+# the repair constraints.
+proc timing_misses {} {
+    set misses 0
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+                      -group_path_count 200 -endpoint_path_count 1] {
+        if {![string match u_core_reset.* [get_full_name [get_property $path endpoint]]]} {
+            incr misses
+        }
+    }
+    puts [format "Functional setup slow WNS %.3f TNS %.3f" \
+              [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set misses [expr {$misses + [llength [find_timing_paths -path_delay min -corner fast -slack_max 0.0 \
+                                               -group_path_count 200 -endpoint_path_count 1]]}]
+    puts [format "Repair SDC hold fast WNS %.3f TNS %.3f" \
+              [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+    return $misses
+}
+
 # Repairs setup in the functional mode and hold with the test controls
 # free, on extracted parasitics, then reroutes what the repair touched.
 # The caller has loaded the repair constraints. Returns the number of
-# instances added or changed.
+# instances added or changed, 0 when no endpoint misses. The setup margin
+# of 0.1 ns covers what rerouting took back in the trial of commit
+# 0ea0972: 0.23 ns on one counter path after a margin of 0.05 ns.
 proc repair_routed_timing {odb spef corners route_args} {
     # The resizer needs estimates of its own before the SPEF replaces
     # them, or it stops with EST-0104. Taken from global routes, they
@@ -112,10 +139,12 @@ proc repair_routed_timing {odb spef corners route_args} {
     # reached both pins, so new nets are estimated from placement.
     estimate_parasitics -placement
     read_extracted $odb $spef $corners
+    set misses [timing_misses]
+    puts "Routed: $misses endpoints miss"
+    if {$misses == 0} {
+        return 0
+    }
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    puts [format "Routed, repair SDC  setup slow WNS %.3f TNS %.3f, hold fast WNS %.3f, hold slow WNS %.3f" \
-              [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-              [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 
     # Routed detours load some SRAM outputs and drive some SRAM inputs
     # past their pins' limits (64 fF, 0.595 ns at slow). Sign-off's slow
@@ -124,7 +153,7 @@ proc repair_routed_timing {odb spef corners route_args} {
     set before      [placement_state]
     set nets_before [net_state]
     repair_design -slew_margin 30 -cap_margin 15
-    repair_timing -setup -setup_margin 0.05 -max_utilization 70
+    repair_timing -setup -setup_margin 0.1 -max_utilization 70
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 0.05 -max_utilization 70
     place_hold_delays $corners ""

@@ -34,16 +34,38 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
 # Repair on extracted parasitics
 # ------------------------------------------------------------------
 
+# Antenna rules broken by the routed wires are mended in up to three
+# rounds of diodes and rerouting.
+proc mend_antennas {route_args} {
+    global reports
+    set rounds 0
+    while {[check_antennas -report_file $reports/6_route_antennas.txt] && $rounds < 3} {
+        # The diodes' nets are rerouted from global routes, which this
+        # session has only once a repair has routed its changes.
+        if {![info exists ::global_routes]} {
+            route_globally [dict create] $reports/6_route_congestion_antennas.rpt
+        }
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        connect_supplies
+        detailed_route_changes $route_args
+        incr rounds
+        elapsed "antenna round $rounds"
+    }
+    return $rounds
+}
+
 # Detours in the band and around the SRAMs leave some routed nets far
 # longer than global routing assumed, so timing is repaired once more on
 # extracted parasitics, and the touched nets are routed again. This runs
 # in a fresh session: after detailed routing in the same session the
 # resizer stopped with EST-0104. A failed repair leaves the routing as
-# it was. The rerouted nets can come out longer than their estimates, so
-# a second round extracts and repairs again when the first changed
-# anything.
+# it was. Rerouting and the antenna diodes take some slack back: in the
+# trial of commit 0ea0972, which repaired twice and then mended the
+# antennas (152 diodes), one counter path ended 0.18 ns short at slow.
+# So each round extracts the layout as it stands, antennas mended, and
+# the loop ends when no endpoint misses, at most three rounds.
 set rerouted 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     if {[catch {
         set changed [repair_routed_timing $build/6_route_extract.odb $build/6_route_extract.spef \
                          $flow_corners $route_args]
@@ -56,21 +78,12 @@ for {set round 1} {$round <= 2} {incr round} {
         break
     }
     set rerouted 1
+    mend_antennas $route_args
 }
 
-# ------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------
-
-# Up to three rounds where the routed wires break the antenna rules
-set rounds 0
-while {[check_antennas -report_file $reports/6_route_antennas.txt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    connect_supplies
-    detailed_route_changes $route_args
+# Antennas of the first routing, where no repair rerouted anything
+if {[mend_antennas $route_args] > 0} {
     set rerouted 1
-    incr rounds
-    elapsed "antenna round $rounds"
 }
 set_thread_count $threads
 
