@@ -85,6 +85,28 @@ proc beside_pin {iterm} {
 }
 
 # ------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------
+
+# The routed repair's reroutes and antenna diodes take slack back, and
+# its loop can end with a few functional endpoints short at slow. Those
+# are mended here by resizing and pin swaps only: no new buffer, no
+# cloned gate and no removed buffer, so that the nets stay as they are and
+# only the resized cells' own nets are routed again. The resizer needs a
+# global route in this session, or it stopped in the router's net update
+# (a crash in addDirtyNet through swapMaster) on the routed database.
+set setup_misses [timing_misses]
+if {$setup_misses > 0 && !$dry_run} {
+    route_globally [dict create] $reports/6_eco_congestion_start.rpt
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 0.05 -max_utilization 70 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    timing_misses
+}
+elapsed "setup"
+
+# ------------------------------------------------------------------
 # Hold and removal
 # ------------------------------------------------------------------
 
@@ -198,11 +220,13 @@ if {$dry_run} {
 # Placement and routing of the changes
 # ------------------------------------------------------------------
 
-# Only the new cells move: the rest stays locked while they are
-# legalized.
+# Only the new and resized cells move: the rest stays locked while they
+# are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -219,7 +243,14 @@ foreach inst $locked {
 # without guides. route_globally fails if a changed net gets no route.
 set nets [changed_nets $before $nets_before]
 route_globally $nets $reports/6_eco_congestion.rpt
-puts "ECO: $added cells added, [dict size $nets] nets rerouted"
+set resized 0
+dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $state 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+puts "ECO: $added cells added, $resized resized, [dict size $nets] nets rerouted"
 elapsed "placed"
 
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
