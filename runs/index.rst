@@ -43,6 +43,10 @@ R5     18b4ad0  12       route   n/a     n/a     n/a     0         0      814,55
 D1     14baba8  12       dry     +0.404  0.000   -0.259  n/a       n/a    948,249     ``kit_dry_run.rst``
 E6     b207deb  12       eco     +0.200  0.000   +0.002  0         0      964,952     ``kit_eco_e6.rst``
 C8     8cbbc07  12       place   +0.081  0.000   -0.243  n/a       n/a    814,557     this table
+R6     bd294b1  12       route   n/a     n/a     n/a     0         0      816,961     ``release_r6.rst``
+R7     fc82292  12       route   n/a     n/a     n/a     0         0      816,961     ``release_r6.rst``
+T1     0ea0972  12       finish  -0.181  -0.548  +0.047  0         0      896,642     ``release_r6.rst``
+R8     0ea0972  12       route   n/a     n/a     n/a     0         0      816,961     ``release_r6.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -76,3 +80,9 @@ run on S6 in its ``swap`` view at slow (hold at fast). E6 is the ECO of the
 S6 database, with the figures of the sign-off's timing group at its own
 corner factors and the DRC count of its whole run. C6, C7 and C8 are the CI
 script on a clean clone: each passed ten steps, in 692 s, 718 s and 768 s.
+Runs R6, R7 and R8 are ``make signoff`` on a clean clone at the sign-off's
+capacitance scale, each stopped by hand in its routed repair; their rows
+give the router's markers of the routing stage and the cell area of
+placement. T1 is a trial of commit 0ea0972's routed repair, frozen ECO
+stage and finishing on R7's detailed database, with the finishing stage's
+own figures at the scaled corners.
