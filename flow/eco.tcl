@@ -28,6 +28,13 @@ proc elapsed {step} {
 # of up to 5% on SRAM pin limits, and hold misses of 23 ps and 7 ps on
 # endpoints that read +27 ps and +32 ps here; the margins below stay.
 set hold_margin     0.035
+# Port budgets count from the register nearest the mean clock arrival at
+# every loaded corner. The sign-off loads one corner a session and so
+# can pick another register: on the R10 layout it read hold at fast on
+# thru_in_addr[28] 64 ps worse than the flow, and removal on rst_n to a
+# reset synchronizer pin 45 ps short in shift. Paths from an input port
+# therefore keep a wider margin.
+set port_hold_margin 0.1
 set slew_share      0.85
 set load_share      0.85
 set delay_master    [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -95,11 +102,92 @@ proc beside_pin {iterm} {
 # only the resized cells' own nets are routed again. The resizer needs a
 # global route in this session, or it stopped in the router's net update
 # (a crash in addDirtyNet through swapMaster) on the routed database.
+#
+# Setup repair on the routed layout can leave chains of small buffers in
+# series, each the only load of the one before: in run R10 six of them,
+# 4 um apart, cost u_sequencer.frames_abandoned[9]_reg/D about 0.6 ns, and
+# the path missed by 0.35 ns. A buffer on a failing path whose input is
+# driven by another buffer with no other load, and whose driver and load
+# both lie within 20 um, neither isolates a load nor repeats a long wire,
+# so it is removed before the resizing.
+
+# Distance in um between the locations of two instances
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($::dbu)}]
+}
+
+# The other instance on a two-pin net, or "" if the net has more pins
+proc other_end {net iterm} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+            return $other
+        }
+    }
+    return ""
+}
+
+proc idle_buffers {} {
+    set names [dict create]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+                      -group_path_count 200 -endpoint_path_count 1] {
+        if {[string match u_core_reset.* [get_full_name [get_property $path endpoint]]]} {
+            continue
+        }
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set driver [other_end [$iterm getNet] $iterm]
+            set output [$inst findITerm X]
+            set load   [other_end [$output getNet] $output]
+            if {$driver eq "" || $load eq "" || ![$driver isOutputSignal]
+                || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            if {[distance [$driver getInst] $inst] < 20.0 && [distance $inst [$load getInst]] < 20.0} {
+                dict set names [$inst getName] 1
+            }
+        }
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    return [dict keys $names]
+}
+
+# The margin covers the estimates of the resized cells' nets: on the R10
+# layout, resizing to 0.05 ns left the worst path 0.27 ns short once
+# routed and extracted, and to 0.15 ns left it 0.04 ns short.
+set setup_margin 0.15
 set setup_misses [timing_misses]
+set idle {}
 if {$setup_misses > 0 && !$dry_run} {
     route_globally [dict create] $reports/6_eco_congestion_start.rpt
+    set idle [idle_buffers]
+    puts "Buffers in series on failing paths: [llength $idle]"
+    foreach name $idle {
+        puts "  $name"
+    }
+    # remove_buffers with no argument would strip every buffer
+    if {[llength $idle]} {
+        remove_buffers {*}$idle
+        timing_misses
+    }
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin 0.05 -max_utilization 70 \
+    repair_timing -setup -setup_margin $setup_margin -max_utilization 70 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
     unset_case_analysis [get_ports {scan_en test_mode}]
     timing_misses
@@ -114,12 +202,16 @@ elapsed "setup"
 # that shift paths and the reset bypass count
 
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $port_hold_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
     set pin   [get_property $path endpoint]
     set name  [get_full_name $pin]
     set slack [get_property $path slack]
     if {[string first / $name] < 0} {
+        continue
+    }
+    set from_port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
+    if {!$from_port && $slack >= $hold_margin} {
         continue
     }
     set reset [string match */RESET_B $name]
@@ -220,20 +312,59 @@ if {$dry_run} {
 # Placement and routing of the changes
 # ------------------------------------------------------------------
 
-# Only the new and resized cells move: the rest stays locked while they
-# are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+# Only the new and resized cells move, with the cells beside them. With
+# every other cell locked, a resized cell in a full row was legalized up
+# to 202 um away in a trial on the R10 layout, and its paths lost what
+# the resizing had gained. So the cells within 15 um to either side and
+# one row up or down of a new or resized cell may shift to make room;
+# the rest stays locked, and so do the clock tree's buffers everywhere,
+# one of which moved 59 um in the trial that freed them too.
+proc legalize_changes {before} {
+    global block dbu
+    set window_x [expr {round(15.0 * $dbu)}]
+    set window_y [expr {round(4.0 * $dbu)}]
+    set windows {}
+    set kept    {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        if {![dict exists $before $name]
+            || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            set box [$inst getBBox]
+            lappend windows [list [expr {[$box xMin] - $window_x}] [expr {[$box yMin] - $window_y}] \
+                                 [expr {[$box xMax] + $window_x}] [expr {[$box yMax] + $window_y}]]
+        } else {
+            lappend kept $inst
+        }
+    }
+    set locked {}
+    set freed  0
+    foreach inst $kept {
+        set near 0
+        if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+            set box [$inst getBBox]
+            foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {$near} {
+            incr freed
+            continue
+        }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    puts "Legalization: [llength $windows] new or resized cells, $freed cells beside them free to move"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Every net on a new or moved instance loses its wires, and the design is
@@ -241,8 +372,59 @@ foreach inst $locked {
 # incremental global route opened in a fresh session ran for over 20
 # minutes in maze routing; in run R1 it left a net made before its start
 # without guides. route_globally fails if a changed net gets no route.
-set nets [changed_nets $before $nets_before]
-route_globally $nets $reports/6_eco_congestion.rpt
+# The antenna rules are mended after each detailed routing. Returns the
+# nets routed again.
+proc route_changes {before nets_before route_args} {
+    global reports threads
+    set nets [changed_nets $before $nets_before]
+    route_globally $nets $reports/6_eco_congestion.rpt
+    puts "Rerouted: [dict size $nets] nets"
+    set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+    set_thread_count $route_threads
+    detailed_route_changes $route_args
+    set rounds 0
+    while {[check_antennas -report_file $reports/6_eco_antennas.txt] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        connect_supplies
+        detailed_route_changes $route_args
+        incr rounds
+    }
+    set_thread_count $threads
+    return $nets
+}
+
+set route_args [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+legalize_changes $before
+set nets [route_changes $before $nets_before $route_args]
+elapsed "routed"
+
+# The resizer judges a resized cell's nets by estimates, which the
+# routed wires can miss. The routed layout is extracted again, and while
+# a functional setup endpoint at slow or a hold endpoint at fast misses,
+# the setup resizing runs once more on the extraction, at most twice.
+for {set round 2} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    read_extracted $build/6_eco_extract.odb $build/6_eco_round.spef $flow_corners
+    set misses [timing_misses]
+    puts "ECO round $round: $misses endpoints miss"
+    if {$misses == 0 || $dry_run} {
+        break
+    }
+    set round_before [placement_state]
+    set round_nets   [net_state]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin $setup_margin -max_utilization 70 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    if {[placement_state] eq $round_before && [net_state] eq $round_nets} {
+        puts "ECO round $round: the resizer changed nothing"
+        break
+    }
+    legalize_changes $round_before
+    set nets [dict merge $nets [route_changes $round_before $round_nets $route_args]]
+    elapsed "round $round routed"
+}
+
 set resized 0
 dict for {name state} $before {
     set inst [$block findInst $name]
@@ -250,21 +432,7 @@ dict for {name state} $before {
         incr resized
     }
 }
-puts "ECO: $added cells added, $resized resized, [dict size $nets] nets rerouted"
-elapsed "placed"
-
-set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
-set_thread_count $route_threads
-set route_args [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route_changes $route_args
-set rounds 0
-while {[check_antennas -report_file $reports/6_eco_antennas.txt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    connect_supplies
-    detailed_route_changes $route_args
-    incr rounds
-}
-set_thread_count $threads
+puts "ECO: $added cells added, [llength $idle] removed, $resized resized, [dict size $nets] nets rerouted"
 
 # Every net that the ECO touched must be routed
 set unrouted {}
@@ -291,7 +459,7 @@ set markers [detailed_route_num_drvs]
 puts "Router markers after the ECO: $markers"
 set_figure eco_cells $added
 set_figure route_markers $markers
-elapsed "routed"
+elapsed "checked"
 
 check_legal_placement
 connect_supplies

@@ -303,9 +303,16 @@ for {set round 1} {$round <= 3} {incr round} {
             lappend locked $inst
         }
     }
+    # The antenna diodes of the last round joined nets after its global
+    # route, and rebuffering then stopped with RSZ-0074 on a net whose
+    # route reached one of its two pins (run R10, round 2). The global
+    # routes are made afresh, and setup is repaired by resizing and pin
+    # swaps only, as in the frozen ECO stage.
+    route_globally [dict create] $reports/6_kit_congestion_round.rpt
     repair_design -slew_margin 30 -cap_margin 15
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin 0.05 -max_utilization 70 -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.1 -max_utilization 70 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 0.04 -max_utilization 70
     set swap_state $routed_state

@@ -242,6 +242,11 @@ proc checked {step command} {
 # The resizer needs estimates of its own before the SPEF replaces them,
 # or it stops with EST-0104.
 if {$mode eq "eco"} {
+    # The ECO removes the fill before it estimates and repairs
+    # (flow/kit_eco.tcl), and so does this estimate. With the fill in
+    # place, the resizer's rebuffering crashed in
+    # GlobalRouter::getPinGridPositions on the layout of run R10.
+    remove_fillers
     source [need_file $kit/setRC.tcl]
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
     estimate_parasitics -placement
@@ -331,7 +336,14 @@ if {$mode eq "eco"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_design
     elapsed "repair_design"
-    repair_timing -setup -setup_margin 0
+    # Rebuffering and buffer removal in setup repair crashed in the
+    # router's pin lookup on the layout of run R10
+    # (GlobalRouter::getPinGridPositions), with or without the fill, and
+    # stopped with RSZ-0074 after a global route of this session. The
+    # estimate therefore resizes and swaps pins only, as the ECO's later
+    # rounds do, and may count fewer inserted buffers than the ECO's
+    # first round adds.
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     elapsed "repair_timing -setup"
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 0.035
