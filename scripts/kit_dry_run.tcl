@@ -327,6 +327,16 @@ if {$mode eq "eco"} {
     }
 
     repair_figures before
+
+    # Pin swaps stopped in the router's net update
+    # (GlobalRouter::addDirtyNet) until the session had a global route
+    # of its own, as in the frozen ECO stage: the design is routed
+    # globally first, with the routing stage's layer adjustments.
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+    global_route -congestion_iterations 50
+    elapsed "global route"
     set state [dict create]
     foreach inst [$block getInsts] {
         dict set state [$inst getName] [[$inst getMaster] getName]
@@ -339,7 +349,8 @@ if {$mode eq "eco"} {
     # Rebuffering and buffer removal in setup repair crashed in the
     # router's pin lookup on the layout of run R10
     # (GlobalRouter::getPinGridPositions), with or without the fill, and
-    # stopped with RSZ-0074 after a global route of this session. The
+    # stopped with RSZ-0074 on a net whose global route reached one of
+    # its two pins. The
     # estimate therefore resizes and swaps pins only, as the ECO's later
     # rounds do, and may count fewer inserted buffers than the ECO's
     # first round adds.
