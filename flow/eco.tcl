@@ -13,17 +13,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $sdc_repair
 set_propagated_clock [all_clocks]
 
-# The repair constraints time rst_n and presetn from half a period, so
-# that removal through the test bypass gets hold repair. Their setup to
-# the reset synchronizers then misses by about 0.4 ns, and the resizing
-# below upsized the delay cells in front of those pins to buffers: on
-# the R11 layout the sign-off then read removal in shift 26 ps short at
-# fast. The sign-off bounds these paths in func by a max delay of one
-# period from the port, which they meet by over 5 ns, and in shift by
-# the shift period. So their setup is not repaired here; their removal
-# still is.
-set_false_path -setup -from [get_ports {rst_n presetn}]
-
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set reports $build/reports
@@ -251,7 +240,21 @@ foreach entry $hold_pins {
             lassign [[$iterm getInst] getLocation] x y
             set x [expr {$x + round(15.0 * $dbu)}]
         }
-        insert_cell $delay_master [free_name eco_hold] [$iterm getNet] [list $iterm] $x $y
+        set cell [insert_cell $delay_master [free_name eco_hold] [$iterm getNet] [list $iterm] $x $y]
+        # The repair constraints time rst_n and presetn from half a
+        # period, so that removal through the test bypass gets hold
+        # repair, and the reset synchronizer pins then miss setup by
+        # about 0.4 ns there. In run R11 the later setup rounds resized
+        # the delay cells in front of those pins to buffers, and the
+        # sign-off read removal in shift 26 ps short at fast. The
+        # sign-off bounds these paths in func by a max delay of one period
+        # from the port, met by over 5 ns. A reset pin's delay cell is
+        # therefore kept as it is. Taking the setup of those paths out of
+        # the repair instead left a counter path 72 ps short in a trial
+        # on the R11 database.
+        if {$reset} {
+            set_dont_touch [get_cells [$cell getName]]
+        }
     }
 }
 elapsed "hold"
