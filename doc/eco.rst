@@ -50,7 +50,10 @@ runs in this order:
    in ``func`` at slow and no hold miss at fast, at most three times. This
    mends the nets of cells that legalization moved far, since a drive-2
    cell is one site wider than the banned cell and some rows have no free
-   site beside it.
+   site beside it. These rounds route the design globally first and
+   repair setup by resizing and pin swaps only: rebuffering on the routed
+   database stopped with RSZ-0074 in the second round of run R10, on a
+   net whose global route reached one of its two pins.
 
 ``make eco`` then adds fill, extracts and writes the netlist, DEF and GDS with
 the frozen flow's own finishing scripts, with ``KIT`` set so that they read

@@ -47,6 +47,12 @@ R6     bd294b1  12       route   n/a     n/a     n/a     0         0      816,96
 R7     fc82292  12       route   n/a     n/a     n/a     0         0      816,961     ``release_r6.rst``
 T1     0ea0972  12       finish  -0.181  -0.548  +0.047  0         0      896,642     ``release_r6.rst``
 R8     0ea0972  12       route   n/a     n/a     n/a     0         0      816,961     ``release_r6.rst``
+C9     02bf07d  12       place   -0.097  -0.184  -0.247  n/a       n/a    816,961     this table
+R9     4933e52  12       eco     n/a     n/a     n/a     n/a       n/a    n/a         ``release_r10.rst``
+R10    02bf07d  12       finish  -0.353  -3.478  +0.050  0         0      897,344     ``release_r10.rst``
+T6     f99e37d  12       finish  +0.156  0.000   +0.050  0         n/a    n/a         ``release_r10.rst``
+R11    f99e37d  12       finish  +0.158  0.000   +0.050  0         n/a    897,451     ``release_r10.rst``
+T7     d419e9e  12       finish  -0.072  -0.142  +0.050  0         n/a    897,517     ``release_r10.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -86,3 +92,11 @@ give the router's markers of the routing stage and the cell area of
 placement. T1 is a trial of commit 0ea0972's routed repair, frozen ECO
 stage and finishing on R7's detailed database, with the finishing stage's
 own figures at the scaled corners.
+C9 is the CI script on a clean clone with an empty home folder: ten steps
+passed in 548 s; its WNS and TNS are with the test controls free, as the
+placement stage now reports them. R9 was lost with its machine. R10 and R11
+are ``make signoff`` on clean clones, with the finishing stage's figures
+at the scaled corners (the sign-off read the same setup figures on R10);
+R10's DRC figure is its whole sign-off run by hand. T6 and T7 are trials of
+the frozen ECO stage on the routed databases of R10 and R11. Runs R12 to
+R14 were stopped before their results (``release_r10.rst``).
