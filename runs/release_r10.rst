@@ -181,5 +181,20 @@ on the sequencer's counters. R14 was stopped in its routed repair.
 
 Commit 4d1bb01 returns to R11's stage and marks the delay cells in front
 of reset pins dont_touch, so that the later rounds cannot resize them.
-Run R15 started from a clean clone of it, and trial T8 runs the same
-stage on R11's routed database.
+Run R15 started from a clean clone of it, and trial T8 ran the same
+stage on R11's routed database, which R15 repeats. T8's later rounds
+left no endpoint short in their estimate; the finishing stage read setup
++0.007 ns at slow and hold +0.050 ns at fast, and the sign-off's timing
+group on T8's database passed all 42 items, with setup +0.007 ns and hold
++0.024 ns. That margin is thin: the frozen ECO stage's resizing is
+sensitive to small changes, as T7 showed.
+
+R11 itself went on to the end, since its dry run did not crash on its
+own database. Its own checks passed the scan shift simulation of both
+netlists, the hold-fix share (1.22% frozen, 1.20% ECO), the floorplan and
+scan check and the ECO's changed share (187 instances, 0.44% of 42,950),
+and failed the SRAM pin check on both databases: ``A_MEN`` of
+``u_capture.u_bank0`` at 0.478 ns of 0.595 (80.3%) on the frozen one and
+``A_DIN[2]`` of the same macro at 0.481 ns (80.8%) on the ECO's, against
+the project's 80%. The frozen ECO stage buffers an SRAM input above 85%
+of its limit in the flow's own extraction, so these pins were left.
