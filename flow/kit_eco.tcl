@@ -59,6 +59,19 @@ foreach corner $flow_corners {
 read_db $frozen
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# The frozen ECO stage marks the delay cells in front of the reset
+# synchronizer pins dont_touch, to keep its own resizing off them, and the
+# mark stays in the database. Those cells are banned, so the mark is
+# cleared here; run R15 stopped on it (ODB-0368).
+set untouched 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr untouched
+    }
+}
+puts "dont_touch cleared on $untouched instances"
 set_dont_use [concat $dont_use_cells [dict keys $banned]]
 
 set ::clock_tree_built 1
