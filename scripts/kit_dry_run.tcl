@@ -107,6 +107,15 @@ read_db $odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The frozen ECO stage marks the delay cells in front of the reset
+# synchronizer pins dont_touch, and the mark stays in the database. The
+# swap clears it, as the ECO does; run R15 stopped on it (ODB-0368).
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # Placed standard cells, fill aside, and banned instances
 set placed 0
 set banned_instances 0
