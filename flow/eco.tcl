@@ -475,6 +475,14 @@ set_figure eco_cells $added
 set_figure route_markers $markers
 elapsed "checked"
 
+# The dont_touch marks on the reset pins' delay cells served this stage's
+# resizing only. Left on, they kept global_connect off those cells' supply
+# pins, and the sign-off's grid check failed on run R15.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
 check_legal_placement
 connect_supplies
 write_db $build/6_eco.odb
