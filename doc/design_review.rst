@@ -115,11 +115,14 @@ from the runs recorded in the README.
        (specification 8).
      - Floorplan check in CI: guide-region density after global placement
        under 70%.
-     - passes: densest 100 um tile of the centre column 67.1% after
-       placement (runs R1 to R3), with the SRAM pin registers at their pins,
-       ties shared and the through-bus stage strips kept clear; the floorplan
-       check in CI fails above 70% (``--require-density``). No guide regions
-       are set.
+     - passes: densest 100 um tile of the centre column 68.4% after
+       placement (runs R10 to R15 and CI run C9), with the SRAM pin
+       registers at their pins, ties shared and the through-bus stage
+       strips kept clear; the floorplan check in CI fails above 70%
+       (``--require-density``). No guide regions are set. After the
+       kit-update ECO the same tile reads 106.1% (run R11), since the
+       replacements are one site wider; that figure is reported, not
+       judged.
    * - R10
      - An SRAM clock 0.4 ns early left hold fixes on about 774 SRAM inputs
        that the kit update would multiply beyond the ECO allowance.
@@ -143,9 +146,11 @@ from the runs recorded in the README.
        inputs to a 30% slew margin (specification 8).
      - ``scripts/sram_pins.tcl`` at slow with sign-off's capacitance, failing
        above 80% of a limit, in ``make signoff`` on both databases.
-     - partly: outputs at most 15.7 fF (24.5%) on the R2 layout, no pin
-       buffer; one input at 95.3%, behind a delay cell of the frozen ECO
-       stage (``signoff/pending``)
+     - partly: on run R11 no SRAM pin has a buffer and outputs carry at
+       most 16.16 fF (25.3%), but ``u_capture.u_bank0`` ``A_MEN`` reads
+       0.478 ns of 0.595 (80.3%) on the frozen database and ``A_DIN[2]``
+       0.481 ns (80.8%) after the kit-update ECO, so the check fails on
+       both (``runs/release_r10.rst``)
    * - R12
      - The kit update bans the cells of 7,942 frozen instances, 650 of them
        hold delay cells, and raises wire capacitance 10%; an ECO that
@@ -156,9 +161,13 @@ from the runs recorded in the README.
        delay cell's connection (specification 13).
      - Kit-update dry run (``make kit-dry-run``), the ECO's own sign-off and
        ``scripts/eco_changes.py``.
-     - partly: dry run D1 on S6 as stated; the ECO of S6 (E6) changed 0.36%
-       and meets setup and hold, but four SRAM outputs exceed 64 fF
-       (``doc/eco.rst``, ``signoff/pending``)
+     - partly: dry run D1 on S6 as stated. In run R11 the ECO replaced
+       every banned cell (7,966), changed 187 instances (0.44%) and passed
+       the ``[frozen]`` table, layout and function checks, but its
+       sign-off failed on timing: setup at slow -0.217 ns on the
+       sequencer's counters, hold at fast -0.040 ns on 96 endpoints from
+       ``pix_data`` ports, and removal in ``shift`` on the core reset
+       synchronizer (``runs/release_r10.rst``, ``doc/eco.rst``)
 
 2. Second Review
 ================

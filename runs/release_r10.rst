@@ -198,3 +198,30 @@ and failed the SRAM pin check on both databases: ``A_MEN`` of
 ``A_DIN[2]`` of the same macro at 0.481 ns (80.8%) on the ECO's, against
 the project's 80%. The frozen ECO stage buffers an SRAM input above 85%
 of its limit in the flow's own extraction, so these pins were left.
+
+5. Run R15
+==========
+
+R15 ran from a clean clone of 4d1bb01 and rebuilt the frozen database as
+T8 did: routed repair rounds with 58, 20 and 11 endpoints short, then the
+frozen ECO stage (8 delay cells, 5 buffers removed, 20 cells resized, 429
+nets rerouted, 0 router markers, no SRAM pin buffer), and the finishing
+stage's setup +0.007 ns at slow, hold +0.050 ns at fast, hold cells 1.22%
+of cell area (10,914 of 897,453 um2). The kit-update ECO then stopped at
+once with ODB-0368: the frozen stage's dont_touch marks stay in the
+database, and a marked delay cell cannot change its master. Commits
+32e47f0 and bbebf49 clear the marks in the kit-update ECO and in the dry
+run.
+
+``make signoff`` was then run again in R15's build folder at bbebf49, so
+that only the stages whose inputs had changed ran again. A whole sign-off
+of the frozen database run by hand beside it failed on the grid check:
+the supply pins of the four marked delay cells were on no net, since
+``global_connect`` leaves dont_touch cells alone, and the IR drop check
+could not run. Slack passed all 42 items, and so did the other groups
+that had finished (drc had not). Commit 0f0e8bc clears the marks in the
+frozen ECO stage before it connects the supplies, and ``make signoff``
+ran once more in the same build folder at that commit, from the frozen
+ECO stage on. That last run is R15's result below; it is not a run from
+a clean clone, since the stages up to the routed repair come from the
+first start at 4d1bb01, whose scripts for those stages are unchanged.
