@@ -97,13 +97,24 @@ reset pin buffers, upsized 12 cells and rerouted 13,573 nets in its first
 round and 116 in its routed repair. The capacitance limit of four SRAM
 outputs is the one miss; the cause and the sign-off runs are in the record.
 
+The current flow's ECO ran in release run R15 (``runs/release_r10.rst``)
+on that run's frozen database, which is signed off. It replaced every
+banned instance (8,048: 3,896 ``inv_1``, 3,487 ``buf_1`` and 665
+``dlygate4sd3_1``), changed 170 instances (0.40%), and passed the
+``[frozen]`` table and the layout checks, but its sign-off failed on
+timing: setup -0.091 ns at slow on three sequencer counter endpoints,
+hold -0.041 ns at fast on 94 endpoints from ``pix_data`` ports, and
+removal in ``shift`` -0.031 ns on the core reset synchronizer. Its
+hold-fix share is 1.17%.
+
 4. Open Items
 =============
 
-- ``make signoff`` from a clean checkout has not run the ECO to the end. The
-  current flow's frozen layout misses setup on the configuration bundle's
-  crossing, and the ECO of run E6 starts from the S6 database, which that
-  flow no longer rebuilds.
+- The ECO of run R15 misses timing at sign-off (section 3). The hold
+  repair needs the frozen ECO stage's wider margin on port paths, and
+  the sequencer's cone needs faster logic before the update, for which a
+  design-wide transition limit in the repair constraints is the next
+  change to try.
 - Legalization with every unchanged cell locked moves some replacements
   far, because a drive-2 cell is one site wider and some rows have no free
   site. A free site kept beside every drive-1 buffer and inverter by

@@ -53,6 +53,9 @@ R10    02bf07d  12       finish  -0.353  -3.478  +0.050  0         0      897,34
 T6     f99e37d  12       finish  +0.156  0.000   +0.050  0         n/a    n/a         ``release_r10.rst``
 R11    f99e37d  12       finish  +0.158  0.000   +0.050  0         n/a    897,451     ``release_r10.rst``
 T7     d419e9e  12       finish  -0.072  -0.142  +0.050  0         n/a    897,517     ``release_r10.rst``
+R15    0f0e8bc  12       route   +0.007  0.000   +0.024  0         0      897,453     ``release_r10.rst``
+R15E   0f0e8bc  12       eco     -0.091  -0.194  -0.041  0         0      911,718     ``release_r10.rst``
+C10    9751f08  12       place   -0.097  -0.184  -0.247  n/a       n/a    816,961     this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -100,3 +103,7 @@ at the scaled corners (the sign-off read the same setup figures on R10);
 R10's DRC figure is its whole sign-off run by hand. T6 and T7 are trials of
 the frozen ECO stage on the routed databases of R10 and R11. Runs R12 to
 R14 were stopped before their results (``release_r10.rst``).
+R15 and R15E are the frozen and kit-update ECO databases of release run
+R15, with the sign-off's own figures from ``make signoff`` (hold-fix
+share and cell area from the project's check); C10 is the CI script on a
+clean clone of 9751f08, which passed its ten steps.

@@ -225,3 +225,30 @@ ran once more in the same build folder at that commit, from the frozen
 ECO stage on. That last run is R15's result below; it is not a run from
 a clean clone, since the stages up to the routed repair come from the
 first start at 4d1bb01, whose scripts for those stages are unchanged.
+
+Outcome of R15 at 0f0e8bc:
+
+- Frozen database: SIGNOFF PASS, 28 checks passed (``lock`` not
+  applicable in the clone, which has no locked copy beside it), setup
+  +0.007 ns in ``func`` and +0.495 ns in ``shift`` at slow, TNS 0, hold
+  +0.024 ns at fast in both modes; the same database's run by hand gave
+  the same figures.
+- Kit-update ECO database: SIGNOFF FAIL on the slack group alone. Setup
+  in ``func`` at slow -0.091 ns on three sequencer counter endpoints (TNS
+  -0.194 ns) after three routed rounds; hold at fast -0.041 ns on 94
+  endpoints from the ``pix_data`` ports, in both modes; removal in
+  ``shift`` -0.031 ns from ``rst_n`` to ``u_core_reset.stage1_reg``. The
+  ``[frozen]`` table, DRC, LVS, IR drop, power and the function checks
+  passed. The ECO replaced 3,890 ``inv_1``, 3,418 ``buf_1`` and 663 delay
+  cells as counted by ``scripts/eco_changes.py``, changed 170 instances
+  (0.40% of 42,950) and left no banned cell.
+- Own checks: scan shift simulation of both netlists, hold-fix share
+  (1.22% and 1.17%), floorplan, scan and density check (68.4%),
+  four-state check and update bound passed; the SRAM pin check failed on
+  the frozen database (``A_MEN`` of ``u_capture.u_bank0`` at 80.3%) and
+  passed on the ECO's (77.8%). ``make signoff`` exited 2.
+
+The ECO's hold misses are port paths: the kit-update ECO repairs hold to
+a 40 ps margin with no wider margin on ports, where the sign-off reads up
+to 64 ps worse (section 2). Its setup misses are on the sequencer's cone,
+whose weak gates drive long wires at slews that Liberty allows.

@@ -9,7 +9,7 @@ write stream of the neighbouring blocks crosses it in exactly two cycles. The
 block holds about 32,000 logic cells and ten SRAMs, with an APB register file
 on its own 50 MHz clock.
 
-![Floorplan of run S6: SRAMs named, cells coloured by unit, through-bus band](runs/layout.png)
+![Floorplan of the frozen database of run R15: SRAMs named, cells coloured by unit, through-bus band](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,63 +19,90 @@ and the kit-update ECO is described in [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
-The last signed-off database is that of run S6 (flow commit 41c5cf8): the
-whole sign-off gave SIGNOFF PASS with 29 checks passed, in the modes `func`
-and `shift` at slow, typical and fast, and the project's own checks passed.
+Run S6 (flow commit 41c5cf8) gave SIGNOFF PASS on a database built
+stage by stage. The current flow's release run is R15. It started as
+`make signoff` from a clean clone of commit 4d1bb01 and stopped in the
+kit-update ECO on a dont_touch mark that the frozen ECO stage had left
+(ODB-0368); a whole sign-off of that frozen database run beside it failed
+the grid check on the same marks. After the fixes (commits 32e47f0,
+bbebf49 and 0f0e8bc) `make signoff` ran again in the same build folder
+at 0f0e8bc: from the frozen ECO stage on, every stage, both sign-off runs
+with `--record` and the project's own checks ran again, and the stages
+before it, whose scripts did not change, stood from the first start. It
+is therefore not a run from a clean clone in one command. Its outcome:
+
+- Frozen database: SIGNOFF PASS in its whole sign-off run with `--record` (28 checks passed, setup +0.007 ns at slow, hold +0.024 ns at fast).
+- Kit-update ECO database: SIGNOFF FAIL on the slack group alone: setup at slow on three sequencer counter endpoints, hold at fast on port paths from `pix_data`, and removal in `shift` on the core reset synchronizer; the `[frozen]` table, layout, power and function checks pass.
+- Own checks: scan shift simulation of both netlists, hold-fix share (1.22% frozen, 1.17% ECO), floorplan and scan check with the centre density (68.4%), four-state check, update bound and the ECO's change count (170 instances, 0.40%) pass; the SRAM pin check fails on the frozen database, with `u_capture.u_bank0` `A_MEN` at 0.478 ns of 0.595 (80.3%) against the project's 80%, and passes on the ECO's (worst input 77.8%, worst output 27.2%).
+
+Release 1.0 is therefore not made. The runs that led here, R6 to R15,
+are recorded in `runs/release_r6.rst` and `runs/release_r10.rst`.
+
 The RTL is frozen at commit 56b5e42 and the die at 2146.56 x 1428.84 um
-(3.067 mm2), which the locked limits now hold as a goal.
+(3.067 mm2), which the locked limits hold as a goal. The flow sets every
+SRAM pin register beside its pins, shares the tie cells and keeps the
+through-bus strips clear, which took the densest centre tile from 83.7%
+to 68.4%. The routed repair extracts and repairs in up to three rounds,
+and a frozen ECO stage then removes idle buffer chains, resizes the last
+misses on the extraction with their neighbours free to shift, checks the
+routed result in up to two more rounds, and puts delay cells on hold
+endpoints, with a wider margin on paths from input ports. The late kit
+update is built from the installed kit by `make kit` and held to exactly
+its changes by a check; the kit-update ECO (`flow/kit_eco.tcl`) runs on
+the frozen routed database.
 
-Since then the flow sets every SRAM pin register beside its pins, shares the
-tie cells and keeps the through-bus strips clear, which took the densest
-centre tile from 83.7% to 67.1% and the worst SRAM output load from 61.4 fF
-to 15.7 fF. No layout of this flow is signed off yet. Three release runs of
-`make signoff` from a clean clone failed (runs R1, R2 and R5, recorded in
-`runs/`); the faults of R1 and R2 were fixed, and the placement padding that
-R5 stopped on was taken out again, and the layout of R2,
-finished by hand, misses setup by 0.913 ns at slow on the configuration
-bundle's pclk to clk crossing (`runs/release_r2.rst`). `make signoff` from a
-clean checkout has therefore not given SIGNOFF PASS, and release 1.0 is not
-made.
+Open items, each with its cause in the records:
 
-The late kit update is built from the installed kit by `make kit` and held
-to exactly its changes by a check. The kit-update ECO (`make eco`,
-`flow/kit_eco.tcl`) runs on the frozen routed database; its trials on the
-S6 and R1 layouts are recorded in `runs/kit_eco_e0.rst` and
-`runs/kit_eco_e1.rst`. Its run on the S6 database (E6,
-`runs/kit_eco_e6.rst`) changed 0.36% of the instances and meets setup and
-hold under the update, but four SRAM outputs exceed their 64 fF limit, so
-the ECO is not signed off either.
+- The kit-update ECO misses timing at sign-off (see the table). Its
+  misses sit on the sequencer's frame counters and status bundle, whose
+  cone runs across the die: weak gates drive 60 to 155 fF there, and
+  Liberty allows a slew of 2.5 ns, so no repair acts on them before
+  routing. On a frozen layout 923 pins exceed a 1.0 ns slew at slow. A
+  design-wide transition limit in the repair constraints is the next
+  change to try; it changes placement, so it needs a full run.
+- Port hold in the ECO: the port budgets reference the register nearest
+  the mean clock arrival over the loaded corners, and the sign-off loads
+  one corner a session, so port paths read up to 64 ps worse there. The
+  frozen ECO stage keeps a 0.1 ns margin on them; the kit-update ECO does
+  not yet.
+- SRAM input slews: the frozen ECO stage buffers an SRAM input only above
+  85% of its limit in the flow's extraction, and one or two inputs end
+  between 80% and 85% at sign-off's capacitance, which the project's own
+  check fails.
+- The routed repair's rounds do not converge (58, 20 and 11 endpoints
+  short), because rerouting the changed nets gives other delays than
+  repair estimated; the frozen ECO stage closes the rest, with little
+  margin (+0.007 ns at slow).
+- The resizer crashed in rebuffering and pin swapping on routed
+  databases in several sessions (`GlobalRouter::getPinGridPositions`,
+  `addDirtyNet`, RSZ-0074), so the ECO stages resize and swap pins only
+  after their first round, and the kit dry run's estimate does the same.
 
 Runs are recorded in [runs/index.rst](runs/index.rst). Sign-off figures come
 from the command's own extraction, with each mode and corner in a session of
 its own; flow figures from the flow's own extraction are marked as such.
 The following table gives the targets against the measured results.
 
-| Target | Specification | Frozen database, run S6 (41c5cf8) | Current flow, layout of R2 (8ed4cfb) | Kit-update ECO on S6, run E6 (b207deb) |
+| Target | Specification | Frozen database, run S6 (41c5cf8) | Frozen database, run R15 (0f0e8bc) | Kit-update ECO, run R15 (0f0e8bc) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | timing only: SIGNOFF FAIL (slack) | at the sign-off's corner factors, timing group: SIGNOFF FAIL (electrical); whole run with the rules as given: SIGNOFF PASS, 30 checks passed (configuration of commit 8cbbc07, whose slow and fast corners read the updated rules without the corner factors) |
-| Setup at slow | 135 MHz (7.407 ns), 0.22 ns uncertainty, 5% OCV | func +0.405 ns, shift +0.833 ns, TNS 0 | func and shift -0.913 ns, 35 endpoints (configuration bundle to position) | func +0.200 ns, shift +0.294 ns, TNS 0 |
-| Hold at fast | met, 0.05 ns uncertainty | +0.015 ns in both modes | +0.023 ns | +0.002 ns in both modes |
-| Slew, capacitance, fanout | Liberty limits | pass | pass | fail: 4 SRAM outputs over 64 fF, worst 68.26 fF (`u_capture.u_bank1` `A_DOUT[3]`) |
-| SRAM pins at slow | own target: 80% of each limit | output 61.4 fF (96%), input 0.543 ns (91%); 22 pins over 80% | output 15.7 fF (24.5%); one input 0.567 ns (95%), behind the ECO stage's delay cell | output 68.26 fF (107%), input 0.473 ns (79%) |
-| Centre-column density | own target: 100 um tile under 70% | 83.7% | 67.1% after placement | S6's placement, 83.7% |
-| Static IR drop | 3% per rail | 0.17% VDD, 0.10% VSS | not run | 0.18% VDD (whole run, rules as given) |
-| Power | from the sustained workload | 57.45 mW at typical | not run | 58.35 mW at typical (whole run, rules as given) |
-| Hold-fix cells | under 8% of cell area | 1.12% | 1.05% | 1.35% |
-| Routing | no overflow, no DRC | overflow 0, DRC 0 in 862 rules, LVS passes | router markers 0; DRC not run | router markers 0; DRC 0 in 862 rules, LVS passes |
-| Scan | nine chains, shift simulation | 8 x 1,048 and 252 flops, passes | passes at placement (CI) | shift simulation of the ECO netlist passes |
-| Kit update | no banned cell; at most 4% of instances changed besides replacements | 7,942 banned instances (dry run D1) | not run | no banned cell; 181 instances changed (0.36%) beside 7,881 replaced in place |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 28 checks passed | SIGNOFF FAIL (slack), 28 checks passed |
+| Setup at slow | 135 MHz (7.407 ns), 0.22 ns uncertainty, 5% OCV | func +0.405 ns, shift +0.833 ns, TNS 0 | func +0.007 ns, shift +0.495 ns, TNS 0 | func -0.091 ns, 3 endpoints on the sequencer's counters, TNS -0.194 ns; shift passes |
+| Hold at fast | met, 0.05 ns uncertainty | +0.015 ns in both modes | +0.024 ns in both modes | -0.041 ns in both modes, 94 endpoints from `pix_data` ports (TNS -1.992 ns); removal in shift -0.031 ns on the core reset synchronizer |
+| Slew, capacitance, fanout | Liberty limits | pass | pass (electrical group) | pass (electrical group) |
+| SRAM pins at slow | own target: 80% of each limit | output 61.4 fF (96%), input 0.543 ns (91%); 22 pins over 80% | output 16.16 fF (25.3%); input 0.478 ns (80.3%) on `u_capture.u_bank0` `A_MEN`, no pin buffer: own check fails | output 17.42 fF (27.2%), input 0.463 ns (77.8%): own check passes |
+| Centre-column density | own target: 100 um tile under 70% | 83.7% | 68.4% after placement | not judged after the ECO |
+| Static IR drop | 3% per rail | 0.17% VDD, 0.10% VSS | pass (ir group) | pass (ir group) |
+| Hold-fix cells | under 8% of cell area | 1.12% | 1.22% | 1.17% |
+| Routing | no overflow, no DRC | overflow 0, DRC 0 in 862 rules, LVS passes | router markers 0; DRC and LVS pass | router markers 0; DRC and LVS pass |
+| Scan | nine chains, shift simulation | 8 x 1,048 and 252 flops, passes | shift simulation of the routed netlist passes, 8 x 1,048 and 252 flops | shift simulation of the ECO netlist passes |
+| Kit update | no banned cell; at most 4% of instances changed besides replacements | 7,942 banned instances (dry run D1) | 8,048 banned instances (3,896 `inv_1`, 3,487 `buf_1`, 665 `dlygate4sd3_1`) | no banned cell; 170 instances changed (0.40%) beside 7,971 replaced |
 | Update time | within 2,500 cycles | 1,883 cycles at COLUMNS 12 | same RTL | same RTL |
-| Coverage and mutants | 90% lines and branches | 100% lines, 99.5% branches; 18 of 20 control mutants | same RTL | same RTL |
+| Coverage and mutants | 90% lines and branches | 100% lines, 99.5% branches; 18 of 20 control mutants | same RTL; sign-off coverage and mutants groups pass | same RTL |
 
-The die and core are those of the freeze in every column. Figures of run E6
-come from the timing group of the current ECO configuration, whose slow and
-fast corners read the updated rules with the sign-off's own factors of 1.12
-and 0.88, except where a row names the whole run of the earlier
-configuration, which read the updated rules as given at every corner and so
-judged the update at nominal capacitance. Those of R2's layout come from the
-sign-off's timing group and the project's scripts. Open items stand in
-`signoff/pending`.
+Figures of R15 come from its whole sign-off runs with `--record` in
+`make signoff` and from the project's own checks in the same command
+(`runs/release_r10.rst`). The die and core are those of the freeze in
+every column. Open items stand in `signoff/pending`.
 
 ### RTL freeze
 
