@@ -102,7 +102,8 @@ The following table gives the targets against the measured results.
 Figures of R15 come from its whole sign-off runs with `--record` in
 `make signoff` and from the project's own checks in the same command
 (`runs/release_r10.rst`). The die and core are those of the freeze in
-every column. Open items stand in `signoff/pending`.
+every column. `signoff/pending` is empty: the open items above are
+misses, listed here and in the records, not pending rows.
 
 ### RTL freeze
 
