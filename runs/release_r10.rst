@@ -252,3 +252,7 @@ The ECO's hold misses are port paths: the kit-update ECO repairs hold to
 a 40 ps margin with no wider margin on ports, where the sign-off reads up
 to 64 ps worse (section 2). Its setup misses are on the sequencer's cone,
 whose weak gates drive long wires at slews that Liberty allows.
+
+``signoff run --release`` on the frozen configuration, run by hand on
+R15's build at 0f0e8bc, gave SIGNOFF PASS with 29 checks passed; it was
+not run on the ECO configuration.

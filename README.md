@@ -35,7 +35,10 @@ is therefore not a run from a clean clone in one command. Its outcome:
 - Kit-update ECO database: SIGNOFF FAIL on the slack group alone: setup at slow on three sequencer counter endpoints, hold at fast on port paths from `pix_data`, and removal in `shift` on the core reset synchronizer; the `[frozen]` table, layout, power and function checks pass.
 - Own checks: scan shift simulation of both netlists, hold-fix share (1.22% frozen, 1.17% ECO), floorplan and scan check with the centre density (68.4%), four-state check, update bound and the ECO's change count (170 instances, 0.40%) pass; the SRAM pin check fails on the frozen database, with `u_capture.u_bank0` `A_MEN` at 0.478 ns of 0.595 (80.3%) against the project's 80%, and passes on the ECO's (worst input 77.8%, worst output 27.2%).
 
-Release 1.0 is therefore not made. The runs that led here, R6 to R15,
+`signoff run --release` on the frozen configuration, run by hand on the
+same build, gave SIGNOFF PASS (29 checks passed, `lock` not applicable in
+the clone); it was not run on the ECO configuration, whose whole run
+fails. Release 1.0 is therefore not made. The runs that led here, R6 to R15,
 are recorded in `runs/release_r6.rst` and `runs/release_r10.rst`.
 
 The RTL is frozen at commit 56b5e42 and the die at 2146.56 x 1428.84 um
