@@ -888,8 +888,8 @@ spares as they are.
 ==============  ===================  =====  ===========================
 Instance        Master               Area   Inputs
 ==============  ===================  =====  ===========================
-``flop``        ``sg13g2_dfrbp_1``   52.6   ``D`` low, ``CLK`` and
-                                            ``RESET_B`` as the nearest
+``flop``        ``sg13g2_dfrbp_1``   52.6   ``D`` and ``RESET_B`` low,
+                                            ``CLK`` as the nearest
                                             register
 ``mux``         ``sg13g2_mux2_1``    18.1   tied low
 ``xor``         ``sg13g2_xor2_1``    14.5   tied low
@@ -900,25 +900,28 @@ Instance        Master               Area   Inputs
 ``inv_1``       ``sg13g2_inv_2``     7.3    tied low
 ``buf``         ``sg13g2_buf_2``     9.1    tied low
 ``tielo_0, 1``  ``sg13g2_tielo``     14.5   none, 8 loads each
+``tielo_2``     ``sg13g2_tielo``     7.3    none, ``RESET_B``
 ==============  ===================  =====  ===========================
 
-A cluster takes 150.7 um2. Its instances are named ``spare_K_ROLE``, with K
-the cluster's number, and its tie nets ``spare_K_low_0`` and
-``spare_K_low_1``. The cluster's own two tie cells hold every input low, so
+A cluster takes 158.0 um2. Its instances are named ``spare_K_ROLE``, with K
+the cluster's number, and its tie nets ``spare_K_low_0`` to
+``spare_K_low_2``. The cluster's own three tie cells hold every input low, so
 that no spare input floats and a fix frees an input by cutting it from its
 tie net alone. Outputs are left open. The spares are ``dont_touch``, on no
 scan chain, and not in the scan flip-flop count.
 
-The spare flip-flop's clock and reset pins are on the clock and reset nets of
-the scan register nearest the cluster's centre after global placement, among
-those reset from a synchronizer. The flip-flop is thus a sink of the clock
-tree of the logic around it, in its clock domain and behind its clock gate,
-so a fix that uses it needs no clock route and gets the tree's skew, which
-a metal-only clock connection could not balance. It comes out of reset at 0
-with the registers beside it. Its data pin is tied low, so its output is a
-known 0 until a fix connects it. A plain clk or core reset net for every
-cluster was tried first, and the far clusters put recovery paths 0.26 ns short
-at placement.
+The spare flip-flop's clock pin is on the clock net of the scan register
+nearest the cluster's centre after global placement. The flip-flop is thus a
+sink of the clock tree of the logic around it, in its clock domain and behind
+its clock gate, so a fix that uses it needs no clock route and gets the
+tree's skew, which a metal-only clock connection could not balance. Its
+reset pin is held low by the cluster's third tie cell, so its output is a
+known 0 until a fix connects it, and a fix cuts the pin from that tie and
+joins it to the reset net of the registers beside it. The pin was first on
+that reset net itself, with the data pin tied low. A cluster that covers a
+row far from logic then hung a branch of up to 300 um on a reset net, which
+repair could not buffer past the ``dont_touch`` flip-flop, and the kit-update
+ECO stopped on one such net (runs R22 and R23).
 
 The clusters are placed after global placement, on legal sites, and held
 ``FIRM`` from then on, so that legalization and every later step move the

@@ -243,6 +243,86 @@ estimate_parasitics -placement
 elapsed "SRAM clocks"
 
 # ------------------------------------------------------------------
+# Clock port buffers
+# ------------------------------------------------------------------
+
+# The tree builder puts each root buffer at the mean of its sinks, and the
+# clock port drove the wire to it: in run R23 about 1 mm and 0.26 pF on
+# clk, 0.09 pF on pclk. A timing model gives that load as the pin's
+# capacitance, lumped at the driver, while the flat netlist sees it
+# through the wire's resistance, and the models' port timing read 48.9 ps
+# off the flat netlist at slow. A buffer beside each clock port drives
+# the wire instead, so that the chip sees one input pin there. It is
+# named as a tree buffer, so that the ECO legalization keeps it in place.
+set port_buffer_cell sg13g2_buf_16
+
+proc clock_port_buffer {port master_name} {
+    global block
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "clock port $port not found or not connected"
+    }
+    set net   [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+        error "clock port $port drives no pin"
+    }
+    set root [odb::dbNet_create $block ${port}_root]
+    $root setSigType CLOCK
+    foreach iterm $loads {
+        if {[[$iterm getInst] isDoNotTouch]} {
+            error "clock port $port: [[$iterm getInst] getName] is dont_touch"
+        }
+        $iterm disconnect
+        $iterm connect $root
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set inst   [odb::dbInst_create $block $master clkbuf_port_$port]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $root
+
+    # Nearest row to the pin, the cell centred on it; the legalizer that
+    # follows takes it to the nearest free sites
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set rise [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+        if {$best eq "" || $rise < [lindex $best 0]} {
+            set best [list $rise $row]
+        }
+    }
+    set row     [lindex $best 1]
+    set row_box [$row getBBox]
+    set site    [[$row getSite] getWidth]
+    set x [expr {$pin_x - [$master getWidth] / 2}]
+    set x [expr {max([$row_box xMin], min($x, [$row_box xMax] - [$master getWidth]))}]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus PLACED
+    puts "Clock port buffer $port: [$inst getName] ($master_name), driving\
+        [llength $loads] pins through ${port}_root"
+}
+
+foreach port {clk pclk} {
+    clock_port_buffer $port $port_buffer_cell
+}
+connect_supplies
+detailed_placement
+foreach port {clk pclk} {
+    set bterm [$block findBTerm $port]
+    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+    lassign [[$block findInst clkbuf_port_$port] getLocation] x y
+    puts [format "  clkbuf_port_%-5s %6.1f um from its port" $port \
+              [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
+}
+estimate_parasitics -placement
+elapsed "clock port buffers"
+
+# ------------------------------------------------------------------
 # Constraints after the tree
 # ------------------------------------------------------------------
 

@@ -53,9 +53,9 @@ set nets_before [net_state]
 
 set added 0
 
-# A new cell between a net and the given loads, at the given place. A
-# spare flop is dont_touch, which odb enforces on its pins too (ODB-0370),
-# and its reset pin may still need a hold cell like its neighbours'.
+# A new cell between a net and the given loads, at the given place. odb
+# refuses to reconnect a pin of a dont_touch instance (ODB-0370), which
+# the mark is lifted for.
 proc insert_cell {master name net iterms x y} {
     global block
     set cell [odb::dbInst_create $block $master $name]

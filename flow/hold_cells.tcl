@@ -65,8 +65,8 @@ proc place_hold_delays {corners parasitics} {
             set load [odb::dbNet_create $block ${name}_net]
             [$cell findITerm A] connect $net
             [$cell findITerm X] connect $load
-            # A spare flop's reset pin may miss hold like its neighbours',
-            # and odb refuses to reconnect a dont_touch instance (ODB-0370).
+            # odb refuses to reconnect a pin of a dont_touch instance
+            # (ODB-0370), which the mark is lifted for.
             set untouched [$inst isDoNotTouch]
             $inst setDoNotTouch 0
             $iterm disconnect

@@ -4,12 +4,18 @@
 # Sourced after global placement, before scan stitching.
 
 # Cluster rows, left to right: cell, master, and for each input the tie
-# it takes (0 or 1, eight loads each) or the net it joins
+# it takes (0, 1 or 2, eight loads at most each) or the net it joins. The
+# flip-flop's reset is held low by a tie of its own. On the reset net of
+# the nearest register, a cluster that covers a row far from logic put a
+# 300 um branch on that net, which repair could not buffer past the
+# dont_touch flop, and the kit ECO stopped on it (RSZ-3006, runs R22 and
+# R23).
 namespace eval spares {
     variable lower {
-        flop    sg13g2_dfrbp_1 {D 1 CLK clock RESET_B reset}
+        flop    sg13g2_dfrbp_1 {D 1 CLK clock RESET_B 2}
         mux     sg13g2_mux2_1  {A0 1 A1 1 S 1}
         xor     sg13g2_xor2_1  {A 0 B 0}
+        tielo_2 sg13g2_tielo   {}
     }
     variable upper {
         andor   sg13g2_a21o_1  {A1 1 A2 1 B1 1}
@@ -56,8 +62,7 @@ proc spares::place_row {block cluster cells x y} {
     return $made
 }
 
-# Scan registers whose reset comes from a synchronizer rather than a tie
-# cell or a port, with their places and their clock and reset nets
+# Scan registers with their places and their clock nets
 proc spares::registers {block} {
     set registers {}
     foreach inst [$block getInsts] {
@@ -65,37 +70,27 @@ proc spares::registers {block} {
             continue
         }
         set clock [[$inst findITerm CLK] getNet]
-        set reset [[$inst findITerm RESET_B] getNet]
-        if {$clock eq "NULL" || $reset eq "NULL"} {
-            continue
-        }
-        set tied [expr {[llength [$reset getBTerms]] > 0}]
-        foreach iterm [$reset getITerms] {
-            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                set tied 1
-            }
-        }
-        if {!$tied} {
-            lappend registers [list {*}[$inst getLocation] $clock $reset]
+        if {$clock ne "NULL"} {
+            lappend registers [list {*}[$inst getLocation] $clock]
         }
     }
     if {[llength $registers] == 0} {
-        error "no register with a clock and a reset for the spare flops"
+        error "no register with a clock for the spare flops"
     }
     return $registers
 }
 
-# Clock and reset nets of the register nearest a point
+# Clock net of the register nearest a point
 proc spares::nearest {registers x y} {
     set best {}
     foreach register $registers {
-        lassign $register rx ry clock reset
+        lassign $register rx ry clock
         set distance [expr {abs($rx - $x) + abs($ry - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $clock $reset]
+            set best [list $distance $clock]
         }
     }
-    return [lrange $best 1 2]
+    return [lindex $best 1]
 }
 
 # Clusters at the centres that scripts/spare_sites.py chose on the
@@ -127,19 +122,19 @@ proc spares::insert {odb} {
         set height [[[lindex [$block getRows] 0] getSite] getHeight]
         set cells [concat [spares::place_row $block $cluster $lower $x [expr {$y - $height}]] \
                           [spares::place_row $block $cluster $upper $x $y]]
-        lassign [spares::nearest $registers $x $y] clock reset
+        set clock [spares::nearest $registers $x $y]
         set ties {}
-        foreach index {0 1} {
+        foreach index {0 1 2} {
             set net [odb::dbNet_create $block spare_${cluster}_low_$index]
             [[$block findInst spare_${cluster}_tielo_$index] findITerm L_LO] connect $net
             lappend ties $net
         }
         foreach {inst pins} $cells {
             foreach {pin target} $pins {
-                switch -- $target {
-                    clock   {set net $clock}
-                    reset   {set net $reset}
-                    default {set net [lindex $ties $target]}
+                if {$target eq "clock"} {
+                    set net $clock
+                } else {
+                    set net [lindex $ties $target]
                 }
                 [$inst findITerm $pin] connect $net
             }

@@ -24,8 +24,6 @@ CLOCK_PORTS = ("clk", "pclk")
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 SPARE_TIE = re.compile(r"^spare_(\d+)_tielo_\d+$")
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
-FLOP = re.compile(r"^sg13g2_s?df")
-ANY_TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 MAX_CHAIN = 64
 LISTED = 10
@@ -80,25 +78,6 @@ def clock_root(iterm, seen=0):
     inputs = [i for i in signal_inputs(source.getInst()) if i.getNet() is not None]
     clock = [i for i in inputs if i.getMTerm().getName() in ("CLK", "A")]
     return clock_root(clock[0], seen + 1) if clock else None
-
-
-# First pin or port before a net that is not a buffer or inverter
-def net_root(net):
-    for _ in range(MAX_CHAIN):
-        if net is None:
-            return None
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "INPUT":
-                return ("port", bterm.getName())
-        source = driver(net)
-        if source is None:
-            return None
-        inst = source.getInst()
-        if not PASS_THROUGH.match(inst.getMaster().getName()):
-            return (inst.getName(), source.getMTerm().getName())
-        inputs = signal_inputs(inst)
-        net = inputs[0].getNet() if len(inputs) == 1 else None
-    return None
 
 
 # Nets on a scan path: those on a scan flop's SCD or SCE pin or on a
@@ -236,20 +215,7 @@ def check_banned(report, spares, banned):
                  listed(found) if found else f"none of {len(banned)} banned cells")
 
 
-def functional_resets(block, spares):
-    roots = set()
-    for inst in block.getInsts():
-        if inst.getName() in spares or not FLOP.match(inst.getMaster().getName()):
-            continue
-        iterm = inst.findITerm("RESET_B")
-        if iterm is not None and iterm.getNet() is not None:
-            roots.add(net_root(iterm.getNet()))
-    roots.discard(None)
-    return roots
-
-
-def check_ties(report, block, clusters, spares):
-    resets = functional_resets(block, spares)
+def check_ties(report, clusters):
     loose = []
     fanout = []
     for number, cluster in sorted(clusters.items()):
@@ -264,11 +230,6 @@ def check_ties(report, block, clusters, spares):
                 if role == "CLK":
                     if clock_root(iterm) not in CLOCK_PORTS:
                         loose.append(f"{pin} not on the clk or pclk clock tree")
-                elif role == "RESET_B":
-                    if net is None or (tie is not None and ANY_TIE.match(tie.getMaster().getName())):
-                        loose.append(f"{pin} tied or open")
-                    elif net_root(net) not in resets:
-                        loose.append(f"{pin} not on a functional reset net")
                 elif tie is None or tie.getName() not in own:
                     loose.append(f"{pin} not tied by a {TIE_MASTER} of cluster {number}")
         for tie in cluster.ties:
@@ -286,8 +247,7 @@ def check_ties(report, block, clusters, spares):
                               f"{len(foreign)} outside its cluster")
     report.check("spare inputs tied low", not loose,
                  listed(loose) if loose else
-                 f"each by its own cluster's {TIE_MASTER}, flop CLK on clk or pclk, "
-                 "RESET_B on a functional reset")
+                 f"each by its own cluster's {TIE_MASTER}, flop CLK on clk or pclk")
     report.check("spare tie cells", not fanout,
                  listed(fanout) if fanout else
                  f"each drives at most {TIE_FANOUT} inputs of its own cluster")
@@ -372,7 +332,7 @@ def main():
         check_types(report, clusters)
         if not unplaced:
             check_coverage(report, distances, args.distance)
-        check_ties(report, block, clusters, spares)
+        check_ties(report, clusters)
     else:
         report.check("clusters", False, "no spare named spare_<cluster>_<role>")
     check_scan(report, block, spares)

@@ -113,7 +113,7 @@ def place(block, rows, master, name, x, y):
 
 
 # Cells, then ties for their inputs; returns the cluster centre
-def cluster(block, rows, masters, number, x, y, clock, reset):
+def cluster(block, rows, masters, number, x, y, clock):
     inputs = []
     cells = []
     for role, name in ROLES:
@@ -125,8 +125,6 @@ def cluster(block, rows, masters, number, x, y, clock, reset):
             pin = iterm.getMTerm().getName()
             if pin == "CLK":
                 iterm.connect(clock)
-            elif pin == "RESET_B":
-                iterm.connect(reset)
             else:
                 inputs.append(iterm)
     for index in range((len(inputs) + TIE_FANOUT - 1) // TIE_FANOUT):
@@ -146,10 +144,9 @@ def reference_flop(block):
         if not inst.getMaster().getName().startswith("sg13g2_sdf"):
             continue
         clock = inst.findITerm("CLK")
-        reset = inst.findITerm("RESET_B")
-        if reset is not None and reset.getNet() is not None and clock_root(clock) == "clk":
-            return clock.getNet(), reset.getNet()
-    sys.exit("add_spares: no scan flop clocked by clk with a reset")
+        if clock is not None and clock_root(clock) == "clk":
+            return clock.getNet()
+    sys.exit("add_spares: no scan flop clocked by clk")
 
 
 def main():
@@ -177,7 +174,7 @@ def main():
         if inst.isPlaced() and is_logic(inst):
             box = inst.getBBox()
             logic.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
-    clock, reset = reference_flop(block)
+    clock = reference_flop(block)
     rows = Rows(block)
 
     # Clusters are added from the west edge on. Each goes to the cell
@@ -195,7 +192,7 @@ def main():
         mean_y = sum(y for _, y in near) / len(near)
         sites = [(x, y) for x, y in near if abs(x - seed_x) + abs(y - seed_y) <= 0.8 * reach]
         x, y = min(sites, key=lambda cell: abs(cell[0] - mean_x) + abs(cell[1] - mean_y))
-        centre_x, centre_y = cluster(block, rows, masters, len(centres), x, y, clock, reset)
+        centre_x, centre_y = cluster(block, rows, masters, len(centres), x, y, clock)
         if abs(seed_x - centre_x) + abs(seed_y - centre_y) > reach:
             sys.exit(f"add_spares: cluster {len(centres)} misses {seed_x / um:.1f} {seed_y / um:.1f} um")
         centres.append((centre_x, centre_y))
@@ -209,7 +206,7 @@ def main():
     odb.write_db(db, args.target)
     cells = len(spares)
     print(f"spares {args.target}: {len(centres)} clusters, {cells} cells, "
-          f"reach {args.reach:g} um, clock net {clock.getName()}, reset net {reset.getName()}")
+          f"reach {args.reach:g} um, clock net {clock.getName()}")
     return 0
 
 
