@@ -315,8 +315,8 @@ Leakage, uW                     31.6            13.8            63.2
 
 The block holds 105 clusters of spare cells for a functional fix on the
 metal layers alone (specification section 14). Each cluster holds a 2-input
-NAND and NOR, an XOR, a 2:1 multiplexer, an AND-OR (``sg13g2_a21o_1``), two
-inverters, a buffer and a resettable flip-flop, with three tie cells of its
+NAND and NOR, an XOR, a 2:1 multiplexer, an AND-OR (``sg13g2_a21o_1``), an
+inverter, a buffer and a resettable flip-flop, with two tie cells of its
 own. The clusters cover every row of the standard-cell area, the centre
 column, the channels beside the processor SRAMs, the through-bus band and
 the strips at the die's edges, so that every point of a row has a cluster
@@ -327,11 +327,11 @@ centre in ``build/lbp_tracker/spare_sites.txt``, and each instance is named
 
 A fix is made by the chip's metal ECO on the hand-off database. It connects
 the chosen spare's inputs to the nets it needs, each input first cut from
-its tie net ``spare_K_low_0``, ``spare_K_low_1`` or ``spare_K_low_2``, and
-drives the loads that the fix takes over, each cut from its old driver. The
-spare flip-flop is already clocked as the register nearest it, in the same
-clock domain and behind the same clock gate. Its reset pin is held low by
-its own tie, so a fix that uses it connects ``D``, ``Q`` and ``RESET_B``,
-the last to the reset net of the registers beside it. The base layers, the spares' places and every other
-cell stay as they are. The kit-update ECO leaves every spare as it is,
-which ``scripts/eco_changes.py`` checks.
+its tie net ``spare_K_low_0`` or ``spare_K_low_1``, and drives the loads that
+the fix takes over, each cut from its old driver. The spare flip-flop is
+already clocked as the register nearest it, in the same clock domain and
+behind the same clock gate. Its reset pin is held low by a tie of its
+cluster, so a fix that uses it connects ``D``, ``Q`` and ``RESET_B``, the
+last to the reset net of the registers beside it. The base layers, the
+spares' places and every other cell stay as they are. The kit-update ECO
+leaves every spare as it is, which ``scripts/eco_changes.py`` checks.

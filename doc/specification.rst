@@ -896,16 +896,14 @@ Instance        Master               Area   Inputs
 ``andor``       ``sg13g2_a21o_1``    12.7   tied low
 ``nand``        ``sg13g2_nand2_1``   7.3    tied low
 ``nor``         ``sg13g2_nor2_1``    7.3    tied low
-``inv_0``       ``sg13g2_inv_2``     7.3    tied low
-``inv_1``       ``sg13g2_inv_2``     7.3    tied low
+``inv``         ``sg13g2_inv_2``     7.3    tied low
 ``buf``         ``sg13g2_buf_2``     9.1    tied low
 ``tielo_0, 1``  ``sg13g2_tielo``     14.5   none, 8 loads each
-``tielo_2``     ``sg13g2_tielo``     7.3    none, ``RESET_B``
 ==============  ===================  =====  ===========================
 
-A cluster takes 158.0 um2. Its instances are named ``spare_K_ROLE``, with K
-the cluster's number, and its tie nets ``spare_K_low_0`` to
-``spare_K_low_2``. The cluster's own three tie cells hold every input low, so
+A cluster takes 143.4 um2. Its instances are named ``spare_K_ROLE``, with K
+the cluster's number, and its tie nets ``spare_K_low_0`` and
+``spare_K_low_1``. The cluster's own two tie cells hold every input low, so
 that no spare input floats and a fix frees an input by cutting it from its
 tie net alone. Outputs are left open. The spares are ``dont_touch``, on no
 scan chain, and not in the scan flip-flop count.
@@ -915,13 +913,16 @@ nearest the cluster's centre after global placement. The flip-flop is thus a
 sink of the clock tree of the logic around it, in its clock domain and behind
 its clock gate, so a fix that uses it needs no clock route and gets the
 tree's skew, which a metal-only clock connection could not balance. Its
-reset pin is held low by the cluster's third tie cell, so its output is a
+reset pin is held low by one of the cluster's tie cells, so its output is a
 known 0 until a fix connects it, and a fix cuts the pin from that tie and
 joins it to the reset net of the registers beside it. The pin was first on
 that reset net itself, with the data pin tied low. A cluster that covers a
 row far from logic then hung a branch of up to 300 um on a reset net, which
 repair could not buffer past the ``dont_touch`` flip-flop, and the kit-update
-ECO stopped on one such net (runs R22 and R23).
+ECO stopped on one such net (runs R22 and R23). A cluster held two
+inverters until then. The reset pin took the place of the second one's input
+on a tie cell, since a third tie cell put the spares at 1.99% of the cell
+area after placement, against the limit of 2%.
 
 The clusters are placed after global placement, on legal sites, and held
 ``FIRM`` from then on, so that legalization and every later step move the

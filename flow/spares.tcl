@@ -4,25 +4,23 @@
 # Sourced after global placement, before scan stitching.
 
 # Cluster rows, left to right: cell, master, and for each input the tie
-# it takes (0, 1 or 2, eight loads at most each) or the net it joins. The
-# flip-flop's reset is held low by a tie of its own. On the reset net of
+# it takes (0 or 1, eight loads each) or the net it joins. The
+# flip-flop's reset is held low by a tie of its cluster. On the reset net of
 # the nearest register, a cluster that covers a row far from logic put a
 # 300 um branch on that net, which repair could not buffer past the
 # dont_touch flop, and the kit ECO stopped on it (RSZ-3006, runs R22 and
 # R23).
 namespace eval spares {
     variable lower {
-        flop    sg13g2_dfrbp_1 {D 1 CLK clock RESET_B 2}
+        flop    sg13g2_dfrbp_1 {D 1 CLK clock RESET_B 0}
         mux     sg13g2_mux2_1  {A0 1 A1 1 S 1}
         xor     sg13g2_xor2_1  {A 0 B 0}
-        tielo_2 sg13g2_tielo   {}
     }
     variable upper {
         andor   sg13g2_a21o_1  {A1 1 A2 1 B1 1}
         nand    sg13g2_nand2_1 {A 0 B 0}
         nor     sg13g2_nor2_1  {A 0 B 0}
-        inv_0   sg13g2_inv_2   {A 0}
-        inv_1   sg13g2_inv_2   {A 0}
+        inv     sg13g2_inv_2   {A 0}
         buf     sg13g2_buf_2   {A 1}
         tielo_0 sg13g2_tielo   {}
         tielo_1 sg13g2_tielo   {}
@@ -124,7 +122,7 @@ proc spares::insert {odb} {
                           [spares::place_row $block $cluster $upper $x $y]]
         set clock [spares::nearest $registers $x $y]
         set ties {}
-        foreach index {0 1 2} {
+        foreach index {0 1} {
             set net [odb::dbNet_create $block spare_${cluster}_low_$index]
             [[$block findInst spare_${cluster}_tielo_$index] findITerm L_LO] connect $net
             lappend ties $net

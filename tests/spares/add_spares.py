@@ -24,8 +24,7 @@ ROLES = [
     ("buf",    "sg13g2_buf_2"),
     ("nand",   "sg13g2_nand2_1"),
     ("nor",    "sg13g2_nor2_1"),
-    ("inv_0",  "sg13g2_inv_2"),
-    ("inv_1",  "sg13g2_inv_2"),
+    ("inv",    "sg13g2_inv_2"),
 ]
 TIE_MASTER = "sg13g2_tielo"
 TIE_FANOUT = 8
