@@ -256,6 +256,13 @@ proc legalize_near {before {crowded 0}} {
     set window_y [expr {round(4.0 * $dbu)}]
     set bin      [expr {round(10.0 * $dbu)}]
 
+    # Row segments by their lower edge
+    set segments [dict create]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        dict lappend segments [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+    }
+
     # Placed cells by row and 10 um bin
     set bins [dict create]
     foreach inst [$block getInsts] {
@@ -299,8 +306,20 @@ proc legalize_near {before {crowded 0}} {
             continue
         }
         if {$crowded} {
-            set overlap 0
-            for {set column [expr {[$box xMin] / $bin}]} {$column <= ([$box xMax] - 1) / $bin} {incr column} {
+            # A replacement wider than its cell may reach past the end of
+            # its row, where it overlaps nothing yet stands off the rows:
+            # eight such cells stopped the placement check of run R24.
+            set overlap 1
+            if {[dict exists $segments [$box yMin]]} {
+                foreach segment [dict get $segments [$box yMin]] {
+                    lassign $segment row_x0 row_x1
+                    if {[$box xMin] >= $row_x0 && [$box xMax] <= $row_x1} {
+                        set overlap 0
+                        break
+                    }
+                }
+            }
+            for {set column [expr {[$box xMin] / $bin}]} {!$overlap && $column <= ([$box xMax] - 1) / $bin} {incr column} {
                 if {![dict exists $bins [list [$box yMin] $column]]} {
                     continue
                 }

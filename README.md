@@ -45,13 +45,15 @@ repeat exactly from run to run (`runs/release_r22.rst`, section 5). The
 Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 `runs/release_r22.rst`):
 
-- **Spare cells.** 105 clusters of eleven cells each (2-input NAND and
-  NOR, XOR, 2:1 multiplexer, AND-OR, two inverters, buffer, resettable
+- **Spare cells.** 105 clusters of ten cells each (2-input NAND and
+  NOR, XOR, 2:1 multiplexer, AND-OR, inverter, buffer, resettable
   flip-flop and two tie cells), placed after global placement on legal
   sites over every row of the standard-cell area, `dont_touch`, inputs
   tied low, outputs open, off the scan chains. Each spare flip-flop takes
-  the clock and reset nets of the nearest register that a synchronizer
-  resets. `scripts/check_spares.py` checks them on both databases in
+  the clock net of the nearest register; its reset is tied low like its
+  data, since on the nearest register's reset net a far cluster hung a
+  300 um branch that repair could not buffer (RSZ-3006 in runs R22 and
+  R23). `scripts/check_spares.py` checks them on both databases in
   `make signoff`; the kit-update ECO leaves them as they are, which
   `scripts/eco_changes.py` checks.
 - **Near-critical registers at their cause.** The sequencer's status
