@@ -46,8 +46,9 @@ runs in this order:
 4. The replaced and new cells, and the cells that repair resized, are
    legalized, and no cell that the ECO keeps may move more than 20 um
    (specification 13.2). Every other cell stays where it is. A replacement
-   that fits where it stands stays there; one that overlaps a neighbour
-   takes, in this order, the nearest run of free sites within 19 um, the
+   that fits where it stands stays there; one that overlaps a neighbour,
+   or reaches past the end of its row (eight did in run R24, and failed
+   the placement check), takes, in this order, the nearest run of free sites within 19 um, the
    place of a small neighbour that itself finds a free run within 19 um,
    or its own row or one of two rows up or down with the cells beside it
    pushed apart, none of them more than 19 um. New cells, such as the

@@ -245,7 +245,8 @@ proc port_hold_buffers {margin} {
 }
 port_hold_buffers $port_hold_margin
 
-# Useful skew on the last setup misses, kept as the last resort. In
+# Useful skew on the setup misses left after a routed round of resizing,
+# kept as the last resort. In
 # release 1.0 the misses left after routing sat on the sequencer's frame
 # counters, whose decode lay 3.6 to 4.5 mm of wire away, and resizing
 # alone did not win back what rerouting took (run R16: -0.130, -0.103
@@ -466,8 +467,11 @@ for {set round 1} {$round <= 4} {incr round} {
     # swaps only, as in the frozen ECO stage.
     # New clock buffers need estimates of their own before the extraction
     # is read again: repair_design stopped with EST-0104 on them in trial
-    # T11, where they were placed after the global route.
-    if {[skew_capture_clocks]} {
+    # T11, where they were placed after the global route. They serve only
+    # misses that a round of resizing has left: in trial K5 the first
+    # round put one on u_patch[3].a_address[6] (-0.043 ns at slow), whose
+    # path ran through an sg13g2_buf_2 driving 0.29 pF at a 0.77 ns slew.
+    if {$round > 1 && [skew_capture_clocks]} {
         estimate_parasitics -placement
         foreach corner $flow_corners {
             read_spef -corner $corner $build/6_kit_routed_$corner.spef
