@@ -108,6 +108,78 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# The tree builder hangs some flip-flops on the nets between its levels,
+# far from the buffer that drives them: in run R25
+# u_capture.port_data[21]_reg sat 619 um from clkbuf_5_29_0_clk_regs,
+# with a 229 ps clock transition at typ against the sign-off's 150 ps,
+# while the leaf buffer clkbuf_leaf_98_clk_regs on the same net stood
+# 20 um from it and drove two registers. A flip-flop more than 150 um
+# from its driver moves onto the output of the nearest tree buffer on its
+# net within 80 um that drives fewer than eight pins, one level lower,
+# as its neighbours are. Returns the count moved.
+proc rehang_far_sinks {reach near} {
+    global block dbu
+    set reach [expr {round($reach * $dbu)}]
+    set near  [expr {round($near * $dbu)}]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver  ""
+        set buffers {}
+        set sinks   {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+                lappend sinks $iterm
+            } elseif {[string match clkbuf_* [$inst getName]]} {
+                lappend buffers $inst
+            }
+        }
+        if {$driver eq "" || ![llength $buffers]} {
+            continue
+        }
+        lassign [$driver getLocation] dx dy
+        foreach iterm $sinks {
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            set far [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$far <= $reach} {
+                continue
+            }
+            set best ""
+            foreach buffer $buffers {
+                set output [[$buffer findITerm X] getNet]
+                if {$output eq "NULL" || [llength [$output getITerms]] > 8} {
+                    continue
+                }
+                lassign [$buffer getLocation] bx by
+                set distance [expr {abs($x - $bx) + abs($y - $by)}]
+                if {$distance <= $near && ($best eq "" || $distance < [lindex $best 0])} {
+                    set best [list $distance $buffer $output]
+                }
+            }
+            if {$best eq ""} {
+                puts [format "Far sink %-44s %6.1f um from %s, no tree buffer within reach" \
+                          [$inst getName] [microns $far] [$driver getName]]
+                continue
+            }
+            lassign $best distance buffer output
+            $iterm disconnect
+            $iterm connect $output
+            incr moved
+            puts [format "Far sink %-44s %6.1f um from %s, now on %s %5.1f um away" \
+                      [$inst getName] [microns $far] [$driver getName] [$buffer getName] [microns $distance]]
+        }
+    }
+    return $moved
+}
+puts "Far sinks moved one level down: [rehang_far_sinks 150.0 80.0]"
+estimate_parasitics -placement
 source [file join $flow_dir spares.tcl]
 spares::hold_flops
 elapsed "clock tree"
