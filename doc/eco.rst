@@ -151,16 +151,16 @@ skew and the fourth round of R17 closed.
 4. Open Items
 =============
 
-- Release 1.1 (``runs/release_r22.rst``): the first repair stops with
-  RSZ-3006 where a reset net reaches a ``dont_touch`` spare flip-flop
-  (runs R22 and R23), and the new first legalization (step 4) has run
-  only up to its end in trial K3, where no kept cell moved over 20 um.
-  Run R21, before it, moved 85 kept cells up to 98.34 um and put three
-  skew buffers on ten match registers, whose cause the match change of
-  commit 8cbf40d addresses.
-- The ECO's setup margin at slow is 19 ps in ``func``. It rests on five
-  skew buffers and four rounds of resizing on the sequencer's counters,
-  whose weak gates drive long wires.
+- Release 1.1 (``runs/release_r24.rst``): run R25 closed the ECO at
+  +0.429 ns in ``func`` at slow, 1.66% changed, the largest move 18.96 um,
+  the spares unchanged, with one skew buffer placed in the first routed
+  round; with skew buffers held back until a round of resizing had run
+  (commit 536287f), R26's ECO placed none and read +0.373 ns. Both
+  databases of R25 failed the sign-off's ``clocks`` check on one clock
+  transition in the frozen tree, which commit e6c7a66 addresses.
+- Release 1.0: the ECO's setup margin at slow is 19 ps in ``func``. It
+  rests on five skew buffers and four rounds of resizing on the
+  sequencer's counters, whose weak gates drive long wires.
 - The first routing depends on the timer's state (0.08 ns at slow
   between the test controls held and released, trials T10 and T11); the
   cause inside the router was not traced.

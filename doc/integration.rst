@@ -281,9 +281,12 @@ the standard cells are at -40 C, and the fast views pair the two.
 
 ``scripts/check_views.py`` compares every model's port timing with the full
 timing of its database at the same corner, netlist and corner SPEF, and
-fails beyond 40 ps. The models of each clock differ from the full timing by a
-near constant 25 to 33 ps, which is the lumped load of the model's clock pin
-and the ideal edge at the port. The 58 ps optimism of ``res_valid`` on an
+fails beyond 40 ps. Each clock port drives one ``sg13g2_buf_16`` beside it,
+which drives the clock tree, so the chip sees one input pin there; run R24's
+models then differed from the full timing by 1.2 ps at most. Before, the
+port drove up to 1 mm of wire to the tree's root, which a model gives as a
+lumped pin capacitance (0.26 pF on ``clk``), and every port of a clock read
+a near constant 25 to 49 ps off. The 58 ps optimism of ``res_valid`` on an
 earlier layout came from writing every model from the nominal SPEF, with an
 ideal clock edge at the port and the output load counted twice; the
 scripts now write each model from its corner's SPEF with the driver's
@@ -321,8 +324,9 @@ own. The clusters cover every row of the standard-cell area, the centre
 column, the channels beside the processor SRAMs, the through-bus band and
 the strips at the die's edges, so that every point of a row has a cluster
 centre within 142 um and every logic cell a whole cluster within 150 um.
-The spares take 15,812.5 um2, 1.73% of the cell area (run R23's frozen database). They are listed by
-centre in ``build/lbp_tracker/spare_sites.txt``, and each instance is named
+The spares take 15,050.4 um2, 1.65% of the cell area (run R25's frozen
+database). They are listed by centre in
+``build/lbp_tracker/spare_sites.txt``, and each instance is named
 ``spare_K_ROLE``.
 
 A fix is made by the chip's metal ECO on the hand-off database. It connects

@@ -70,6 +70,11 @@ R18E   914dbea  12       eco     +0.013  0.000   +0.024  0         0      916,00
 R21    a9ef12d  12       route   +0.086  0.000   +0.051  0         0      911,128     ``release_r22.rst``
 R21E   a9ef12d  12       eco     +0.361  0.000   +0.040  0         0      931,429     ``release_r22.rst``
 R23    599c772  12       route   +0.477  0.000   +0.041  0         n/a    916,517     ``release_r22.rst``
+R24    6a014a1  12       route   +0.193  0.000   +0.030  0         n/a    913,471     ``release_r24.rst``
+K5     307ba09  12       eco     +0.429  0.000   +0.039  0         n/a    n/a         ``release_r24.rst``
+R25    307ba09  12       route   +0.193  0.000   +0.035  0         0      913,471     ``release_r24.rst``
+R25E   307ba09  12       eco     +0.429  0.000   +0.035  0         0      931,408     ``release_r24.rst``
+R26    536287f  12       eco     +0.373  0.000   n/a     0         n/a    n/a         ``release_r24.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -134,3 +139,8 @@ runs R18 and R21, with the sign-off's own figures (cell area from the
 sign-off report); R23's figures are the finishing stage's own, as it
 stopped before sign-off. C15 and C16 are the CI script on clean clones of
 8cbf40d (failed its spare step) and 599c772 (eleven steps passed in 610 s).
+R24's figures are the finishing stage's own (it stopped in the kit ECO);
+K5 and R26 give the kit ECO's last routed round in the flow's extraction
+(R26 was stopped after it). R25 and R25E carry the sign-off's own
+figures and SIGNOFF FAIL on ``clocks`` alone. C17 is the CI script on a
+clean clone of 6a014a1: eleven steps passed in 836 s.

@@ -19,17 +19,16 @@ and the kit-update ECO is described in [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
-**Release 1.1 is not signed off.** Its candidate is commit 599c772. Release
-run R23, `make -j2 signoff` in one command from a clean clone of that
-commit placed beside the lock, stopped in the kit-update ECO's first
-repair (RSZ-3006: the resizer would not split a reset net that reaches a
-`dont_touch` spare flip-flop), and the frozen database's hand-off views
-missed their port timing tolerance (48.9 ps against 40 ps). No sign-off
-run was made on it. The last release 1.1 candidate with sign-off results
-is run R21 (commit a9ef12d): SIGNOFF PASS on both databases with `lock`
-judged, but its ECO moved 85 kept cells more than 20 um (largest 98.34
-um) and put three skew buffers on clock nets, so `make signoff` failed
-(`runs/release_r22.rst`).
+**Release 1.1 is not signed off.** Its last candidate with sign-off
+results is commit 307ba09, release run R25: `make -j2 signoff` in one
+command from a clean clone placed beside the lock. Every own check
+passed on both databases, and the sign-off gave SIGNOFF FAIL on both
+for one check, `clocks`: one flip-flop's clock transition read 229 ps at
+typ against 150 ps, since the tree builder had hung it 619 um from its
+tree buffer. Commit e6c7a66 moves such flip-flops onto a tree buffer
+beside them, and commit 536287f holds the kit ECO's skew buffers back
+until a round of resizing has run (R26: no skew buffer). Release run R27
+of e6c7a66 has not finished (`runs/release_r24.rst`).
 
 **Release 1.0** is commit 914dbea (release run R17). Run R18 built it again
 with `make -j2 signoff` in one command from a clean clone of 914dbea,
@@ -65,12 +64,17 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
   one of the 19 worst frozen paths started at `u_sequencer.publish_reg`,
   which gated the move's adder. The move no longer tests `publish`, which
   is now the last select only (proven equal to 1.0's unit by
-  `scripts/equiv_unit.sh`).
+  `scripts/equiv_unit.sh`). In R25 neither the counters nor the match
+  registers missed; one `u_patch[3]` address register took a skew buffer
+  in the ECO's first routed round, and with resizing first the kit ECO
+  of R26 placed none (third attempt, commit 536287f).
 - **ECO displacement.** The first legalization of the kit-update ECO
   puts new cells and overlapping replacements on free sites, in a
   neighbour's place or by pushing the row apart, none more than 19 um,
   where R21 left 551 port hold buffers to the legalizer beside the
-  replacements and moved 85 kept cells up to 98 um.
+  replacements and moved 85 kept cells up to 98 um. A replacement that
+  reaches past its row's end counts as overlapping (R24 stopped on eight
+  such cells). In R25 the largest move was 18.96 um.
   `scripts/eco_changes.py` reports the ten largest moves and fails above
   20 um.
 - **Density measure.** The centre-column tile density counts standard
@@ -79,13 +83,19 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 
 Open items and weaknesses, each with its cause in the records:
 
-- Release 1.1 has no signed-off run: R23 stopped on RSZ-3006 in the
-  kit-update ECO and on the views' port timing check (see above). The
-  fix of the ECO and the cause of the views' 48.9 ps are open.
-- The match change and the kit ECO's new first legalization are
-  measured only in a trial placement (+0.259 ns in `func` at slow after
-  placement, against +0.182 ns) and in trial K3 on R21's frozen database
-  (no kept cell moved over 20 um); no routed ECO has run with them.
+- Release 1.1 has no signed-off run: R25 failed `clocks` on one clock
+  transition (see above); the fix, commit e6c7a66, is in run R27.
+- The tree builder leaves 22 more flip-flops 150 to 436 um from their
+  tree buffer with no other buffer within 80 um, 14 of them spare
+  flip-flops in the edge strips; their clock transitions met the limit in
+  R25 (`runs/release_r24.rst`, section 5).
+- The match change removed the skew buffers on its registers (R25), and
+  the kit ECO's one skew buffer in R25 sat on a path from
+  `u_sequencer.patch_sad_start_reg` through an `sg13g2_buf_2` driving
+  0.29 pF; with resizing first (R26) none was placed, but that weak
+  buffer stays in the frozen database.
+- The centre tile reads 85.0% after the ECO against 68.5% after
+  placement; only the placement figure is judged.
 - The kit-update ECO of release 1.0 does not repeat exactly between runs
   of one commit (R17, R18 and an earlier clean run: +0.019, +0.013 and
   +0.033 ns at slow); the cause was not traced.
@@ -101,21 +111,20 @@ from the command's own extraction, with each mode and corner in a session of
 its own; flow figures from the flow's own extraction are marked as such.
 The following table gives the targets against the measured results.
 
-| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 candidate frozen, run R21 (a9ef12d) | Release 1.1 candidate ECO, run R21 (a9ef12d) |
+| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 candidate frozen, run R25 (307ba09) | Release 1.1 candidate ECO, run R25 (307ba09) |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.086 ns, shift +0.700 ns, TNS 0 | func +0.361 ns, shift +0.361 ns, TNS 0 |
-| Hold at fast | met | +0.024 ns | +0.024 ns | +0.051 ns | +0.040 ns |
-| Hold-fix cells | under 8% | 1.22% | 1.62% | 1.11% | 1.72% |
-| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | not recorded (log lost) | not recorded (log lost) |
-| Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.8% | not judged |
-| Spare cells | clusters within 150 um, at most 2% | none | none | 90 clusters, 1.63%, 144.7 um | 990 spares unchanged |
-| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | banned cells present | 901 changed (2.05%); largest move 98.34 um: FAIL |
-| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | 3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL on `clocks`, 28 passed | SIGNOFF FAIL on `clocks`, 29 passed |
+| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.193 ns, shift +1.078 ns, TNS 0 | func +0.429 ns, shift +1.127 ns, TNS 0 |
+| Hold at fast | met | +0.024 ns | +0.024 ns | +0.035 ns | +0.035 ns |
+| Clock transition at typ | sign-off: 150 ps | met | met | 229 ps at one flip-flop | 230 ps at one flip-flop |
+| Hold-fix cells | under 8% | 1.22% | 1.62% | 0.91% | 1.27% |
+| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.2%, input 72.1% | output 31.7%, input 69.6% |
+| Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged |
+| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% |
+| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | banned cells present | 731 changed (1.66%), largest move 18.96 um |
+| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | 1 (none in R26 at 536287f) |
 
-Release 1.1's candidate 599c772 (run R23) has no sign-off figures; its
-frozen flow figures are in `runs/release_r22.rst`, section 8. The die
-and core are those of the freeze in every column.
+The die and core are those of the freeze in every column.
 
 ### RTL freeze
 
