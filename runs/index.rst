@@ -75,6 +75,7 @@ K5     307ba09  12       eco     +0.429  0.000   +0.039  0         n/a    n/a   
 R25    307ba09  12       route   +0.193  0.000   +0.035  0         0      913,471     ``release_r24.rst``
 R25E   307ba09  12       eco     +0.429  0.000   +0.035  0         0      931,408     ``release_r24.rst``
 R26    536287f  12       eco     +0.373  0.000   n/a     0         n/a    n/a         ``release_r24.rst``
+R27    e6c7a66  12       route   +0.575  0.000   +0.018  0         n/a    n/a         ``release_r24.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -143,4 +144,6 @@ R24's figures are the finishing stage's own (it stopped in the kit ECO);
 K5 and R26 give the kit ECO's last routed round in the flow's extraction
 (R26 was stopped after it). R25 and R25E carry the sign-off's own
 figures and SIGNOFF FAIL on ``clocks`` alone. C17 is the CI script on a
-clean clone of 6a014a1: eleven steps passed in 836 s.
+clean clone of 6a014a1: eleven steps passed in 836 s. R27's figures are its
+finishing stage's own; its kit ECO stopped at the placement check. C18 is
+the CI script on a clean clone of 3d686fc: eleven steps passed in 758 s.

@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. release_r24.rst    Release 1.1: runs R24 to R26
+.. release_r24.rst    Release 1.1: runs R24 to R27
 .. ------------------------------------------------------------------
 
 =====================================================================
-Run Record: Release 1.1, Runs R24 to R26
+Run Record: Release 1.1, Runs R24 to R27
 =====================================================================
 
 1. Cause
@@ -183,3 +183,31 @@ stopped by hand after the kit ECO. The ECO's first routed round missed
 one endpoint at -0.043 ns, as in K5; with skew buffers held back to round
 2, the round resized one cell up and round 2 read +0.373 ns at slow with
 no miss and no skew buffer.
+
+7. Run R27
+==========
+
+Commit e6c7a66, ``make -j2 signoff`` from a clean clone beside the lock.
+After the tree, three flip-flops moved onto a tree buffer beside them,
+``u_capture.port_data[21]_reg`` among them. The frozen flow finished at
++0.575 ns setup at slow and +0.018 ns hold at fast in its own
+extraction, and the views' port timing passed with a worst difference
+of 1.5 ps in both modes.
+
+The kit ECO stopped at the placement check after its first
+legalization::
+
+    [WARNING DPL-0005] Overlap check failed (2).
+     u_regfile.config_bundle\[32\]_reg (sg13g2_sdfrbpq_1) overlaps place8320 (sg13g2_buf_2)
+     u_sequencer.move_high_y\[10\]_reg (sg13g2_sdfrbpq_1) overlaps _65831_ (sg13g2_o21ai_1)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Four cells had been placed by pushing their neighbours along the row
+and seven in a neighbour's place. The two overlaps are between kept
+flip-flops and cells beside them; which of those moves made them was
+not traced in this session.
+
+A sign-off run was started by hand on R27's frozen database beside the
+kit ECO (``signoff run signoff/lbp_tracker.toml -j 4`` with an ``--out``
+of its own). Its ``clocks`` check passed, 16 of 16 items, with the moved
+flip-flops; the session ended before its verdict.

@@ -28,7 +28,11 @@ typ against 150 ps, since the tree builder had hung it 619 um from its
 tree buffer. Commit e6c7a66 moves such flip-flops onto a tree buffer
 beside them, and commit 536287f holds the kit ECO's skew buffers back
 until a round of resizing has run (R26: no skew buffer). Release run R27
-of e6c7a66 has not finished (`runs/release_r24.rst`).
+of e6c7a66 finished its frozen flow (views within 1.5 ps) and stopped in
+the kit ECO's placement check on two overlaps after the first
+legalization, which are not yet traced; on its frozen database the
+sign-off's `clocks` check passed in a run by hand that the session did
+not see to its end (`runs/release_r24.rst`, section 7).
 
 **Release 1.0** is commit 914dbea (release run R17). Run R18 built it again
 with `make -j2 signoff` in one command from a clean clone of 914dbea,
@@ -84,7 +88,9 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 Open items and weaknesses, each with its cause in the records:
 
 - Release 1.1 has no signed-off run: R25 failed `clocks` on one clock
-  transition (see above); the fix, commit e6c7a66, is in run R27.
+  transition (see above); R27, with the fix, stopped in the kit ECO on
+  two overlapping cells after the first legalization, whose cause is
+  open.
 - The tree builder leaves 22 more flip-flops 150 to 436 um from their
   tree buffer with no other buffer within 80 um, 14 of them spare
   flip-flops in the edge strips; their clock transitions met the limit in
