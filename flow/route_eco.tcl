@@ -502,9 +502,13 @@ proc push_into_row {inst pushable ignore reach} {
                 || [$other getPlacementStatus] ni {PLACED LOCKED FIRM FIXED COVER}} {
                 continue
             }
+            # Every cell of the row segment counts: a chain of abutting
+            # cells, each pushed by less than reach, can run past any
+            # window, and a cell past it would be pushed into unseen (run
+            # R27: place8320 into u_regfile.config_bundle[32]_reg).
             set other_box [$other getBBox]
             if {[$other_box yMin] > $y || [$other_box yMax] <= $y
-                || [$other_box xMax] <= $rx0 - 2 * $reach || [$other_box xMin] >= $rx0 + $width + 2 * $reach} {
+                || [$other_box xMax] <= $sx0 || [$other_box xMin] >= $sx1} {
                 continue
             }
             lappend items [list [$other_box xMin] [$other_box xMax] $other [dict exists $pushable $other]]
