@@ -51,7 +51,9 @@ runs in this order:
    the placement check), takes, in this order, the nearest run of free sites within 19 um, the
    place of a small neighbour that itself finds a free run within 19 um,
    or its own row or one of two rows up or down with the cells beside it
-   pushed apart, none of them more than 19 um. New cells, such as the
+   pushed apart, none of them more than 19 um; a push counts every cell
+   of the row (run R27 stopped on two flip-flops pushed into cells past a
+   window of 38 um). New cells, such as the
    port hold buffers, then take the nearest free sites outside the room
    that the replacements took. Clock tree buffers, spare cells and tie
    cells never move. The legalizer then runs with a limit of 18 um, and
@@ -90,7 +92,11 @@ runs in this order:
 
 The spare cells (specification section 14) are ``dont_touch`` and stay
 locked in every legalization, so the ECO neither moves, resizes nor
-reconnects them, and ``scripts/eco_changes.py`` fails if it did.
+reconnects them, and ``scripts/eco_changes.py`` fails if it did. The
+105 clusters lie over every row of the standard-cell area, each with a
+2-input NAND and NOR, an XOR, a 2:1 multiplexer, an AND-OR, an inverter,
+a buffer, a resettable flip-flop and two tie cells; the chip
+integration notes, section 11, say how a metal-only fix takes them.
 
 ``make eco`` then adds fill, extracts and writes the netlist, DEF and GDS with
 the frozen flow's own finishing scripts, with ``KIT`` set so that they read
@@ -151,22 +157,23 @@ skew and the fourth round of R17 closed.
 4. Open Items
 =============
 
-- Release 1.1 (``runs/release_r24.rst``): run R25 closed the ECO at
-  +0.429 ns in ``func`` at slow, 1.66% changed, the largest move 18.96 um,
-  the spares unchanged, with one skew buffer placed in the first routed
-  round; with skew buffers held back until a round of resizing had run
-  (commit 536287f), R26's ECO placed none and read +0.373 ns. Both
-  databases of R25 failed the sign-off's ``clocks`` check on one clock
-  transition in the frozen tree, which commit e6c7a66 addresses.
+- Release 1.1 (``runs/release_r28.rst``): run R28 of commit af8499c
+  gave SIGNOFF PASS on both databases. The ECO read +0.164 ns in
+  ``func`` at slow after one routed round, with 478 instances changed
+  (1.08%), the largest move of a kept cell 18.96 um, the spares
+  unchanged and no skew buffer. The cells that the hold repair adds are
+  set on the nearest free site, up to 224.8 um from where the resizer put
+  them; the move check judges kept cells only.
 - Release 1.0: the ECO's setup margin at slow is 19 ps in ``func``. It
   rests on five skew buffers and four rounds of resizing on the
   sequencer's counters, whose weak gates drive long wires.
 - The first routing depends on the timer's state (0.08 ns at slow
   between the test controls held and released, trials T10 and T11); the
   cause inside the router was not traced.
-- Legalization with every unchanged cell locked moves some replacements
+- Release 1.0: legalization with every unchanged cell locked moves some replacements
   far in the first pass (up to 320 um in trial K1), because a drive-2
   cell is one site wider and some rows have no free site; the routed
   rounds mend the paths this breaks. Placement padding fixed it on a
   trial placement, but its first full run failed the placement check on
-  antenna diodes in padded sites (``runs/release_r5.rst``).
+  antenna diodes in padded sites (``runs/release_r5.rst``). Release 1.1
+  legalizes as step 4 of section 2 describes instead.

@@ -324,8 +324,8 @@ own. The clusters cover every row of the standard-cell area, the centre
 column, the channels beside the processor SRAMs, the through-bus band and
 the strips at the die's edges, so that every point of a row has a cluster
 centre within 142 um and every logic cell a whole cluster within 150 um.
-The spares take 15,050.4 um2, 1.65% of the cell area (run R25's frozen
-database). They are listed by centre in
+The spares take 15,050.4 um2, 1.65% of the cell area of release 1.1's
+frozen database and 1.62% of its ECO database's (run R28). They are listed by centre in
 ``build/lbp_tracker/spare_sites.txt``, and each instance is named
 ``spare_K_ROLE``.
 

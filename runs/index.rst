@@ -76,6 +76,9 @@ R25    307ba09  12       route   +0.193  0.000   +0.035  0         0      913,47
 R25E   307ba09  12       eco     +0.429  0.000   +0.035  0         0      931,408     ``release_r24.rst``
 R26    536287f  12       eco     +0.373  0.000   n/a     0         n/a    n/a         ``release_r24.rst``
 R27    e6c7a66  12       route   +0.575  0.000   +0.018  0         n/a    n/a         ``release_r24.rst``
+K6     5d14f91  12       eco     +0.455  0.000   n/a     n/a       n/a    n/a         ``release_r28.rst``
+R28    af8499c  12       route   +0.575  0.000   +0.018  0         0      914,879     ``release_r28.rst``
+R28E   af8499c  12       eco     +0.164  0.000   +0.026  0         0      930,295     ``release_r28.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -147,3 +150,7 @@ figures and SIGNOFF FAIL on ``clocks`` alone. C17 is the CI script on a
 clean clone of 6a014a1: eleven steps passed in 836 s. R27's figures are its
 finishing stage's own; its kit ECO stopped at the placement check. C18 is
 the CI script on a clean clone of 3d686fc: eleven steps passed in 758 s.
+K6 is the kit ECO of 5d14f91 on R28's frozen database, stopped at the
+placement check after its first legalization, with the estimate there
+(before routing). R28 and R28E carry the sign-off's own figures, SIGNOFF
+PASS on both, from one ``make signoff`` of af8499c in a clean clone.

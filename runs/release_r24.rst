@@ -210,4 +210,8 @@ not traced in this session.
 A sign-off run was started by hand on R27's frozen database beside the
 kit ECO (``signoff run signoff/lbp_tracker.toml -j 4`` with an ``--out``
 of its own). Its ``clocks`` check passed, 16 of 16 items, with the moved
-flip-flops; the session ended before its verdict.
+flip-flops. Its verdict came after this section was first committed:
+SIGNOFF FAIL, with 29 checks passed and ``record`` alone failed, since
+a run without ``--record`` compares its figures with those recorded for
+release 1.0. Trial K6 and run R28 (``release_r28.rst``) trace and fix
+the two overlaps.

@@ -1,29 +1,29 @@
 name,figure,value
 lbp_tracker,bench_update_cycles,1883
-lbp_tracker,cell_area_um2,897442
+lbp_tracker,cell_area_um2,914879
 lbp_tracker,core_area_um2,3.03722e+06
 lbp_tracker,die_area_um2,3.06709e+06
-lbp_tracker,excepted_endpoints,948
+lbp_tracker,excepted_endpoints,828
 lbp_tracker,exceptions,12
-lbp_tracker,hold_slack_ns,0.024125
+lbp_tracker,hold_slack_ns,0.017818
 lbp_tracker,max_delays_ns,27.407
 lbp_tracker,period_ns,7.407
-lbp_tracker,power_mw,57.0127
-lbp_tracker,setup_slack_ns,0.174907
-lbp_tracker,synth_cells,42155
-lbp_tracker,timed_endpoints,38926
-lbp_tracker,wire_length_um,2.92779e+06
+lbp_tracker,power_mw,59.3118
+lbp_tracker,setup_slack_ns,0.575323
+lbp_tracker,synth_cells,42132
+lbp_tracker,timed_endpoints,38938
+lbp_tracker,wire_length_um,2.98183e+06
 lbp_tracker_eco,bench_update_cycles,1883
-lbp_tracker_eco,cell_area_um2,916007
+lbp_tracker_eco,cell_area_um2,930295
 lbp_tracker_eco,core_area_um2,3.03722e+06
 lbp_tracker_eco,die_area_um2,3.06709e+06
-lbp_tracker_eco,excepted_endpoints,948
+lbp_tracker_eco,excepted_endpoints,828
 lbp_tracker_eco,exceptions,12
-lbp_tracker_eco,hold_slack_ns,0.024103
+lbp_tracker_eco,hold_slack_ns,0.025816
 lbp_tracker_eco,max_delays_ns,27.407
 lbp_tracker_eco,period_ns,7.407
-lbp_tracker_eco,power_mw,58.1349
-lbp_tracker_eco,setup_slack_ns,0.0192
-lbp_tracker_eco,synth_cells,42155
-lbp_tracker_eco,timed_endpoints,38926
-lbp_tracker_eco,wire_length_um,2.95614e+06
+lbp_tracker_eco,power_mw,60.3704
+lbp_tracker_eco,setup_slack_ns,0.164041
+lbp_tracker_eco,synth_cells,42132
+lbp_tracker_eco,timed_endpoints,38938
+lbp_tracker_eco,wire_length_um,3.00808e+06

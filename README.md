@@ -9,7 +9,7 @@ write stream of the neighbouring blocks crosses it in exactly two cycles. The
 block holds about 32,000 logic cells and ten SRAMs, with an APB register file
 on its own 50 MHz clock.
 
-![Floorplan of the frozen database of runs R16 and R17 (release 1.0): SRAMs named, cells coloured by unit, through-bus band](runs/layout.png)
+![Floorplan of the frozen database of release run R28 (release 1.1): SRAMs named, cells coloured by unit, through-bus band, spare clusters in orange](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,20 +19,17 @@ and the kit-update ECO is described in [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
-**Release 1.1 is not signed off.** Its last candidate with sign-off
-results is commit 307ba09, release run R25: `make -j2 signoff` in one
-command from a clean clone placed beside the lock. Every own check
-passed on both databases, and the sign-off gave SIGNOFF FAIL on both
-for one check, `clocks`: one flip-flop's clock transition read 229 ps at
-typ against 150 ps, since the tree builder had hung it 619 um from its
-tree buffer. Commit e6c7a66 moves such flip-flops onto a tree buffer
-beside them, and commit 536287f holds the kit ECO's skew buffers back
-until a round of resizing has run (R26: no skew buffer). Release run R27
-of e6c7a66 finished its frozen flow (views within 1.5 ps) and stopped in
-the kit ECO's placement check on two overlaps after the first
-legalization, which are not yet traced; on its frozen database the
-sign-off's `clocks` check passed in a run by hand that the session did
-not see to its end (`runs/release_r24.rst`, section 7).
+**Release 1.1 is commit af8499c (release run R28).** `make -j2 signoff` in
+one command from a clean clone of af8499c, placed beside the lock, ended
+with exit 0 in about 4 h 7 min (on a machine about twice as slow as
+earlier runs'): SIGNOFF PASS on both databases (29 and 30 checks, `lock`
+and `clocks` among them, the `[frozen]` table on the ECO's) and every own
+check passing on both. After `make signoff` had recorded its figures,
+`signoff run --release` on each configuration in the same clone gave
+SIGNOFF PASS (30 and 31 checks, `record` among them) in about 17 minutes
+side by side. The kit ECO's first legalization no longer pushes a chain of
+cells into one it did not see, which had stopped run R27
+(`runs/release_r28.rst`).
 
 **Release 1.0** is commit 914dbea (release run R17). Run R18 built it again
 with `make -j2 signoff` in one command from a clean clone of 914dbea,
@@ -46,7 +43,7 @@ repeat exactly from run to run (`runs/release_r22.rst`, section 5). The
 1.0 columns below come from R18, one commit in one command.
 
 Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
-`runs/release_r22.rst`):
+`runs/release_r22.rst`, `runs/release_r24.rst`, `runs/release_r28.rst`):
 
 - **Spare cells.** 105 clusters of ten cells each (2-input NAND and
   NOR, XOR, 2:1 multiplexer, AND-OR, inverter, buffer, resettable
@@ -71,14 +68,18 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
   `scripts/equiv_unit.sh`). In R25 neither the counters nor the match
   registers missed; one `u_patch[3]` address register took a skew buffer
   in the ECO's first routed round, and with resizing first the kit ECO
-  of R26 placed none (third attempt, commit 536287f).
+  of R26 placed none (third attempt, commit 536287f). The release ECO
+  (R28) added no cell on any clock net: its first routed round read
+  +0.164 ns at slow with no endpoint missing.
 - **ECO displacement.** The first legalization of the kit-update ECO
   puts new cells and overlapping replacements on free sites, in a
   neighbour's place or by pushing the row apart, none more than 19 um,
   where R21 left 551 port hold buffers to the legalizer beside the
   replacements and moved 85 kept cells up to 98 um. A replacement that
   reaches past its row's end counts as overlapping (R24 stopped on eight
-  such cells). In R25 the largest move was 18.96 um.
+  such cells), and a push sees every cell of its row (R27 stopped on
+  two flip-flops pushed into cells beyond the push's window). In R25 and
+  R28 the largest move was 18.96 um.
   `scripts/eco_changes.py` reports the ten largest moves and fails above
   20 um.
 - **Density measure.** The centre-column tile density counts standard
@@ -87,21 +88,21 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 
 Open items and weaknesses, each with its cause in the records:
 
-- Release 1.1 has no signed-off run: R25 failed `clocks` on one clock
-  transition (see above); R27, with the fix, stopped in the kit ECO on
-  two overlapping cells after the first legalization, whose cause is
-  open.
 - The tree builder leaves 22 more flip-flops 150 to 436 um from their
   tree buffer with no other buffer within 80 um, 14 of them spare
   flip-flops in the edge strips; their clock transitions met the limit in
-  R25 (`runs/release_r24.rst`, section 5).
+  R25 and R28 (`runs/release_r24.rst`, section 5).
+- The kit ECO's hold repair adds cells that its first legalization sets
+  on the nearest free site, up to 224.8 um from where the resizer put
+  them in R28; as new cells they are outside the move check, and their
+  paths met timing (`runs/release_r28.rst`, section 7).
 - The match change removed the skew buffers on its registers (R25), and
   the kit ECO's one skew buffer in R25 sat on a path from
   `u_sequencer.patch_sad_start_reg` through an `sg13g2_buf_2` driving
-  0.29 pF; with resizing first (R26) none was placed, but that weak
+  0.29 pF; with resizing first (R26, R28) none was placed, but that weak
   buffer stays in the frozen database.
 - The centre tile reads 85.0% after the ECO against 68.5% after
-  placement; only the placement figure is judged.
+  placement (R25, R28); only the placement figure is judged.
 - The kit-update ECO of release 1.0 does not repeat exactly between runs
   of one commit (R17, R18 and an earlier clean run: +0.019, +0.013 and
   +0.033 ns at slow); the cause was not traced.
@@ -117,18 +118,19 @@ from the command's own extraction, with each mode and corner in a session of
 its own; flow figures from the flow's own extraction are marked as such.
 The following table gives the targets against the measured results.
 
-| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 candidate frozen, run R25 (307ba09) | Release 1.1 candidate ECO, run R25 (307ba09) |
+| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL on `clocks`, 28 passed | SIGNOFF FAIL on `clocks`, 29 passed |
-| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.193 ns, shift +1.078 ns, TNS 0 | func +0.429 ns, shift +1.127 ns, TNS 0 |
-| Hold at fast | met | +0.024 ns | +0.024 ns | +0.035 ns | +0.035 ns |
-| Clock transition at typ | sign-off: 150 ps | met | met | 229 ps at one flip-flop | 230 ps at one flip-flop |
-| Hold-fix cells | under 8% | 1.22% | 1.62% | 0.91% | 1.27% |
-| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.2%, input 72.1% | output 31.7%, input 69.6% |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 |
+| Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns |
+| Clock transition at typ | sign-off: 150 ps | met | met | met | met |
+| Hold-fix cells | under 8% | 1.22% | 1.62% | 1.01% | 1.17% |
+| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.3%, input 67.3% | output 31.8%, input 71.5% |
 | Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged |
 | Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% |
-| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | banned cells present | 731 changed (1.66%), largest move 18.96 um |
-| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | 1 (none in R26 at 536287f) |
+| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um |
+| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | none |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 
 The die and core are those of the freeze in every column.
 
@@ -190,7 +192,7 @@ the port budgets, as the command requires.
 | `make kit` | the late kit update, built from the installed kit into `build/kit/` and checked |
 | `make kit-dry-run` | the frozen database timed and checked under the updated kit |
 | `make eco`, `make eco-views` | the kit-update ECO on the frozen routed database into `build/lbp_tracker_eco/`, and its views |
-| `make signoff` | both databases with GDS and views, the dry run, both whole sign-off runs with `--record`, and the project's own checks of both: scan shift simulation, hold-fix share, SRAM pin limits, floorplan and scan check, change count of the ECO, four-state check, update bound |
+| `make signoff` | both databases with GDS and views, the dry run, both whole sign-off runs with `--record`, and the project's own checks of both: scan shift simulation, hold-fix share, spare check, SRAM pin limits, floorplan and scan check, change count, moves and spares of the ECO, four-state check, update bound (the views' check against full timing runs in `make views` and `make eco-views`) |
 | `tests/scan/run.sh [--break] [NETLIST]` | scan shift simulation through the nine chains; `--break` breaks one chain to show the check failing |
 | `tests/eco/run.sh DIR` | the ECO change count on scratch copies of the frozen database, seen to fail on moved cells, a banned cell left, a moved macro and a moved pin |
 | `make cases` | regenerate `tests/cases/` from the model |
