@@ -59,7 +59,7 @@ in which it places the cell. No other line of the flow changed.
 
 Commit af8499c, ``make -j2 signoff`` in one command from a clean clone
 placed beside the lock, with an empty build folder. It started at 21:40
-UTC and ended with exit 0 at 01:47 UTC (about 14,800 s). The frozen flow
+UTC and ended with exit 0 at 01:39 UTC (14,304 s). The frozen flow
 gave R27's figures; the kit ECO's first legalization placed four
 replacements by pushing (``place6544`` now pushes 14 cells and
 ``place8416`` eight, the other way) and passed the placement check. Its
@@ -156,7 +156,7 @@ views                              15 min
 kit ECO                            2,193 s
 ECO finishing and views            17 min
 both sign-off runs side by side    47 min, with the own checks
-``make signoff`` in all            about 14,800 s
+``make signoff`` in all            14,304 s
 both ``--release`` runs            17 min, side by side
 =================================  ===========
 

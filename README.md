@@ -21,7 +21,7 @@ and the kit-update ECO is described in [doc/eco.rst](doc/eco.rst).
 
 **Release 1.1 is commit af8499c (release run R28).** `make -j2 signoff` in
 one command from a clean clone of af8499c, placed beside the lock, ended
-with exit 0 in about 4 h 7 min (on a machine about twice as slow as
+with exit 0 in 3 h 58 min (on a machine about twice as slow as
 earlier runs'): SIGNOFF PASS on both databases (29 and 30 checks, `lock`
 and `clocks` among them, the `[frozen]` table on the ECO's) and every own
 check passing on both. After `make signoff` had recorded its figures,
