@@ -154,3 +154,6 @@ K6 is the kit ECO of 5d14f91 on R28's frozen database, stopped at the
 placement check after its first legalization, with the estimate there
 (before routing). R28 and R28E carry the sign-off's own figures, SIGNOFF
 PASS on both, from one ``make signoff`` of af8499c in a clean clone.
+C19, C20 and C21 are the CI script on clean clones of 5d14f91, af8499c
+and 550415e: eleven steps passed in 753 s, 1,406 s (beside the release
+runs, at the lowest priority) and 1,459 s (on the machine of R28).
