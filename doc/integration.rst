@@ -226,7 +226,7 @@ netlist.
 10. Views
 =========
 
-Both databases have hand-off views, written by ``flow/views.tcl``:
+Both databases of release 1.1 have hand-off views, written by ``flow/views.tcl``:
 ``make views`` writes those of the frozen database into
 ``build/lbp_tracker/views``, and ``make eco-views`` those of the ECO database
 into ``build/lbp_tracker_eco/views``, with the updated kit's Liberty and
@@ -339,3 +339,64 @@ cluster, so a fix that uses it connects ``D``, ``Q`` and ``RESET_B``, the
 last to the reset net of the registers beside it. The base layers, the
 spares' places and every other cell stay as they are. The kit-update ECO
 leaves every spare as it is, which ``scripts/eco_changes.py`` checks.
+
+12. Revision 1.2
+================
+
+Revision 1.2 makes four event counters of the core saturate. It is made as a
+metal-only ECO on the kit-update ECO database of release 1.1, with the
+spares of section 11. Spare inputs are cut from their tie nets and joined to
+the counters' logic, and loads are moved to the spares' outputs, by new
+wires and vias alone. No instance is added, removed, moved or resized, fill
+included. The layers that the change uses are given in the run record.
+
+12.1 Registers
+--------------
+
+The following table gives the counters of the register map and their
+behaviour at 0xFFFF in each release.
+
+======  ================  ============================  ============================
+Offset  Register          Release 1.1                   Revision 1.2
+======  ================  ============================  ============================
+0x01C   FRAMES_TRACKED    wraps to 0                    wraps to 0
+0x020   FRAMES_SKIPPED    wraps to 0                    holds 0xFFFF
+0x024   FRAMES_ABANDONED  wraps to 0                    holds 0xFFFF
+0x028   RESULTS_DROPPED   wraps to 0                    holds 0xFFFF
+0x02C   CONFIG_REFUSED    wraps to 0                    holds 0xFFFF
+======  ================  ============================  ============================
+
+A saturated counter ignores further events until a core reset (``rst_n``)
+clears it. ``FRAMES_TRACKED`` keeps wrapping, because software takes
+differences of it. Below 0xFFFF every counter counts as before, and the
+register file shows each one as last transferred from the core, as in
+release 1.1. Offsets, access, reset values and every other register and
+field are unchanged.
+
+12.2 Ports and Layout
+---------------------
+
+The revision changes nothing that the chip sees apart from the four
+counters. The ports, pin shapes and places, outline, supply straps and
+keep-outs of sections 2, 3 and 8 are those of release 1.1, as are the
+modes, clocks and port budgets of sections 5 and 6, the through bus of
+section 7 and the scan chains of section 9. Every cell, the clock tree
+included, stays where the kit-update ECO placed it, and the sign-off
+configuration of the revision holds the layout to that database on every
+other layer. The spares that the fix uses are listed in
+``build/lbp_tracker_metal/reports/spares_used.txt``. The remaining clusters
+stay tied and open for a later fix, and the coverage that they leave is
+given in the run record.
+
+12.3 Views
+----------
+
+The revision's views are written by the same scripts as those of section
+10, from ``build/lbp_tracker_metal/final.odb``. ``make metal`` writes the
+database and ``final.gds`` into ``build/lbp_tracker_metal``, and ``make
+metal-views`` writes the views of the table in section 10 into
+``build/lbp_tracker_metal/views``. Like the kit-update ECO's, they are
+written with the updated kit's Liberty and extraction rules and must be
+used with the updated kit's cell views. The figures of the revision's
+timing models and their difference from those of release 1.1 are given in
+the run record.

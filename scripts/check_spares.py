@@ -49,6 +49,17 @@ def read_block(path):
     return db, db.getChip().getBlock()
 
 
+def read_used(path):
+    if not os.path.isfile(path):
+        raise Failure(f"used spare list {path} not found")
+    with open(path) as file:
+        names = {line.split("#", 1)[0].strip() for line in file}
+    names.discard("")
+    if not names:
+        raise Failure(f"used spare list {path} names no spare")
+    return names
+
+
 # ------------------------------------------------------------------
 # Netlist tracing
 # ------------------------------------------------------------------
@@ -189,7 +200,9 @@ def check_coverage(report, distances, limit):
                  f"every logic cell within {limit:g} um of a cluster centre, worst {distance:.1f} um")
 
 
-def check_scan(report, block, spares):
+# A used spare may read a register's output, which nearly always feeds
+# the next scan input too, so only its outputs are held off scan nets.
+def check_scan(report, block, spares, used):
     masters = sorted(f"{name} ({inst.getMaster().getName()})" for name, inst in spares.items()
                      if inst.getMaster().getName().startswith("sg13g2_sdf"))
     report.check("spare masters without scan", not masters,
@@ -199,10 +212,13 @@ def check_scan(report, block, spares):
     for name, inst in sorted(spares.items()):
         for iterm in inst.getITerms():
             net = iterm.getNet()
+            if name in used and not iterm.isOutputSignal():
+                continue
             if net is not None and net.getName() in nets:
                 on_chain.append(f"{name}/{iterm.getMTerm().getName()} on {net.getName()}")
+    scope = ", outputs only for used spares" if used else ""
     report.check("spare pins off the scan chains", not on_chain,
-                 f"on scan nets: {listed(on_chain)}" if on_chain else f"{len(nets)} scan nets")
+                 f"on scan nets: {listed(on_chain)}" if on_chain else f"{len(nets)} scan nets{scope}")
 
 
 def check_banned(report, spares, banned):
@@ -215,12 +231,14 @@ def check_banned(report, spares, banned):
                  listed(found) if found else f"none of {len(banned)} banned cells")
 
 
-def check_ties(report, clusters):
+def check_ties(report, clusters, used):
     loose = []
     fanout = []
     for number, cluster in sorted(clusters.items()):
         own = {inst.getName() for inst in cluster.ties}
         for inst in cluster.cells:
+            if inst.getName() in used:
+                continue
             for iterm in signal_inputs(inst):
                 pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
                 net = iterm.getNet()
@@ -232,6 +250,11 @@ def check_ties(report, clusters):
                         loose.append(f"{pin} not on the clk or pclk clock tree")
                 elif tie is None or tie.getName() not in own:
                     loose.append(f"{pin} not tied by a {TIE_MASTER} of cluster {number}")
+            if used and inst.getName() not in own:
+                for iterm in inst.getITerms():
+                    if iterm.isOutputSignal() and iterm.getNet() is not None:
+                        loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()} "
+                                     f"drives {iterm.getNet().getName()}")
         for tie in cluster.ties:
             output = [iterm for iterm in tie.getITerms() if iterm.isOutputSignal()]
             if tie.getMaster().getName() != TIE_MASTER or len(output) != 1:
@@ -245,12 +268,72 @@ def check_ties(report, clusters):
             if len(loads) > TIE_FANOUT or foreign or (net is not None and net.getBTerms()):
                 fanout.append(f"{tie.getName()} drives {len(loads)} inputs, "
                               f"{len(foreign)} outside its cluster")
-    report.check("spare inputs tied low", not loose,
-                 listed(loose) if loose else
-                 f"each by its own cluster's {TIE_MASTER}, flop CLK on clk or pclk")
+    if used:
+        report.check("unused spares tied and open", not loose,
+                     f"not in the used list: {listed(loose)}" if loose else
+                     f"inputs on their own cluster's {TIE_MASTER}, flop CLK on clk or pclk, "
+                     "outputs open")
+    else:
+        report.check("spare inputs tied low", not loose,
+                     listed(loose) if loose else
+                     f"each by its own cluster's {TIE_MASTER}, flop CLK on clk or pclk")
     report.check("spare tie cells", not fanout,
                  listed(fanout) if fanout else
                  f"each drives at most {TIE_FANOUT} inputs of its own cluster")
+
+
+def check_used(report, block, clusters, spares, used):
+    unknown = sorted(name for name in used if name not in spares or SPARE.match(name) is None)
+    report.check("used spare list", not unknown,
+                 f"not a spare of a cluster: {listed(unknown)}" if unknown else
+                 f"{len(used)} listed, in {len({SPARE.match(name).group(1) for name in used})} "
+                 f"of {len(clusters)} clusters")
+    tie_nets = set()
+    for cluster in clusters.values():
+        for tie in cluster.ties:
+            for iterm in tie.getITerms():
+                if iterm.isOutputSignal() and iterm.getNet() is not None:
+                    tie_nets.add(iterm.getNet().getName())
+    faults = []
+    for name in sorted(set(used) - set(unknown)):
+        inst = block.findInst(name)
+        if SPARE_TIE.match(name):
+            continue
+        for iterm in signal_inputs(inst):
+            pin = f"{name}/{iterm.getMTerm().getName()}"
+            net = iterm.getNet()
+            if net is None:
+                faults.append(f"{pin} open")
+            elif net.getName() in tie_nets:
+                faults.append(f"{pin} on {net.getName()}")
+            elif driver(net) is None and not net.getBTerms():
+                faults.append(f"{pin} on {net.getName()}, which nothing drives")
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        loaded = [iterm for iterm in outputs if iterm.getNet() is not None
+                  and (iterm.getNet().getBTerms()
+                       or any(load.isInputSignal() for load in iterm.getNet().getITerms()))]
+        if not loaded:
+            faults.append(f"{name} drives no load")
+    report.check("used spares cut from ties", not faults,
+                 listed(faults) if faults else
+                 "every input off the tie nets and driven, every used spare loaded")
+
+
+# Distance from each logic cell to the nearest cluster that the fix left whole
+def note_whole_coverage(report, block, clusters, spares, used, um):
+    whole = {number: cluster for number, cluster in clusters.items()
+             if not any(inst.getName() in used for inst in cluster.cells)}
+    if not whole:
+        report.note("whole cluster coverage", "no cluster is left whole")
+        return
+    distances = coverage(block, whole, spares, um)
+    if not distances:
+        report.note("whole cluster coverage", "no placed logic cell")
+        return
+    distance, inst, number = max(distances, key=lambda item: item[0])
+    report.note("whole cluster coverage",
+                f"{len(whole)} of {len(clusters)} clusters unused, worst {distance:.1f} um at "
+                f"{inst.getName()} ({inst.getMaster().getName()}), nearest whole cluster {number}")
 
 
 # ------------------------------------------------------------------
@@ -265,10 +348,12 @@ def main():
                         help="coverage distance from a logic cell to a cluster centre, um")
     parser.add_argument("--area-limit", type=float, default=2.0,
                         help="spare area limit, percent of the standard-cell area")
+    parser.add_argument("--used", help="spares that a fix uses, one instance name a line")
     args = parser.parse_args(sys.argv[1:])
 
     try:
         banned = read_banned(args.banned) if args.banned else None
+        used = read_used(args.used) if args.used else set()
         db, block = read_block(args.odb)
     except Failure as failure:
         print(f"FAIL  {failure}")
@@ -277,6 +362,8 @@ def main():
     um = block.getDbUnitsPerMicron()
     report = Report()
     print(f"Database  {args.odb}")
+    if args.used:
+        print(f"Used      {args.used}")
     print()
 
     # Spares by cluster
@@ -330,12 +417,16 @@ def main():
     report.note("spares without dont_touch", f"{touchable} of {len(spares)}")
     if clusters:
         check_types(report, clusters)
-        if not unplaced:
+        if used:
+            check_used(report, block, clusters, spares, used)
+            if not unplaced:
+                note_whole_coverage(report, block, clusters, spares, used, um)
+        elif not unplaced:
             check_coverage(report, distances, args.distance)
-        check_ties(report, clusters)
+        check_ties(report, clusters, used)
     else:
         report.check("clusters", False, "no spare named spare_<cluster>_<role>")
-    check_scan(report, block, spares)
+    check_scan(report, block, spares, used)
     check_banned(report, spares, banned)
     report.check("spare area", share <= args.area_limit,
                  f"{share:.2f} % of the standard-cell area, limit {args.area_limit:g} %")

@@ -3,29 +3,39 @@
 # update_bound.sh    Update bound at array widths 8 and 24
 # ------------------------------------------------------------------
 # Usage, from anywhere: scripts/update_bound.sh
-# UPDATE_BOUND replaces the bound of 2,500 cycles.
+# UPDATE_BOUND replaces the bound of 2,500 cycles, DESIGN_JSON names
+# another design.json and UPDATE_BOUND_OUT another output folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 bound=${UPDATE_BOUND:-2500}
 [[ $bound =~ ^[0-9]+$ ]] || { echo "UPDATE_BOUND '$bound' is not a cycle count"; exit 2; }
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN_JSON:-design.json}
+root=${UPDATE_BOUND_OUT:-build/update_bound}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  { echo "no RTL file list in $design"; exit 2; }
+top=
+for file in $files; do
+  [[ ${file##*/} == lbp_tracker.sv ]] && top=$file
+done
+[[ -n $top ]] || { echo "no lbp_tracker.sv in the RTL of $design"; exit 2; }
+[[ $design == design.json ]] || echo "RTL of $design"
 status=0
 
 for columns in 8 24; do
-  out=build/update_bound/c$columns
+  out=$root/c$columns
   mkdir -p $out
   rm -f $out/workload.log
 
   # Copy of the top level with another default, so rtl/ stays as it is
-  sed -E "s/^( *parameter int COLUMNS *= *)[0-9]+/\1$columns/" rtl/lbp_tracker.sv > $out/lbp_tracker.sv
+  sed -E "s/^( *parameter int COLUMNS *= *)[0-9]+/\1$columns/" $top > $out/lbp_tracker.sv
   if ! grep -qE "^ *parameter int COLUMNS *= *$columns\b" $out/lbp_tracker.sv; then
-    echo "COLUMNS $columns: the COLUMNS default of rtl/lbp_tracker.sv was not found"
+    echo "COLUMNS $columns: the COLUMNS default of $top was not found"
     status=1
     continue
   fi
 
-  TB_OUT=$out TB_RTL="${files/rtl\/lbp_tracker.sv/$out/lbp_tracker.sv}" \
+  TB_OUT=$out TB_RTL="${files/"$top"/$out/lbp_tracker.sv}" \
     tb/run_local.sh workload > $out/run.txt 2>&1 || true
   verdict=$(grep -hE '^BENCH (PASS|FAIL)' $out/workload.log 2>/dev/null | tail -1 || true)
   figure=$(grep -hE '^FIGURE update_cycles [0-9]+$' $out/workload.log 2>/dev/null | tail -1 || true)

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include = "signoff/lbp_tracker.common.toml"
+design  = "design.json"
 
 [files]
 synth = "build/lbp_tracker/1_synth.v"

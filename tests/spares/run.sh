@@ -29,6 +29,9 @@ printf '%s\n' "sg13g2_dlygate4sd1_1 delay" "sg13g2_dlygate4sd2_1 delay" \
     "sg13g2_dlygate4sd3_1 delay" "sg13g2_buf_1 buffer" "sg13g2_inv_1 inverter" > "$out/banned.txt"
 echo "sg13g2_buf_1" > "$out/broken.txt"
 echo "not a database" > "$out/garbage.odb"
+echo "spare_0_nand" > "$out/used.txt"
+printf '%s\n' "spare_0_nand" "u_no_such_cell" > "$out/used_unknown.txt"
+: > "$out/used_empty.txt"
 
 # A run meets its expectation when the exit code is 0 for pass and 1 for
 # fail and every pattern matches a line of its output.
@@ -78,7 +81,7 @@ copy() {
     grep '^copy ' "$out/$name.copy.log"
 }
 
-for name in cluster mux scan swap tie; do
+for name in cluster mux scan swap tie fix used_tied unused_connected; do
     copy $name
 done
 
@@ -98,6 +101,24 @@ check swap fail "$out/swap.odb" "--banned $out/banned.txt" \
 check tie fail "$out/tie.odb" "" '^FAIL  spare inputs tied low: spare_0_nand/B not tied'
 check unreadable fail "$out/garbage.odb" "" '^FAIL  cannot read database'
 check broken_list fail "$given" "--banned $out/broken.txt" '^FAIL  .*expected a cell and one of'
+
+# Spares that a fix uses
+check fix pass "$out/fix.odb" "--used $out/used.txt" \
+    '^PASS  used spares cut from ties' '^PASS  unused spares tied and open' \
+    '^PASS  spare pins off the scan chains' '^NOTE  whole cluster coverage: [0-9]+ of [0-9]+ clusters unused' '^PASS$'
+check fix_unlisted fail "$out/fix.odb" "" '^FAIL  spare inputs tied low: spare_0_nand/A not tied' \
+    '^FAIL  spare pins off the scan chains: on scan nets: spare_0_nand/A'
+check used_tied fail "$out/used_tied.odb" "--used $out/used.txt" \
+    '^FAIL  used spares cut from ties: spare_0_nand/B on spare_0_low_'
+check unused_connected fail "$out/unused_connected.odb" "--used $out/used.txt" \
+    '^PASS  used spares cut from ties' \
+    '^FAIL  unused spares tied and open: .*spare_1_inv/A not tied' '^FAIL  unused spares .*spare_1_buf/X drives'
+check still_tied fail "$given" "--used $out/used.txt" \
+    '^FAIL  used spares cut from ties: spare_0_nand/A on spare_0_low_.*spare_0_nand drives no load'
+check used_unknown fail "$out/fix.odb" "--used $out/used_unknown.txt" \
+    '^FAIL  used spare list: not a spare of a cluster: u_no_such_cell'
+check used_empty fail "$out/fix.odb" "--used $out/used_empty.txt" '^FAIL  used spare list .* names no spare'
+check used_missing fail "$out/fix.odb" "--used $out/no_such_list.txt" '^FAIL  used spare list .* not found'
 
 [ $status -eq 0 ] && echo PASS || echo FAIL
 exit $status

@@ -14,9 +14,9 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", *sys.argv])
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from check_spares import SPARE, centre, is_logic  # noqa: E402
+from check_spares import PASS_THROUGH, SPARE, centre, is_logic  # noqa: E402
 
-CASES = ("cluster", "mux", "scan", "swap", "tie")
+CASES = ("cluster", "mux", "scan", "swap", "tie", "fix", "used_tied", "unused_connected")
 
 
 def find(block, name):
@@ -38,6 +38,72 @@ def move_pin(inst, pin, net):
     iterm.disconnect()
     iterm.connect(net)
     return f"{inst.getName()}/{pin} onto {net.getName()}"
+
+
+# Logic cells by distance from a spare, nearest first
+def neighbours(block, spare):
+    x, y = centre(spare)
+    cells = [inst for inst in block.getInsts()
+             if inst.isPlaced() and is_logic(inst) and not SPARE.match(inst.getName())
+             and not inst.getMaster().getName().startswith("sg13g2_tie")]
+    return sorted(cells, key=lambda inst: abs(centre(inst)[0] - x) + abs(centre(inst)[1] - y))
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL":
+            return iterm.getNet()
+    return None
+
+
+# A net near the spare: a scan register's output, which also feeds the
+# next scan input, or else a gate's
+def source_net(block, spare, scan, taken):
+    for inst in neighbours(block, spare):
+        if inst.getMaster().getName().startswith("sg13g2_sdf") != scan:
+            continue
+        net = output_net(inst)
+        if net is None or net.getName() in taken:
+            continue
+        if scan and not any(iterm.getMTerm().getName() == "SCD" for iterm in net.getITerms()):
+            continue
+        net.setDoNotTouch(False)
+        return net
+    sys.exit(f"spare_copy: no source net near {spare.getName()}")
+
+
+# An input of a nearby gate, moved onto a new net that the spare drives.
+# Registers, clock gates, buffers and inverters are passed over, as they
+# may carry a clock that spare flip-flops hang from.
+def take_load(block, spare, pin, taken):
+    for inst in neighbours(block, spare):
+        master = inst.getMaster().getName()
+        if PASS_THROUGH.match(master) or re.match(r"^sg13g2_(sdf|df|s?lgcp)", master):
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if (iterm.isInputSignal() and net is not None and net.getSigType() == "SIGNAL"
+                    and net.getName() not in taken):
+                net.setDoNotTouch(False)
+                iterm.disconnect()
+                load = odb.dbNet_create(block, f"{spare.getName()}_out")
+                iterm.connect(load)
+                spare.findITerm(pin).connect(load)
+                return f"{spare.getName()}/{pin} drives {inst.getName()}/{iterm.getMTerm().getName()}"
+    sys.exit(f"spare_copy: no load near {spare.getName()}")
+
+
+# A fix of the kind a metal ECO makes: both inputs of spare_0_nand cut
+# from their tie and joined to logic nets, its output driving a gate
+def fix(block, leave_tied):
+    nand = find(block, "spare_0_nand")
+    first = source_net(block, nand, True, set())
+    second = source_net(block, nand, False, {first.getName()})
+    changes = [move_pin(nand, "A", first)]
+    if not leave_tied:
+        changes.append(move_pin(nand, "B", second))
+    changes.append(take_load(block, nand, "Y", {first.getName(), second.getName()}))
+    return changes
 
 
 # A cluster that is the only one within reach of some logic cell, so that
@@ -108,8 +174,16 @@ def main():
         if not inst.swapMaster(db.findMaster("sg13g2_buf_1")):
             sys.exit("spare_copy: cannot swap spare_0_buf")
         change = "spare_0_buf swapped to sg13g2_buf_1"
-    else:
+    elif args.case == "tie":
         change = move_pin(find(block, "spare_0_nand"), "B", tie_net(block, "spare_1_tielo_0"))
+    elif args.case in ("fix", "used_tied"):
+        change = ", ".join(fix(block, args.case == "used_tied"))
+    else:
+        changes = fix(block, False)
+        inverter = find(block, "spare_1_inv")
+        changes.append(move_pin(inverter, "A", source_net(block, inverter, False, set())))
+        changes.append(take_load(block, find(block, "spare_1_buf"), "X", {"spare_0_nand_out"}))
+        change = ", ".join(changes)
 
     for name in names:
         inst = block.findInst(name)

@@ -3,15 +3,25 @@
 # run.sh    Four-state reset check of the top level in Icarus
 # ------------------------------------------------------------------
 # Usage: tests/xprop/run.sh [RTL file list; default: design.json's]
+# DESIGN_JSON names another design.json, XPROP_OUT another output folder.
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/xprop
+out=${XPROP_OUT:-build/xprop}
+design=${DESIGN_JSON:-design.json}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-rtl=${*:-$(${PYTHON:-python3} -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 mkdir -p $out
+
+if [ $# -gt 0 ]; then
+    rtl="$*"
+elif ! rtl=$(${PYTHON:-python3} -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+        "$design"); then
+    echo "no RTL file list in $design"
+    echo FAIL
+    exit 1
+fi
 
 # Icarus skips the RTL's concurrent assertions; the bench keeps its own
 if ! iverilog -g2012 -gno-assertions -DFUNCTIONAL -s lbp_tracker_x_tb -o $out/x.vvp \
