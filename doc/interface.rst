@@ -130,7 +130,28 @@ The fields are defined below.
 - STATUS.TRACKING is the core's applied enable, and STATUS.REFUSED is 1 when
   the last bundle that the core decided on was refused.
 - POSITION, SAD and the counters are the core's status, as last transferred.
-  The counters are 16 bits and wrap. A core reset clears them.
+  The counters are 16 bits wide and behave as given in section 5.1.
+
+5.1 Counters
+------------
+
+Each counter register counts one kind of event of section 2.7 of the
+specification. In revision 1.1 every counter wraps from 0xFFFF to 0. From
+revision 1.2 on, FRAMES_TRACKED still wraps, because software takes
+differences of it, and the other four counters stop at 0xFFFF and hold there
+until a core reset. The ID register reads the same value in both revisions.
+The following table gives each counter's behaviour in both revisions.
+
+================  ==================================  ============  ============  ==========  =============
+Register          Event                               At 0xFFFF in  At 0xFFFF in  After a     First event
+                                                      revision 1.1  revision 1.2  core reset  after a reset
+================  ==================================  ============  ============  ==========  =============
+FRAMES_TRACKED    Update completed                    Wraps to 0    Wraps to 0    Reads 0     Reads 1
+FRAMES_SKIPPED    Frame start during an update        Wraps to 0    Holds 0xFFFF  Reads 0     Reads 1
+FRAMES_ABANDONED  Capture abandoned by a frame start  Wraps to 0    Holds 0xFFFF  Reads 0     Reads 1
+RESULTS_DROPPED   Result dropped while another waits  Wraps to 0    Holds 0xFFFF  Reads 0     Reads 1
+CONFIG_REFUSED    Bundle refused                      Wraps to 0    Holds 0xFFFF  Reads 0     Reads 1
+================  ==================================  ============  ============  ==========  =============
 
 6. Configuration Timing
 =======================

@@ -31,10 +31,19 @@ step() {
 }
 
 # Sign-off verdict lines: PARTIAL is the best a partial run can give
+signoff_config() {
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "signoff/$config.toml" -j "$threads" --out "$out" "$@" || return 1
+}
+
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/lbp_tracker.toml -j "$threads" --out "$out" "$@" || return 1
+    signoff_config lbp_tracker "$@"
+}
+
+metal_signoff_step() {
+    signoff_config lbp_tracker_metal "$@"
 }
 
 # ------------------------------------------------------------------
@@ -52,6 +61,15 @@ step kit          tests/kit/run.sh build/test/kit
 # ------------------------------------------------------------------
 
 step function     signoff_step build/signoff/function --only lock,design,bench,mutants,coverage
+
+# ------------------------------------------------------------------
+# Revision 1.2: copy, netlist, counter limits and function
+# ------------------------------------------------------------------
+
+step revision     make revision THREADS="$threads"
+step rev_model    "$python" -m pytest -q build/lbp_tracker_metal/rev/tests/test_model.py
+step saturation   env THREADS="$threads" tests/eco/saturation_mutants.sh
+step rev_function metal_signoff_step build/signoff/metal_function --only lock,design,bench
 
 # ------------------------------------------------------------------
 # Flow through placement, with its own checks
