@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. eco.rst    Kit-update ECO of the tracker block
+.. eco.rst    Kit-update and metal ECOs of the tracker block
 .. ------------------------------------------------------------------
 
 =====================================
@@ -177,3 +177,47 @@ skew and the fourth round of R17 closed.
   trial placement, but its first full run failed the placement check on
   antenna diodes in padded sites (``runs/release_r5.rst``). Release 1.1
   legalizes as step 4 of section 2 describes instead.
+
+5. Revision 1.2: Metal-Only ECO
+===============================
+
+Revision 1.2 is made on the kit-update ECO's ``final.odb`` as it would be
+on the wafer. ``flow/metal_eco.tcl`` (``make metal``) writes
+``build/lbp_tracker_metal`` in four steps:
+
+1. ``scripts/metal_fix.py`` traces the counters, plans the gates of
+   section 15 of the specification on unused spares, cuts their inputs
+   from the tie nets, joins them to the traced nets and moves the enables'
+   loads to the gated nets. It lists the spares used
+   (``reports/spares_used.txt``), the plan (``reports/metal_plan.txt``) and
+   the changed nets.
+2. ``scripts/metal_wires.py scratch`` writes a scratch DEF in which every
+   unchanged net is special wiring with its shapes as they are, so that
+   the router cannot move it. A changed net that only gains pins keeps its
+   wire as special wiring too, with a gap cut into one of its Metal2 or
+   Metal3 pieces near the new pins, and a tap pin in the gap; a branch net
+   joins the tap pin to the new pins. New nets, tie nets that lose spare
+   inputs and enables that lose their loads are routed whole. An enable
+   whose wire reaches above Metal3 keeps it instead, less what hangs off
+   the removed loads.
+3. ``flow/metal_route.tcl`` routes the open nets on Metal2 and Metal3
+   (Metal1 for pin access), with antennas mended by layer jumpers alone,
+   since a diode is a new cell. ``metal_wires.py triage`` then sorts the
+   router's markers. One between a branch and its own net's wire is no
+   marker, since both are one net after the splice. A held wire that
+   covers a pin of the fix leaves a short that the router cannot clear:
+   if the held net lies on Metal1 to Metal3 it is routed again with the
+   changed nets, and otherwise the spare whose pin it covers is left out
+   and the plan is made again, or a branch that it blocks takes another
+   tap. Routing runs again, at most eight rounds.
+4. ``scripts/metal_wires.py splice`` copies the new wires into the edited
+   database, each branch onto its net's kept wire, and ``compare`` lists
+   the layers whose wires differ from the start
+   (``reports/metal_layers.txt``). ``flow/finish.tcl`` then checks and
+   extracts the database as for the other two. Its filler placement adds
+   no cell to the filled database.
+
+A first form routed every changed net whole. Their old wires reached
+Metal4 and Metal5 on nine nets, so Metal1 to Metal5 and Via1 to Via4
+changed, although the new wires used only Metal1 to Metal3.
+

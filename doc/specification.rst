@@ -942,3 +942,75 @@ Each input that the fix uses is cut from its tie net, and each load that the
 fix takes over is cut from its old driver. Base layers, the spares' places
 and every other cell stay as they are.
 
+
+15. Revision 1.2
+================
+
+Revision 1.2 makes four event counts saturate at 0xFFFF
+(``FRAMES_SKIPPED``, ``FRAMES_ABANDONED``, ``RESULTS_DROPPED`` and
+``CONFIG_REFUSED``), as a metal-only fix on the kit-update ECO database.
+``FRAMES_TRACKED`` keeps wrapping. The RTL and benches of the revision are
+``eco/rev12.patch`` applied to a copy of the sources.
+
+15.1 Saturation Condition
+-------------------------
+
+Each count gets a register (``frames_skipped_full`` and the like) that is
+set when the count will read 0xFFFF after the current cycle, and that
+holds off the increment's enable while it is set:
+
+    count = enable & !full
+    full <= q[15] & q[14] & ... & q[1] & (q[0] | count)
+
+Bit 0 counts exactly when its next value ``d[0]`` differs from ``q[0]``,
+so ``q[0] | count`` equals ``q[0] | d[0]``, which the netlist already
+holds. The register resets with the count. The detector has a whole cycle,
+and the enable gains one gate.
+
+Two other forms were tried and rejected on timing (placement estimates
+of run M1's database):
+
+- A detector of ``q == 0xFFFF`` gating the enable in the same cycle puts
+  four levels of spare gates in series with the 16-bit ripple increment
+  (14 gates, 5.1 ns at slow). It missed setup by 2.85 ns with spares
+  within 450 um and by 3.35 ns without a limit.
+- Gating the input of the skip and abandon event registers with a
+  detector of the next count met setup for ``FRAMES_SKIPPED``, but the
+  gate cost 0.58 ns on the abandon decode, which had 0.16 ns to spare,
+  and ``RESULTS_DROPPED`` and ``CONFIG_REFUSED`` have no such register.
+
+15.2 Gates
+----------
+
+The fix of each count takes one spare flip-flop for the register, one
+``mux`` on the enable (``S`` and ``A0`` on the register's ``Q_N``, ``A1``
+on the enable), and a detector of 16 terms: 15 register bits and
+``q[0] | d[0]``. The clusters hold gates of two inputs for the detector
+(``nand``, ``nor``, ``mux`` wired as an AND or OR of two signals,
+``andor`` wired as an OR), so it needs 15 merges and one gate for the
+OR term. That is 18 spares a count at the least. Every used spare has all
+of its inputs joined to logic, none left on a tie net.
+
+``scripts/metal_fix.py`` finds the count registers by name and the rest by
+tracing the netlist. For each count it takes, in order:
+
+1. the ``mux`` nearest the enable's driver and loads, since it is in the
+   increment's path,
+2. the spare flip-flop nearest the enable and ``d[0]`` whose clock comes
+   from the count's own clock root (``clk`` through buffers only, since
+   the spare flip-flops of some clusters sit behind the patch units'
+   clock gates), with its reset pin joined to the count's reset net,
+3. a balanced tree over ``q[15:1]``, each bit read from its register or
+   from an inverter that the netlist already holds on it, whichever keeps
+   the fix off nets routed above Metal3,
+4. the OR of ``q[0]`` and ``d[0]`` and the last merge, placed by the
+   register, since ``d[0]`` comes late in the cycle.
+
+Every gate is the nearest unused spare of its kind within 700 um of each
+of its inputs. The script tries the four counts in every order and keeps
+the order that fits the most counts with the least wire, checks each
+detector and each gated next state against the conditions above by
+simulating the cells' Liberty functions, and writes the plan to
+``metal_plan.txt`` with each spare's master, cluster and distance to its
+inputs. The tree builder adds an inverter wherever the two signals left at
+one level differ in polarity, so a count can take more than the least.

@@ -1,0 +1,747 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# metal_wires.py    Scratch routing and wire splice of a metal ECO
+# ------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", *sys.argv])
+
+Decoder = odb.dbWireDecoder
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+
+
+class Failure(Exception):
+    pass
+
+
+def read_block(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+def read_names(path):
+    with open(path) as file:
+        return [line.strip() for line in file if line.strip()]
+
+
+def def_patches(path):
+    """Patches of each regular net in a DEF, in wire order: (layer, x, y, dx1, dy1, dx2, dy2).
+
+    The wire decoder does not hand patch offsets to Python, so they are
+    read from the DEF that the same database wrote.
+    """
+    with open(path) as file:
+        text = file.read()
+    start = re.search(r"^NETS \d+ ;", text, re.M)
+    end = re.search(r"^END NETS", text, re.M)
+    if not (start and end):
+        raise Failure(f"{path} has no NETS section")
+    patches = {}
+    pattern = re.compile(r"(?:NEW|ROUTED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+    for entry in re.split(r"^\s*- ", text[start.end():end.start()], flags=re.M)[1:]:
+        name = entry.split(None, 1)[0]
+        found = [(match.group(1), *map(int, match.groups()[1:])) for match in pattern.finditer(entry)]
+        if found:
+            patches[name] = found
+    return patches
+
+
+# ------------------------------------------------------------------
+# Wire geometry
+# ------------------------------------------------------------------
+
+def wire_shapes(net, patches):
+    """Boxes (layer, x1, y1, x2, y2) and vias (layer, via, x, y) of a routed net."""
+    boxes, vias = [], []
+    wire = net.getWire()
+    if wire is None:
+        return boxes, vias
+    decoder = Decoder()
+    decoder.begin(wire)
+    layer = width = None
+    previous = None
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.END_DECODE:
+            return boxes, vias
+        if opcode in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            previous = None
+        elif opcode == Decoder.RULE:
+            width = decoder.getRule().getWidth()
+        elif opcode in (Decoder.POINT, Decoder.POINT_EXT):
+            if opcode == Decoder.POINT:
+                x, y = decoder.getPoint()
+                extension = width // 2
+            else:
+                x, y, extension = decoder.getPoint_ext()
+            point = (x, y, extension)
+            if previous is not None and (previous[0], previous[1]) != (x, y):
+                (x1, y1, e1), (x2, y2, e2) = sorted([previous, point])
+                half = width // 2
+                if y1 == y2:
+                    boxes.append((layer.getName(), x1 - e1, y1 - half, x2 + e2, y1 + half))
+                elif x1 == x2:
+                    boxes.append((layer.getName(), x1 - half, y1 - e1, x1 + half, y2 + e2))
+                else:
+                    raise Failure(f"{net.getName()}: diagonal wire")
+            previous = point
+        elif opcode in (Decoder.VIA, Decoder.TECH_VIA):
+            via = decoder.getVia() if opcode == Decoder.VIA else decoder.getTechVia()
+            vias.append((layer.getName(), via.getName(), previous[0], previous[1]))
+            layer = via.getTopLayer() if via.getBottomLayer().getName() == layer.getName() else via.getBottomLayer()
+            width = layer.getWidth()
+            previous = (previous[0], previous[1], width // 2)
+        elif opcode == Decoder.RECT:
+            if not patches:
+                raise Failure(f"{net.getName()}: more patches in the wire than in the DEF")
+            name, x, y, dx1, dy1, dx2, dy2 = patches.pop(0)
+            boxes.append((name, x + dx1, y + dy1, x + dx2, y + dy2))
+
+
+def wire_layers(net):
+    layers = set()
+    if net.getWire() is None:
+        return layers
+    decoder = Decoder()
+    decoder.begin(net.getWire())
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.END_DECODE:
+            return layers
+        if opcode in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT):
+            layers.add(decoder.getLayer().getName())
+        elif opcode in (Decoder.VIA, Decoder.TECH_VIA):
+            via = decoder.getVia() if opcode == Decoder.VIA else decoder.getTechVia()
+            layers |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+            for box in via.getBoxes():
+                if box.getTechLayer() is not None:
+                    layers.add(box.getTechLayer().getName())
+
+
+def connections(net):
+    pins = [f"( PIN {bterm.getName()} )" for bterm in net.getBTerms()]
+    pins += [f"( {iterm.getInst().getName()} {iterm.getMTerm().getName()} )" for iterm in net.getITerms()]
+    return pins
+
+
+# ------------------------------------------------------------------
+# Wire records: each path of a routed wire with its shapes
+# ------------------------------------------------------------------
+
+class Record:
+    def __init__(self):
+        self.ops = []
+        self.boxes = []        # (layer, x1, y1, x2, y2)
+        self.vias = []         # (layer, via, x, y)
+        self.segment = None    # (layer, x1, y1, x2, y2, width) of a single straight piece
+        self.rects = []        # patches (layer, x1, y1, x2, y2)
+
+
+def wire_records(net, patches):
+    """The paths of a wire as the router writes them, or None for any other form."""
+    records = []
+    wire = net.getWire()
+    if wire is None:
+        return records
+    decoder = Decoder()
+    decoder.begin(wire)
+    record = layer = width = previous = None
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.END_DECODE:
+            return records
+        if opcode == Decoder.PATH:
+            record = Record()
+            records.append(record)
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            previous = None
+            record.ops.append(("path", layer.getName(), decoder.getWireType()))
+        elif opcode == Decoder.RULE:
+            width = decoder.getRule().getWidth()
+        elif opcode in (Decoder.POINT, Decoder.POINT_EXT):
+            if opcode == Decoder.POINT:
+                x, y = decoder.getPoint()
+                extension = width // 2
+                record.ops.append(("point", x, y))
+            else:
+                x, y, extension = decoder.getPoint_ext()
+                record.ops.append(("point", x, y, extension))
+            point = (x, y, extension)
+            if previous is not None and (previous[0], previous[1]) != (x, y):
+                if record.segment is not None:
+                    return None
+                (x1, y1, e1), (x2, y2, e2) = sorted([previous, point])
+                half = width // 2
+                if y1 == y2:
+                    box = (layer.getName(), x1 - e1, y1 - half, x2 + e2, y1 + half)
+                elif x1 == x2:
+                    box = (layer.getName(), x1 - half, y1 - e1, x1 + half, y2 + e2)
+                else:
+                    return None
+                record.boxes.append(box)
+                record.segment = box + (width,)
+            previous = point
+        elif opcode in (Decoder.VIA, Decoder.TECH_VIA):
+            via = decoder.getVia() if opcode == Decoder.VIA else decoder.getTechVia()
+            record.ops.append(("via" if opcode == Decoder.VIA else "tech_via", via.getName()))
+            record.vias.append((layer.getName(), via.getName(), previous[0], previous[1]))
+            for box in via.getBoxes():
+                if box.getTechLayer() is not None:
+                    record.boxes.append((box.getTechLayer().getName(), previous[0] + box.xMin(),
+                                         previous[1] + box.yMin(), previous[0] + box.xMax(), previous[1] + box.yMax()))
+            layer = via.getTopLayer() if via.getBottomLayer().getName() == layer.getName() else via.getBottomLayer()
+            width = layer.getWidth()
+            previous = (previous[0], previous[1], width // 2)
+        elif opcode == Decoder.RECT:
+            if not patches:
+                raise Failure(f"{net.getName()}: more patches in the wire than in the DEF")
+            name, x, y, dx1, dy1, dx2, dy2 = patches.pop(0)
+            record.ops.append(("rect", dx1, dy1, dx2, dy2))
+            record.boxes.append((name, x + dx1, y + dy1, x + dx2, y + dy2))
+            record.rects.append((name, x + dx1, y + dy1, x + dx2, y + dy2))
+        else:
+            return None
+
+
+def touch(first, second):
+    return (first[0] == second[0] and first[1] <= second[3] and second[1] <= first[3]
+            and first[2] <= second[4] and second[2] <= first[4])
+
+
+def zone(box, layer, margin=400):
+    """A pin's box on a layer, grown by the margin that a new wire needs to reach it."""
+    return (layer, box[1] - margin, box[2] - margin, box[3] + margin, box[4] + margin)
+
+
+def pin_box(iterm):
+    box = iterm.getBBox()
+    return ("Metal1", box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def prune(records, terminals, removed=()):
+    """Records still on a path between terminals; the rest hang off removed pins.
+
+    A record on a removed pin goes too, since the pin now belongs to
+    another net, and the terminals must stay joined without it.
+    """
+    alive = {index for index in range(len(records))
+             if not any(touch(box, pin) for box in records[index].boxes for pin in removed)}
+    near = {index: [j for j in range(len(records)) if j != index and any(
+        touch(a, b) for a in records[index].boxes for b in records[j].boxes)] for index in range(len(records))}
+    anchored = {index for index in range(len(records)) if any(touch(box, terminal) for box in records[index].boxes
+                                                              for terminal in terminals)}
+    changed = True
+    while changed:
+        changed = False
+        for index in sorted(alive):
+            if index not in anchored and sum(1 for j in near[index] if j in alive) <= 1:
+                alive.discard(index)
+                changed = True
+
+    # Every terminal must still be reached from the others
+    groups = []
+    for index in sorted(alive):
+        group = {index}
+        stack = [index]
+        while stack:
+            for j in near[stack.pop()]:
+                if j in alive and j not in group:
+                    group.add(j)
+                    stack.append(j)
+        if not any(index in known for known in groups):
+            groups.append(group)
+    reached = [any(any(touch(box, terminal) for index in group for box in records[index].boxes)
+                   for group in groups) for terminal in terminals]
+    joined = [group for group in groups if any(touch(box, terminal) for index in group
+                                               for box in records[index].boxes for terminal in terminals)]
+    return alive, all(reached) and len(joined) <= 1
+
+
+# ------------------------------------------------------------------
+# Scratch DEF: changed nets open, every other net held as special wiring
+# ------------------------------------------------------------------
+
+TAP_HALF = 250
+TAP_GAP = 300
+TAP_END = 800
+GRID = 10
+
+
+def pin_key(iterm):
+    return (iterm.getInst().getName(), iterm.getMTerm().getName())
+
+
+def special_entry(name, pins, vias, boxes):
+    lines = [f"- {name} " + " ".join(pins)]
+    first = True
+    for layer, via, x, y in vias:
+        lines.append(f"  {'+ ROUTED' if first else 'NEW'} {layer} 0 ( {x} {y} ) {via}")
+        first = False
+    for layer, x1, y1, x2, y2 in boxes:
+        lines.append(f"  + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+    lines.append("  + USE SIGNAL ;")
+    return "\n".join(lines)
+
+
+def choose_tap(records, alive, targets, layers, avoid=()):
+    """A point on a straight Metal2 or Metal3 piece of the kept wire, nearest the new pins."""
+    cx = sum(x for x, _ in targets) / len(targets)
+    cy = sum(y for _, y in targets) / len(targets)
+    best = None
+    for index in sorted(alive):
+        segment = records[index].segment
+        if segment is None or segment[0] not in layers or segment[0] == "Metal1" or index in avoid:
+            continue
+        layer, x1, y1, x2, y2, width = segment
+        horizontal = x2 - x1 > y2 - y1
+        lo, hi = (x1, x2) if horizontal else (y1, y2)
+        if hi - lo < 2 * TAP_END:
+            continue
+        along = min(max(cx if horizontal else cy, lo + TAP_END), hi - TAP_END)
+        along = int(along) // GRID * GRID
+        point = (along, (y1 + y2) // 2) if horizontal else ((x1 + x2) // 2, along)
+        cost = abs(point[0] - cx) + abs(point[1] - cy)
+        if best is None or cost < best[0]:
+            best = (cost, index, int(point[0]), int(point[1]), horizontal)
+    return best
+
+
+def scratch(args):
+    db, block = read_block(args.odb)
+    start_db, start_block = read_block(args.start) if args.start else (None, None)
+    allowed = fix_layers(db.getTech(), args.layers)
+    touched = set(read_names(args.touched))
+    whole = set(read_names(args.whole)) if args.whole and os.path.exists(args.whole) else set()
+    avoid = {}
+    if args.avoid and os.path.exists(args.avoid):
+        for line in read_names(args.avoid):
+            name, index = line.rsplit(None, 1)
+            avoid.setdefault(name, set()).add(int(index))
+    patches = def_patches(args.full_def)
+    with open(args.full_def) as file:
+        text = file.read()
+
+    nets_start = re.search(r"^NETS \d+ ;", text, re.M)
+    nets_end = re.search(r"^END NETS", text, re.M)
+    special_end = re.search(r"^END SPECIALNETS", text, re.M)
+    special_count = re.search(r"^SPECIALNETS (\d+) ;", text, re.M)
+    pins_count = re.search(r"^PINS (\d+) ;", text, re.M)
+    pins_end = re.search(r"^END PINS", text, re.M)
+    if not (nets_start and nets_end and special_end and special_count and pins_count and pins_end):
+        raise Failure(f"{args.full_def} lacks a PINS, NETS or SPECIALNETS section")
+
+    # A changed net keeps its old wire and reaches its new pins by a branch
+    # to a tap pin cut into one of its Metal2 or Metal3 pieces, so that it
+    # moves no other wire. One that loses pins is routed again unless its
+    # wire reaches above the fix's layers: then what hangs off the removed
+    # pins is cut away and the rest stays.
+    regular, held, taps, kept = [], [], [], {}
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        name = net.getName()
+        pins = connections(net)
+        if name in touched:
+            old = start_block.findNet(name) if start_block is not None else None
+            plan = None
+            if args.kept and old is not None and name not in whole:
+                before = {pin_key(iterm) for iterm in old.getITerms()}
+                after = {pin_key(iterm) for iterm in net.getITerms()}
+                added = after - before
+                records = wire_records(net, list(patches.get(name, [])))
+                # A net that loses pins is pruned only when it must keep wires
+                # above the fix's layers, since a piece that passes several
+                # pins cannot be cut back to one
+                losing = bool(before - after)
+                if losing and not wire_layers(net) - allowed:
+                    records = None
+                if (losing or added) and records:
+                    terminals = [pin_box(iterm) for iterm in net.getITerms() if pin_key(iterm) not in added]
+                    gone = [zone(pin_box(block.findInst(inst).findITerm(pin)), layer)
+                            for inst, pin in before - after for layer in ("Metal1", "Via1", "Metal2")]
+                    alive, joined = prune(records, terminals, gone)
+                    tap = None
+                    if added:
+                        targets = [((iterm.getBBox().xMin() + iterm.getBBox().xMax()) / 2,
+                                    (iterm.getBBox().yMin() + iterm.getBBox().yMax()) / 2)
+                                   for iterm in net.getITerms() if pin_key(iterm) in added]
+                        tap = choose_tap(records, alive, targets, allowed, avoid.get(name, ()))
+                    if joined and (tap or not added):
+                        plan = (records, alive, tap, added)
+            if plan is None:
+                regular.append(f"- {name} " + " ".join(pins) + " + USE SIGNAL ;")
+                continue
+
+            records, alive, tap, added = plan
+            vias, boxes = [], []
+            for index in sorted(alive):
+                record = records[index]
+                vias += record.vias
+                boxes += record.rects
+                if record.segment is None:
+                    continue
+                layer, x1, y1, x2, y2, width = record.segment
+                if tap is None or tap[1] != index:
+                    boxes.append((layer, x1, y1, x2, y2))
+                elif tap[4]:
+                    boxes += [(layer, x1, y1, tap[2] - TAP_HALF - TAP_GAP, y2),
+                              (layer, tap[2] + TAP_HALF + TAP_GAP, y1, x2, y2)]
+                else:
+                    boxes += [(layer, x1, y1, x2, tap[3] - TAP_HALF - TAP_GAP),
+                              (layer, x1, tap[3] + TAP_HALF + TAP_GAP, x2, y2)]
+            kept_pins = [pin for pin, iterm in zip(pins[len(list(net.getBTerms())):], net.getITerms())
+                         if pin_key(iterm) not in added]
+            held.append(special_entry(name, [pin for pin in pins[:len(list(net.getBTerms()))]] + kept_pins,
+                                      vias, boxes))
+            entry = {"keep": sorted(alive)}
+            if tap is not None:
+                tap_name = f"eco12_tap_{len(taps)}"
+                layer, x1, y1, x2, y2, width = records[tap[1]].segment
+                half = width // 2
+                shape = (f"( -{TAP_HALF} -{half} ) ( {TAP_HALF} {half} )" if tap[4]
+                         else f"( -{half} -{TAP_HALF} ) ( {half} {TAP_HALF} )")
+                taps.append(f"- {tap_name} + NET {tap_name} + DIRECTION INPUT + USE SIGNAL\n"
+                            f"  + PORT\n    + LAYER {layer} {shape}\n    + FIXED ( {tap[2]} {tap[3]} ) N ;")
+                new_pins = [pin for pin, iterm in zip(pins[len(list(net.getBTerms())):], net.getITerms())
+                            if pin_key(iterm) in added]
+                regular.append(f"- {tap_name} ( PIN {tap_name} ) " + " ".join(new_pins) + " + USE SIGNAL ;")
+                entry["tap"] = tap_name
+                entry["tap_record"] = tap[1]
+            kept[name] = entry
+            continue
+        boxes, vias = wire_shapes(net, patches.get(name, []))
+        held.append(special_entry(name, pins, vias, boxes))
+
+    routed = {entry.split()[1] for entry in regular} | set(kept)
+    missing = touched - routed
+    if missing:
+        raise Failure(f"changed nets not in the database: {sorted(missing)[:5]}")
+
+    special_total = int(special_count.group(1)) + len(held)
+    out = (text[:pins_count.start()] + f"PINS {int(pins_count.group(1)) + len(taps)} ;"
+           + text[pins_count.end():pins_end.start()] + "".join(entry + "\n" for entry in taps)
+           + text[pins_end.start():special_count.start()] + f"SPECIALNETS {special_total} ;"
+           + text[special_count.end():special_end.start()] + "\n".join(held) + "\n"
+           + text[special_end.start():nets_start.start()]
+           + f"NETS {len(regular)} ;\n" + "\n".join(regular) + "\n"
+           + text[nets_end.start():])
+    with open(args.out, "w") as file:
+        file.write(out)
+    if args.kept:
+        with open(args.kept, "w") as file:
+            json.dump(kept, file, indent=1)
+        with open(os.path.splitext(args.kept)[0] + "_taps.txt", "w") as file:
+            for name, entry in kept.items():
+                if "tap" in entry:
+                    file.write(f"{entry['tap']} {name}\n")
+    print(f"metal_wires: {len(regular)} nets to route, {len(kept)} changed nets keep their wires "
+          f"({len(taps)} with a tap), {len(held) - len(kept)} held as special wiring")
+
+
+# ------------------------------------------------------------------
+# Splice: the changed nets' new wires into the edited database
+# ------------------------------------------------------------------
+
+def replay(encoder, net, patches, tech, block):
+    """Encode the paths of a routed net's wire into another wire."""
+    junctions = {}
+    decoder = Decoder()
+    decoder.begin(net.getWire())
+    name = net.getName()
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.END_DECODE:
+            return
+        if opcode == Decoder.PATH:
+            encoder.newPath(tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
+        elif opcode == Decoder.JUNCTION:
+            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+        elif opcode == Decoder.SHORT:
+            encoder.newPathShort(junctions[decoder.getJunctionValue()],
+                                 tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
+        elif opcode == Decoder.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == Decoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == Decoder.TECH_VIA:
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
+        elif opcode == Decoder.VIA:
+            via = block.findVia(decoder.getVia().getName())
+            if via is None:
+                raise Failure(f"{name}: block via {decoder.getVia().getName()} not in the database")
+            junctions[decoder.getJunctionId()] = encoder.addVia(via)
+        elif opcode == Decoder.RECT:
+            if not patches:
+                raise Failure(f"{name}: more patches in the wire than in the routed DEF")
+            encoder.addRect(*patches.pop(0)[3:])
+        elif opcode == Decoder.ITERM:
+            iterm = decoder.getITerm()
+            encoder.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+        elif opcode == Decoder.BTERM:
+            encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
+        else:
+            raise Failure(f"{name}: wire opcode {opcode} not handled")
+
+
+def replay_records(encoder, records, keep, tech, block):
+    for index in keep:
+        for op in records[index].ops:
+            if op[0] == "path":
+                encoder.newPath(tech.findLayer(op[1]), op[2])
+            elif op[0] == "point":
+                encoder.addPoint(*op[1:])
+            elif op[0] == "tech_via":
+                encoder.addTechVia(tech.findVia(op[1]))
+            elif op[0] == "via":
+                encoder.addVia(block.findVia(op[1]))
+            elif op[0] == "rect":
+                encoder.addRect(*op[1:])
+
+
+def splice(args):
+    db, block = read_block(args.odb)
+    routed_db, routed = read_block(args.routed)
+    patches = def_patches(args.routed_def)
+    old_patches = def_patches(args.edit_def) if args.edit_def else {}
+    kept = {}
+    if args.kept:
+        with open(args.kept) as file:
+            kept = json.load(file)
+    tech = db.getTech()
+    count = 0
+    removed, added = set(), set()
+    for name in read_names(args.touched):
+        target = block.findNet(name)
+        if target is None:
+            raise Failure(f"net {name} missing after routing")
+        plan = kept.get(name)
+        records = wire_records(target, list(old_patches.get(name, []))) if plan else None
+        if plan and records is None:
+            raise Failure(f"net {name}: its wire is not in the router's form")
+        removed |= wire_layers(target)
+        source = routed.findNet(plan["tap"] if plan and "tap" in plan else name) if not plan or "tap" in plan else None
+        if target.getWire() is not None:
+            odb.dbWire_destroy(target.getWire())
+        if plan is None and source is None:
+            raise Failure(f"net {name} missing after routing")
+        if plan is None and source.getWire() is None:
+            if len(connections(target)) > 1:
+                raise Failure(f"net {name} has {len(connections(target))} pins and no wire after routing")
+            continue
+        encoder = odb.dbWireEncoder()
+        encoder.begin(odb.dbWire_create(target))
+        if plan is not None:
+            replay_records(encoder, records, plan["keep"], tech, block)
+        if source is not None:
+            if source.getWire() is None:
+                raise Failure(f"net {source.getName()} has no wire after routing")
+            replay(encoder, source, patches.get(source.getName(), []), tech, block)
+        encoder.end()
+        added |= wire_layers(target)
+        count += 1
+    odb.write_db(db, args.out)
+    print(f"metal_wires: {count} nets spliced, {len(kept)} of them on their kept wires")
+    print(f"metal_wires: layers of the wires removed: {' '.join(sorted(removed))}")
+    print(f"metal_wires: layers of the wires written: {' '.join(sorted(added))}")
+
+
+# ------------------------------------------------------------------
+# Triage of the router's markers after a round
+# ------------------------------------------------------------------
+
+def fix_layers(tech, names):
+    allowed = set(names)
+    routing = [layer for layer in tech.getLayers() if layer.getType() in ("ROUTING", "CUT")]
+    for position, layer in enumerate(routing[1:-1], 1):
+        if layer.getType() == "CUT" and routing[position - 1].getName() in names \
+                and routing[position + 1].getName() in names:
+            allowed.add(layer.getName())
+    return allowed
+
+
+def triage(args):
+    """Markers that a branch leaves on its own net are none. A held net in a
+    real marker is routed again when its wire stays on the fix's layers;
+    otherwise the spare whose pin it blocks is left out of the next plan."""
+    db, block = read_block(args.odb)
+    allowed = fix_layers(db.getTech(), args.layers)
+    touched = set(read_names(args.touched))
+    parents, records = {}, {}
+    with open(args.kept) as file:
+        kept_entries = json.load(file)
+    kept_parents = set(kept_entries)
+    whole = []
+    for parent, entry in kept_entries.items():
+        if "tap" in entry:
+            parents[entry["tap"]] = parent
+            records[entry["tap"]] = entry["tap_record"]
+    with open(args.report) as file:
+        text = file.read()
+    markers = re.findall(r"violation type: ([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)"
+                         r" - \(\s*([-\d.]+),\s*([-\d.]+)\)", text)
+    if text.count("violation type") != len(markers):
+        raise Failure(f"{args.report}: {text.count('violation type')} markers, {len(markers)} read")
+    dbu = block.getDbUnitsPerMicron()
+    real, added, excluded, moved = 0, [], [], []
+    for kind, sources, x1, y1, x2, y2 in markers:
+        nets = re.findall(r"net:(\S+)", sources)
+        if len(nets) == 2 and (parents.get(nets[0]) == nets[1] or parents.get(nets[1]) == nets[0]):
+            continue
+        real += 1
+        kept_nets = [name for name in nets if name in kept_parents and name not in parents]
+        if len(nets) == 2 and kept_nets and any(other.startswith("eco12_") or other in touched
+                                                for other in nets if other not in kept_nets):
+            if kept_nets[0] not in whole:
+                whole.append(kept_nets[0])
+            continue
+        centre_point = ((float(x1) + float(x2)) / 2 * dbu, (float(y1) + float(y2)) / 2 * dbu)
+        for name in nets:
+            if name.startswith("eco12_") or name in touched or name in added or name in ("VDD", "VSS"):
+                continue
+            net = block.findNet(name)
+            if net is None or not wire_layers(net) - allowed:
+                added.append(name)
+                continue
+            # The spare nearest the marker on the other net gives way
+            spares = []
+            for other in nets:
+                found = block.findNet(parents.get(other, other)) if other != name else None
+                for iterm in (found.getITerms() if found else []):
+                    if SPARE.match(iterm.getInst().getName()):
+                        box = iterm.getBBox()
+                        spares.append((abs((box.xMin() + box.xMax()) / 2 - centre_point[0])
+                                       + abs((box.yMin() + box.yMax()) / 2 - centre_point[1]),
+                                       iterm.getInst().getName()))
+            taps = [other for other in nets if other in parents]
+            if spares and min(spares)[0] < 5 * dbu:
+                if min(spares)[1] not in excluded:
+                    excluded.append(min(spares)[1])
+            elif taps:
+                moved.append(f"{parents[taps[0]]} {records[taps[0]]}")
+            else:
+                added.append(name)
+    with open(args.out, "w") as file:
+        file.write(f"markers {real}\n")
+        for name in added:
+            file.write(f"route {name}\n")
+        for name in excluded:
+            file.write(f"exclude {name}\n")
+        for entry in moved:
+            file.write(f"avoid {entry}\n")
+        for name in whole:
+            file.write(f"whole {name}\n")
+    print(f"metal_wires: {real} markers apart from branches on their own nets, {len(added)} held nets to route, "
+          f"{len(excluded)} spares to leave out, {len(moved)} taps to move, {len(whole)} kept nets to route whole")
+
+
+# ------------------------------------------------------------------
+# Layers that the change touched
+# ------------------------------------------------------------------
+
+def signature(net):
+    """Each path of a wire by the layers it lies on, for a comparison of two databases."""
+    shapes = set()
+    if net.getWire() is None:
+        return shapes
+    decoder = Decoder()
+    decoder.begin(net.getWire())
+    layer = previous = None
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.END_DECODE:
+            return shapes
+        if opcode in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT):
+            layer = decoder.getLayer().getName()
+            previous = None
+        elif opcode in (Decoder.POINT, Decoder.POINT_EXT):
+            point = tuple(decoder.getPoint() if opcode == Decoder.POINT else decoder.getPoint_ext())
+            if previous is not None and previous[:2] != point[:2]:
+                shapes.add((layer, "segment", previous, point))
+            previous = point
+        elif opcode in (Decoder.VIA, Decoder.TECH_VIA):
+            via = decoder.getVia() if opcode == Decoder.VIA else decoder.getTechVia()
+            for box in via.getBoxes():
+                if box.getTechLayer() is not None:
+                    shapes.add((box.getTechLayer().getName(), via.getName(), previous[:2]))
+            layer = via.getTopLayer().getName() if via.getBottomLayer().getName() == layer else \
+                via.getBottomLayer().getName()
+        elif opcode == Decoder.RECT:
+            shapes.add((layer, "patch", previous[:2]))
+
+
+def compare(args):
+    start_db, start = read_block(args.start)
+    db, block = read_block(args.odb)
+    changed = {}
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        old = start.findNet(net.getName())
+        before = signature(old) if old is not None else set()
+        after = signature(net)
+        for shape in before ^ after:
+            changed.setdefault(shape[0], set()).add(net.getName())
+    with open(args.report, "w") as file:
+        for layer in sorted(changed):
+            file.write(f"{layer:10} {len(changed[layer]):5d} nets\n")
+    print(f"metal_wires: layers with changed wires: {' '.join(sorted(changed)) or 'none'}")
+    for layer in sorted(changed):
+        print(f"metal_wires:   {layer:10} {len(changed[layer]):5d} nets")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("scratch")
+    command.add_argument("odb")
+    command.add_argument("full_def")
+    command.add_argument("touched")
+    command.add_argument("out")
+    command.add_argument("--start")
+    command.add_argument("--layers", nargs="+", default=["Metal1", "Metal2", "Metal3"])
+    command.add_argument("--kept")
+    command.add_argument("--avoid", help="tap pieces to leave alone, a net and a piece on each line")
+    command.add_argument("--whole", help="changed nets to route whole, one a line")
+    command = commands.add_parser("splice")
+    command.add_argument("odb")
+    command.add_argument("routed")
+    command.add_argument("routed_def")
+    command.add_argument("touched")
+    command.add_argument("out")
+    command.add_argument("--edit-def")
+    command.add_argument("--kept")
+    command = commands.add_parser("triage")
+    command.add_argument("odb")
+    command.add_argument("report")
+    command.add_argument("touched")
+    command.add_argument("kept")
+    command.add_argument("out")
+    command.add_argument("--layers", nargs="+", default=["Metal1", "Metal2", "Metal3"])
+    command = commands.add_parser("compare")
+    command.add_argument("start")
+    command.add_argument("odb")
+    command.add_argument("report")
+    args = parser.parse_args()
+    {"scratch": scratch, "splice": splice, "triage": triage, "compare": compare}[args.command](args)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Failure as error:
+        print(f"metal_wires: {error}")
+        sys.exit(1)
