@@ -999,7 +999,9 @@ tracing the netlist. For each count it takes, in order:
 2. the spare flip-flop nearest the enable and ``d[0]`` whose clock comes
    from the count's own clock root (``clk`` through buffers only, since
    the spare flip-flops of some clusters sit behind the patch units'
-   clock gates), with its reset pin joined to the count's reset net,
+   clock gates), with its reset pin joined to the one of the count's
+   reset nets with the fewest loads, since the kit's fanout limit of 8
+   holds there too,
 3. a balanced tree over ``q[15:1]``, each bit read from its register or
    from an inverter that the netlist already holds on it, whichever keeps
    the fix off nets routed above Metal3,
@@ -1007,7 +1009,9 @@ tracing the netlist. For each count it takes, in order:
    register, since ``d[0]`` comes late in the cycle.
 
 Every gate is the nearest unused spare of its kind within 700 um of each
-of its inputs. The script tries the four counts in every order and keeps
+of its inputs. Where a detector input would run more than 250 um, a spare
+``buf`` near the middle drives it, since a gate of drive 1 on such a wire
+took 1.2 to 1.7 ns at slow in run M4. The script tries the four counts in every order and keeps
 the order that fits the most counts with the least wire, checks each
 detector and each gated next state against the conditions above by
 simulating the cells' Liberty functions, and writes the plan to

@@ -21,6 +21,7 @@ WIDTH = 16
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 TIE_NET = re.compile(r"^spare_(\d+)_low_\d$")
 LIBERTY = "sg13g2_stdcell_typ_1p20V_25C.lib"
+BUFFER_SPAN = 250      # um of wire from a driver to a detector gate before a spare buffer
 
 
 class Failure(Exception):
@@ -319,7 +320,7 @@ class Plan:
         self.clusters = {}
         for inst in block.getInsts():
             match = SPARE.match(inst.getName())
-            if match and match.group(2) in ("nand", "nor", "mux", "andor", "inv", "flop") \
+            if match and match.group(2) in ("nand", "nor", "mux", "andor", "inv", "buf", "flop") \
                     and inst.getName() not in excluded:
                 self.pool.setdefault(match.group(2), []).append(inst)
             if match:
@@ -327,6 +328,7 @@ class Plan:
         self.centres = {inst.getName(): centre(inst) for insts in self.pool.values() for inst in insts}
         self.cluster_centre = {number: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
                                for number, points in self.clusters.items()}
+        self.points = {}       # net name: where its driver stands
         self.gates = []        # (counter, inst, role, {pin: net name}, output net name, function text)
         self.costs = []
         self.nets = []         # new nets
@@ -400,13 +402,22 @@ class Plan:
         if flop is None:
             raise Miss(f"no spare flip-flop on the counter's clock within {self.reach:.0f} um of its enable")
         self.take(flop[1], "flop")
-        reset = counter.flops[0].findITerm("RESET_B").getNet().getName()
+        # The count's reset net with the fewest loads, since the kit's
+        # fanout limit of 8 holds on the reset tree's buffers too
+        resets = {flop_inst.findITerm("RESET_B").getNet() for flop_inst in counter.flops}
+        reset_net = min(resets, key=lambda net: (len(list(net.getITerms())), net.getName()))
+        if len(list(reset_net.getITerms())) > 8:
+            raise Miss("every reset net of the count has its fanout limit of 8 loads")
+        reset = reset_net.getName()
+        self.points[counter.q[0].getName()] = centre(counter.flops[0])
+        self.points[d0.getName()] = centre(driver(d0).getInst())
 
         signals = []
         for bit in range(1, WIDTH):
             domain, net, point = self.literal_options(counter, bit)[0]
             text = f"{'' if domain == 'T' else '!'}q[{bit}]"
             signals.append({"domain": domain, "net": net.getName(), "point": point, "text": text, "level": 0})
+            self.points[net.getName()] = point
         while len(signals) > 1:
             level = min(signal["level"] for signal in signals)
             group = [position for position, signal in enumerate(signals) if signal["level"] == level]
@@ -495,7 +506,8 @@ class Plan:
         # Full-count register, then the enable gated by its inverted output
         full = f"eco12_{counter.name}_full_n"
         self.nets.append(full)
-        self.gates.append((counter.name, flop[1], "flop", {"D": root["net"], "RESET_B": reset, "CLK": None},
+        data = self.feed(counter, root["net"], self.centres[flop[1].getName()])
+        self.gates.append((counter.name, flop[1], "flop", {"D": data, "RESET_B": reset, "CLK": None},
                            full, "full register", "Q_N"))
         self.costs.append(flop[0])
         net = f"eco12_{counter.name}_enable"
@@ -509,12 +521,13 @@ class Plan:
 
     def state(self):
         return ({role: list(insts) for role, insts in self.pool.items()}, list(self.gates), list(self.nets),
-                list(self.moved), list(self.costs))
+                list(self.moved), list(self.costs), dict(self.points))
 
     def restore(self, state):
-        pool, gates, nets, moved, costs = state
+        pool, gates, nets, moved, costs, points = state
         self.pool = {role: list(insts) for role, insts in pool.items()}
         self.gates, self.nets, self.moved, self.costs = list(gates), list(nets), list(moved), list(costs)
+        self.points = dict(points)
 
     def new_net(self, counter, index):
         name = f"eco12_{counter.name}_{index}"
@@ -524,7 +537,32 @@ class Plan:
     def use(self, counter, inst, role, connections, output, text, cost=0):
         self.take(inst, role)
         self.costs.append(cost)
+        point = self.centres[inst.getName()]
+        fed = {}
+        for net in set(connections.values()):
+            fed[net] = self.feed(counter, net, point)
+        connections = {pin: fed[net] for pin, net in connections.items()}
         self.gates.append((counter.name, inst, role, connections, output, text, None))
+        self.points[output] = point
+
+    def feed(self, counter, net, point):
+        """The net, or a spare buffer on it where the wire to the gate would be long."""
+        source = self.points.get(net)
+        if source is None or distance(source, point) <= BUFFER_SPAN * self.dbu:
+            return net
+        found = self.nearest("buf", (source, point))
+        if found is None:
+            return net
+        buffer_point = self.centres[found[1].getName()]
+        if max(distance(source, buffer_point), distance(buffer_point, point)) > 0.75 * distance(source, point):
+            return net
+        self.take(found[1], "buf")
+        self.costs.append(found[0])
+        name = f"eco12_{counter.name}_buffer_{len(self.nets)}"
+        self.nets.append(name)
+        self.gates.append((counter.name, found[1], "buf", {"A": net}, name, "buffer", None))
+        self.points[name] = buffer_point
+        return name
 
 
 # ------------------------------------------------------------------

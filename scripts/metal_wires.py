@@ -231,24 +231,16 @@ def pin_box(iterm):
 
 
 def prune(records, terminals, removed=()):
-    """Records still on a path between terminals; the rest hang off removed pins.
+    """Records less those on a removed pin, which now belongs to another net.
 
-    A record on a removed pin goes too, since the pin now belongs to
-    another net, and the terminals must stay joined without it.
+    What led only to the removed pins stays as a stub on its own net, so
+    that no layer above the fix's changes, and the terminals must stay
+    joined without the records taken away.
     """
     alive = {index for index in range(len(records))
              if not any(touch(box, pin) for box in records[index].boxes for pin in removed)}
     near = {index: [j for j in range(len(records)) if j != index and any(
         touch(a, b) for a in records[index].boxes for b in records[j].boxes)] for index in range(len(records))}
-    anchored = {index for index in range(len(records)) if any(touch(box, terminal) for box in records[index].boxes
-                                                              for terminal in terminals)}
-    changed = True
-    while changed:
-        changed = False
-        for index in sorted(alive):
-            if index not in anchored and sum(1 for j in near[index] if j in alive) <= 1:
-                alive.discard(index)
-                changed = True
 
     # Every terminal must still be reached from the others
     groups = []

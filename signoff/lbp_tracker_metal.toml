@@ -51,11 +51,10 @@ rcx  = "build/kit/rcx_patterns_fast.rules"
 
 # A metal-only change: every instance, fill included, stays where it is
 # with its master; only spare cells are connected, their ties cut and
-# loads moved. The new wires lie on Metal1 to Metal3. One changed net,
-# the abandon enable, loses the Metal4 piece that led only to the loads
-# that the fix moves, so Metal4 and Via3 change as well.
+# loads moved. The fix's wires lie on Metal1 to Metal3 with Via1 and
+# Via2, so the layers above them stay as they were.
 [frozen]
 start  = "build/lbp_tracker_eco/final.odb"
 keep   = ["base_layers", "clock_tree", "outline", "pins", "pin_order", "ports"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
-reason = "the metal ECO's wires lie on Metal1 to Metal3, and one net loses a Metal4 piece that led only to the loads that the fix moves"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "the metal ECO routes on Metal1 to Metal3 only and keeps every wire above them"
