@@ -566,9 +566,11 @@ def fix_layers(tech, names):
 
 
 def triage(args):
-    """Markers that a branch leaves on its own net are none. A held net in a
-    real marker is routed again when its wire stays on the fix's layers;
-    otherwise the spare whose pin it blocks is left out of the next plan."""
+    """A branch that touches its own net's wire is no marker, since both are
+    one net after the splice, but one that comes too near it moves its tap.
+    A held net in a marker is routed again when its wire stays on the fix's
+    layers; otherwise the spare whose pin it blocks is left out of the next
+    plan."""
     db, block = read_block(args.odb)
     allowed = fix_layers(db.getTech(), args.layers)
     touched = set(read_names(args.touched))
@@ -591,9 +593,18 @@ def triage(args):
     real, added, excluded, moved = 0, [], [], []
     for kind, sources, x1, y1, x2, y2 in markers:
         nets = re.findall(r"net:(\S+)", sources)
-        if len(nets) == 2 and (parents.get(nets[0]) == nets[1] or parents.get(nets[1]) == nets[0]):
+        own = len(nets) == 2 and (parents.get(nets[0]) == nets[1] or parents.get(nets[1]) == nets[0])
+        if own and "Short" in kind:
             continue
         real += 1
+        if own:
+            # A branch too near its own net's wire leaves a notch, which
+            # the deck counts as spacing: the branch takes another tap
+            tap = nets[0] if nets[0] in parents else nets[1]
+            entry = f"{parents[tap]} {records[tap]}"
+            if entry not in moved:
+                moved.append(entry)
+            continue
         kept_nets = [name for name in nets if name in kept_parents and name not in parents]
         if len(nets) == 2 and kept_nets and any(other.startswith("eco12_") or other in touched
                                                 for other in nets if other not in kept_nets):
