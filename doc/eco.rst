@@ -203,8 +203,10 @@ on the wafer. ``flow/metal_eco.tcl`` (``make metal``) writes
 3. ``flow/metal_route.tcl`` routes the open nets on Metal2 and Metal3
    (Metal1 for pin access), with antennas mended by layer jumpers alone,
    since a diode is a new cell. ``metal_wires.py triage`` then sorts the
-   router's markers. One between a branch and its own net's wire is no
-   marker, since both are one net after the splice. A held wire that
+   router's markers. A branch that touches its own net's wire is no
+   marker, since both are one net after the splice, but one that comes
+   within spacing of it leaves a notch, and its tap moves to another piece
+   of the wire. A held wire that
    covers a pin of the fix leaves a short that the router cannot clear:
    if the held net lies on Metal1 to Metal3 it is routed again with the
    changed nets, and otherwise the spare whose pin it covers is left out

@@ -411,6 +411,7 @@ def scratch(args):
                 regular.append(f"- {tap_name} ( PIN {tap_name} ) " + " ".join(new_pins) + " + USE SIGNAL ;")
                 entry["tap"] = tap_name
                 entry["tap_record"] = tap[1]
+                entry["tap_piece"] = list(records[tap[1]].segment[:5])
             kept[name] = entry
             continue
         boxes, vias = wire_shapes(net, patches.get(name, []))
@@ -574,7 +575,7 @@ def triage(args):
     db, block = read_block(args.odb)
     allowed = fix_layers(db.getTech(), args.layers)
     touched = set(read_names(args.touched))
-    parents, records = {}, {}
+    parents, records, pieces = {}, {}, {}
     with open(args.kept) as file:
         kept_entries = json.load(file)
     kept_parents = set(kept_entries)
@@ -583,19 +584,29 @@ def triage(args):
         if "tap" in entry:
             parents[entry["tap"]] = parent
             records[entry["tap"]] = entry["tap_record"]
+            pieces[entry["tap"]] = entry["tap_piece"]
     with open(args.report) as file:
         text = file.read()
     markers = re.findall(r"violation type: ([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)"
-                         r" - \(\s*([-\d.]+),\s*([-\d.]+)\)", text)
+                         r" - \(\s*([-\d.]+),\s*([-\d.]+)\) on Layer (\S+)", text)
     if text.count("violation type") != len(markers):
         raise Failure(f"{args.report}: {text.count('violation type')} markers, {len(markers)} read")
     dbu = block.getDbUnitsPerMicron()
     real, added, excluded, moved = 0, [], [], []
-    for kind, sources, x1, y1, x2, y2 in markers:
+    for kind, sources, x1, y1, x2, y2, layer in markers:
         nets = re.findall(r"net:(\S+)", sources)
         own = len(nets) == 2 and (parents.get(nets[0]) == nets[1] or parents.get(nets[1]) == nets[0])
         if own and "Short" in kind:
             continue
+        # Near its own net's wire inside the piece that the tap cut open is
+        # no notch, since that piece is whole again after the splice
+        if own:
+            piece = pieces[nets[0] if nets[0] in parents else nets[1]]
+            box = (layer, round(float(x1) * dbu), round(float(y1) * dbu), round(float(x2) * dbu),
+                   round(float(y2) * dbu))
+            if box[0] == piece[0] and piece[1] <= box[1] and box[3] <= piece[3] \
+                    and piece[2] <= box[2] and box[4] <= piece[4]:
+                continue
         real += 1
         if own:
             # A branch too near its own net's wire leaves a notch, which

@@ -66,7 +66,7 @@ step function     signoff_step build/signoff/function --only lock,design,bench,m
 # Revision 1.2: copy, netlist, counter limits and function
 # ------------------------------------------------------------------
 
-step revision     make revision THREADS="$threads"
+step revision     make revision kit THREADS="$threads"
 step rev_model    "$python" -m pytest -q build/lbp_tracker_metal/rev/tests/test_model.py
 step saturation   env THREADS="$threads" tests/eco/saturation_mutants.sh
 step rev_function metal_signoff_step build/signoff/metal_function --only lock,design,bench
