@@ -223,3 +223,12 @@ A first form routed every changed net whole. Their old wires reached
 Metal4 and Metal5 on nine nets, so Metal1 to Metal5 and Via1 to Via4
 changed, although the new wires used only Metal1 to Metal3.
 
+Run M4 (``runs/metal_m9.rst``) connected 76 spares in 25 clusters and left
+80 clusters whole. Its sign-off passed ``equiv``, ``rtl``, ``lvs``,
+``gatesim`` and the ``[frozen]`` items ``base_layers``, ``clock_tree``,
+``outline``, ``pins``, ``pin_order`` and ``ports``, and missed setup by
+0.563 ns on one detector, with a fanout and two notches that later
+commits address. Near the sequencer's counters only cluster 62 is still
+whole, so a second fix there would draw on the partly used clusters
+(their ``xor`` cells and most flip-flops are free) or reach farther.
+

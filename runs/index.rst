@@ -79,6 +79,11 @@ R27    e6c7a66  12       route   +0.575  0.000   +0.018  0         n/a    n/a   
 K6     5d14f91  12       eco     +0.455  0.000   n/a     n/a       n/a    n/a         ``release_r28.rst``
 R28    af8499c  12       route   +0.575  0.000   +0.018  0         0      914,879     ``release_r28.rst``
 R28E   af8499c  12       eco     +0.164  0.000   +0.026  0         0      930,295     ``release_r28.rst``
+M1     1718c82  12       metal   -0.577  -0.577  +0.038  n/a       n/a    930,295     ``metal_m9.rst``
+M4     1718c82  12       metal   -0.563  -0.563  +0.026  n/a       2      930,295     ``metal_m9.rst``
+M9     85d5a59  12       metal   -0.304  -0.304  +0.038  n/a       n/a    930,295     ``metal_m9.rst``
+C22    d202f8b  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
+C23    85d5a59  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -157,3 +162,13 @@ PASS on both, from one ``make signoff`` of af8499c in a clean clone.
 C19, C20 and C21 are the CI script on clean clones of 5d14f91, af8499c
 and 550415e: eleven steps passed in 753 s, 1,406 s (beside the release
 runs, at the lowest priority) and 1,459 s (on the machine of R28).
+M1 to M9 are the metal-only ECO of revision 1.2 on R28's kit-update ECO
+database (``metal_m9.rst``). M1 ran the work tree ahead of 1718c82 with
+the first form of the fix (two counts, event registers gated), and its
+row gives the finishing stage's own figures. M4's row gives the
+sign-off's timing and DRC count; M9's gives the finishing stage's own figures, since no sign-off run was made on it. M2, M3 and M5 to M8 were
+stopped before finishing. C22 is the CI script on a clean clone of
+d202f8b, which failed its revision sign-off step on the updated kit's
+Liberty that it had not built (stopped by hand after that step); C23 is
+the CI script on a clean clone of 85d5a59, which builds it. It passed all 15 steps in 1,837 s.
+

@@ -15,7 +15,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review of the plan is in [doc/design_review.rst](doc/design_review.rst). The
 chip integration notes are in [doc/integration.rst](doc/integration.rst),
-and the kit-update ECO is described in [doc/eco.rst](doc/eco.rst).
+and the kit-update ECO and the metal-only ECO of revision 1.2 are described
+in [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
@@ -30,6 +31,26 @@ SIGNOFF PASS (30 and 31 checks, `record` among them) in about 17 minutes
 side by side. The kit ECO's first legalization no longer pushes a chain of
 cells into one it did not see, which had stopped run R27
 (`runs/release_r28.rst`).
+
+**Revision 1.2 is not released.** It makes four event counters of the
+status registers stop at 0xFFFF (`FRAMES_TRACKED` keeps wrapping), as a
+metal-only ECO on release 1.1's kit-update ECO database: each count gets
+a full register on a spare flip-flop of its clock, a detector on spare
+gates and a spare multiplexer on its enable, with no instance added,
+removed, moved or resized (specification section 15, `doc/eco.rst`
+section 5). The revision's function passes its checks (`eco/rev12.patch`,
+unit bench, top-level saturation run, four mutants killed, sign-off
+`lock`, `design`, `bench`). On run M4's metal database (commit 1718c82)
+the sign-off passed 25 checks, `equiv`, `rtl`, `lvs`, `gatesim` and
+`base_layers` among them, and failed six: setup by 0.563 ns at slow on
+the abandon count's detector, a fanout of 9 on a reset buffer, two Metal2
+notches where a branch ran beside its own net, one Metal4 piece removed,
+the `[frozen] layers` list (which named the changed layers where the check
+wants the kept ones) and the missing record row (`runs/metal_m9.rst`).
+Commits d202f8b to 85d5a59 address them: in run M9 spare buffers on long
+detector inputs took the miss to 0.304 ns in the flow's own extraction,
+and the Metal4 piece was still removed; no sign-off run was made on M9. No release run of
+revision 1.2 has been made.
 
 **Release 1.0** is commit 914dbea (release run R17). Run R18 built it again
 with `make -j2 signoff` in one command from a clean clone of 914dbea,
@@ -88,6 +109,17 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 
 Open items and weaknesses, each with its cause in the records:
 
+- Revision 1.2's metal database is not signed off (runs M4 and M9,
+  above). M9 still misses setup by 0.304 ns at slow on the abandon
+  count's detector, and its abandon enable still loses a Metal4 piece.
+  Registering the upper byte's AND a cycle ahead halves each detector's
+  depth, at the cost of a second spare flip-flop on `clk` for each count
+  (`runs/metal_m9.rst`, section 8).
+- The metal stage routes in rounds, and a held net that it routes again
+  is dropped from the list when a spare is left out and the plan made
+  anew, so it is found again a round later. Run M9 took five rounds or
+  more; M4 took four.
+
 - The tree builder leaves 22 more flip-flops 150 to 436 um from their
   tree buffer with no other buffer within 80 um, 14 of them spare
   flip-flops in the edge strips; their clock transitions met the limit in
@@ -118,21 +150,21 @@ from the command's own extraction, with each mode and corner in a session of
 its own; flow figures from the flow's own extraction are marked as such.
 The following table gives the targets against the measured results.
 
-| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 |
-| Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns |
-| Clock transition at typ | sign-off: 150 ps | met | met | met | met |
-| Hold-fix cells | under 8% | 1.22% | 1.62% | 1.01% | 1.17% |
-| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.3%, input 67.3% | output 31.8%, input 71.5% |
-| Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged |
-| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% |
-| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um |
-| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | none |
-| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Revision 1.2 metal ECO, run M4 (1718c82) |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 25 checks passed; failed `slack`, `electrical`, `routing`, `drc`, `frozen`, `record` |
+| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func -0.563 ns (1 endpoint), shift +0.175 ns |
+| Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns | +0.026 ns |
+| Clock transition at typ | sign-off: 150 ps | met | met | met | met | met |
+| Hold-fix cells | under 8% | 1.22% | 1.62% | 1.01% | 1.17% | 1.17% |
+| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.3%, input 67.3% | output 31.8%, input 71.5% | output 31.8%, input 71.5% |
+| Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged | not judged |
+| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% | 76 used in 25 clusters; 80 whole clusters left, worst coverage 703.7 um (not judged) |
+| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um | no instance changed (`base_layers` passed) |
+| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | none | none |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run |
 
-The die and core are those of the freeze in every column.
+The die and core are those of the freeze in every column. The M4 column is the sign-off's own run on the metal database without `--record` (`runs/metal_m9.rst`, section 5).
 
 ### RTL freeze
 
@@ -167,7 +199,8 @@ which the unit bench checks.
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's repair variant |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | tools: content stamps, unit table, floorplan and scan check, hold-fix share, feed points, test suite |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `eco/` | revision 1.2 as a patch of the RTL, model and benches |
 | `runs/` | table of runs and records of the runs that decided something |
 | `doc/` | specification, interface, design review, integration notes |
 
@@ -192,7 +225,10 @@ the port budgets, as the command requires.
 | `make kit` | the late kit update, built from the installed kit into `build/kit/` and checked |
 | `make kit-dry-run` | the frozen database timed and checked under the updated kit |
 | `make eco`, `make eco-views` | the kit-update ECO on the frozen routed database into `build/lbp_tracker_eco/`, and its views |
-| `make signoff` | both databases with GDS and views, the dry run, both whole sign-off runs with `--record`, and the project's own checks of both: scan shift simulation, hold-fix share, spare check, SRAM pin limits, floorplan and scan check, change count, moves and spares of the ECO, four-state check, update bound (the views' check against full timing runs in `make views` and `make eco-views`) |
+| `make revision` | revision 1.2's sources: a copy with `eco/rev12.patch` applied in `build/lbp_tracker_metal/rev/`, and its synthesis into `build/lbp_tracker_metal/1_synth.v` |
+| `make metal`, `make metal-views` | the metal-only ECO of revision 1.2 on the kit ECO's database into `build/lbp_tracker_metal/`, and its views |
+| `make signoff` | the three databases with GDS and views, the dry run, the revision's sources, the three whole sign-off runs with `--record`, and the project's own checks of each: scan shift simulation, hold-fix share, spare check (with the used spares named on the metal ECO), SRAM pin limits, floorplan and scan check, change count, moves and spares of the kit ECO, four-state check and update bound on both RTL revisions (the views' check against full timing runs with the views) |
+| `tests/eco/saturation_mutants.sh` | revision 1.2's unit bench and top-level saturation run on the revision and on four mutants, each of which takes one counter's saturation out and must fail |
 | `tests/scan/run.sh [--break] [NETLIST]` | scan shift simulation through the nine chains; `--break` breaks one chain to show the check failing |
 | `tests/eco/run.sh DIR` | the ECO change count on scratch copies of the frozen database, seen to fail on moved cells, a banned cell left, a moved macro and a moved pin |
 | `make cases` | regenerate `tests/cases/` from the model |
