@@ -957,20 +957,46 @@ Revision 1.2 makes four event counts saturate at 0xFFFF
 
 Each count gets a register (``frames_skipped_full`` and the like) that is
 set when the count will read 0xFFFF after the current cycle, and that
-holds off the increment's enable while it is set:
+holds off the increment's enable while it is set, and a second register
+(``frames_skipped_high`` and the like) that holds the AND of bits 15 to 2
+of the cycle before:
 
     count = enable & !full
-    full <= q[15] & q[14] & ... & q[1] & (q[0] | count)
+    high <= q[15] & q[14] & ... & q[2]
+    full <= high & q[1] & (q[0] | enable)
 
-Bit 0 counts exactly when its next value ``d[0]`` differs from ``q[0]``,
-so ``q[0] | count`` equals ``q[0] | d[0]``, which the netlist already
-holds. The register resets with the count. The detector has a whole cycle,
-and the enable gains one gate.
+Both registers reset with the count. The form is exact in every state
+that the count can reach from a reset, by induction over the cycles:
 
-Two other forms were tried and rejected on timing (placement estimates
-of run M1's database):
+1. ``full`` is set exactly while the count reads 0xFFFF. After a reset
+   both are clear. While ``full`` is set the count holds, and so does
+   ``full``, since its condition then reads 0xFFFF's bits.
+2. A count moves by at most one a cycle and never wraps (by 1.), so a
+   count that reads 0xFFFE or 0xFFFF read at least 0xFFFC a cycle before,
+   and ``high`` is set. A count whose ``high`` is set read at least 0xFFFC
+   a cycle before and so reads at least 0xFFFC now. Bits 15 to 1 are all
+   set exactly when ``high`` and ``q[1]`` are.
+3. ``q[0] | count`` matters only at 0xFFFE, where ``full`` is clear (by
+   1.), so ``count`` equals ``enable`` there.
 
-- A detector of ``q == 0xFFFF`` gating the enable in the same cycle puts
+So ``full`` takes the same value as ``q[15:1] == all ones & (q[0] | count)``,
+the condition of the count reading 0xFFFF after this cycle. The
+sequencer's unit bench checks 1. and 2. in every cycle out of reset for
+all four counts (``full`` against ``q == 0xFFFF``, and ``high & q[1]``
+against bits 15 to 1), and a mutant whose ``high`` reads bits 15 to 3 is
+killed by that check. The 14-bit AND has a whole cycle into ``high``,
+the rest of the detector a whole cycle into ``full``, and neither is in
+the increment's path: the enable gains one gate and one pin.
+
+Three other forms were tried and rejected on timing:
+
+- The detector of all 16 terms into ``full`` in one cycle
+  (``q[15:1]`` and ``q[0] | d[0]``, ``d[0]`` being bit 0's next value)
+  missed setup at slow by 0.563 ns in run M4's sign-off and by 0.304 ns
+  in run M9's routed database, both on the abandon count: five spare
+  gates of drive 1 in series on wires of up to 650 um.
+- A detector of ``q == 0xFFFF`` gating the enable in the same cycle (placement
+  estimate of run M1's database) puts
   four levels of spare gates in series with the 16-bit ripple increment
   (14 gates, 5.1 ns at slow). It missed setup by 2.85 ns with spares
   within 450 um and by 3.35 ns without a limit.
@@ -982,31 +1008,41 @@ of run M1's database):
 15.2 Gates
 ----------
 
-The fix of each count takes one spare flip-flop for the register, one
-``mux`` on the enable (``S`` and ``A0`` on the register's ``Q_N``, ``A1``
-on the enable), and a detector of 16 terms: 15 register bits and
-``q[0] | d[0]``. The clusters hold gates of two inputs for the detector
-(``nand``, ``nor``, ``mux`` wired as an AND or OR of two signals,
-``andor`` wired as an OR), so it needs 15 merges and one gate for the
-OR term. That is 18 spares a count at the least. Every used spare has all
-of its inputs joined to logic, none left on a tie net.
+The fix of each count takes two spare flip-flops for the registers, one
+``mux`` on the enable (``S`` and ``A0`` on the full register's ``Q_N``,
+``A1`` on the enable), a tree of 13 merges over ``q[15:2]`` into the high
+register, and three gates after it: ``nand(high, q[1])``,
+``nor(q[0], enable)`` and the ``nor`` of the two into the full register
+(or a ``nor``, an OR and an AND where bit 1 is read from an inverter).
+The clusters hold gates of two inputs (``nand``, ``nor``, ``mux`` wired as
+an AND or OR of two signals, ``andor`` wired as an OR), so that is 19
+spares a count at the least. Every used spare has all of its inputs
+joined to logic, none left on a tie net.
 
 ``scripts/metal_fix.py`` finds the count registers by name and the rest by
 tracing the netlist. For each count it takes, in order:
 
 1. the ``mux`` nearest the enable's driver and loads, since it is in the
    increment's path,
-2. the spare flip-flop nearest the enable and ``d[0]`` whose clock comes
+2. the spare flip-flop nearest the enable and bit 0 whose clock comes
    from the count's own clock root (``clk`` through buffers only, since
    the spare flip-flops of some clusters sit behind the patch units'
-   clock gates), with its reset pin joined to the one of the count's
-   reset nets with the fewest loads, since the kit's fanout limit of 8
-   holds there too,
-3. a balanced tree over ``q[15:1]``, each bit read from its register or
-   from an inverter that the netlist already holds on it, whichever keeps
-   the fix off nets routed above Metal3,
-4. the OR of ``q[0]`` and ``d[0]`` and the last merge, placed by the
-   register, since ``d[0]`` comes late in the cycle.
+   clock gates),
+3. the OR of ``q[0]`` and the enable, by the enable's driver; where that
+   gate stands more than 150 um from the driver, a spare ``buf`` beside
+   the driver takes the enable to it, so that the increment's path gains
+   one pin and no long wire,
+4. the second flip-flop, on the same clock root, nearest the middle of
+   bits 15 to 2 and the first, and a balanced tree over ``q[15:2]`` into
+   it, each bit read from its register or from an inverter that the
+   netlist already holds on it, whichever keeps the fix off nets routed
+   above Metal3,
+5. the merge of the high register and ``q[1]``, and the last merge, by the
+   full register.
+
+Each register's reset pin joins the one of the count's reset nets with
+the fewest loads, counting the loads that the plan adds, since the kit's
+fanout limit of 8 holds there too.
 
 Every gate is the nearest unused spare of its kind within 700 um of each
 of its inputs. Where a detector input would run more than 250 um, a spare

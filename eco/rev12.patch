@@ -1,6 +1,6 @@
 --- a/rtl/trk_sequencer.sv
 +++ b/rtl/trk_sequencer.sv
-@@ -366,10 +366,27 @@
+@@ -366,10 +366,38 @@
      logic [15:0] config_refused;
      logic        skipped_event;
      logic        abandoned_event;
@@ -12,14 +12,25 @@
 +    logic        frames_abandoned_full;
 +    logic        results_dropped_full;
 +    logic        config_refused_full;
++    logic        frames_skipped_high;
++    logic        frames_abandoned_high;
++    logic        results_dropped_high;
++    logic        config_refused_high;
  
      // The skip and abandon decodes come from the frame start and phase
      // logic beside the capture unit, and the counters sit by the status
      // bundle, so both counts are taken one cycle after their event.
 +    // Revision 1.2: all counts but the tracked one stop at 0xFFFF until a
 +    // core reset. A register beside each count is set when the count will
-+    // read 0xFFFF after this cycle, and holds off the increment, so the
-+    // 16-bit detector has a whole cycle and the increment keeps its path.
++    // read 0xFFFF after this cycle, so exactly while the count reads 0xFFFF,
++    // and holds off the increment. Its detector reads bits 15 to 2 from a
++    // register a cycle late: a count moves by at most one a cycle and stops
++    // at 0xFFFF, so a count at 0xFFFE or 0xFFFF read at least 0xFFFC a cycle
++    // before, and one that read at least 0xFFFC with bit 1 set is at 0xFFFE
++    // or 0xFFFF. At 0xFFFE the register is clear, so the event itself is
++    // the increment there (specification section 15.1). The 14-bit AND and
++    // the rest of the detector each have a whole cycle, and neither is in
++    // the increment's path.
 +    assign skipped_count = skipped_event && !frames_skipped_full;
 +    assign abandoned_count = abandoned_event && !frames_abandoned_full;
 +    assign dropped_count = result_dropped && !results_dropped_full;
@@ -28,7 +39,7 @@
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              frames_tracked <= '0;
-@@ -379,22 +396,30 @@
+@@ -379,22 +407,38 @@
              config_refused <= '0;
              skipped_event <= 1'b0;
              abandoned_event <= 1'b0;
@@ -36,13 +47,21 @@
 +            frames_abandoned_full <= 1'b0;
 +            results_dropped_full <= 1'b0;
 +            config_refused_full <= 1'b0;
++            frames_skipped_high <= 1'b0;
++            frames_abandoned_high <= 1'b0;
++            results_dropped_high <= 1'b0;
++            config_refused_high <= 1'b0;
          end else begin
              skipped_event <= skipped;
              abandoned_event <= abandoned;
-+            frames_skipped_full <= &frames_skipped[15:1] && (frames_skipped[0] || skipped_count);
-+            frames_abandoned_full <= &frames_abandoned[15:1] && (frames_abandoned[0] || abandoned_count);
-+            results_dropped_full <= &results_dropped[15:1] && (results_dropped[0] || dropped_count);
-+            config_refused_full <= &config_refused[15:1] && (config_refused[0] || refused_count);
++            frames_skipped_high <= &frames_skipped[15:2];
++            frames_abandoned_high <= &frames_abandoned[15:2];
++            results_dropped_high <= &results_dropped[15:2];
++            config_refused_high <= &config_refused[15:2];
++            frames_skipped_full <= frames_skipped_high && frames_skipped[1] && (frames_skipped[0] || skipped_event);
++            frames_abandoned_full <= frames_abandoned_high && frames_abandoned[1] && (frames_abandoned[0] || abandoned_event);
++            results_dropped_full <= results_dropped_high && results_dropped[1] && (results_dropped[0] || result_dropped);
++            config_refused_full <= config_refused_high && config_refused[1] && (config_refused[0] || decide && bundle_refused);
              if (publish) begin
                  frames_tracked <= frames_tracked + 16'd1;
              end
@@ -383,9 +402,36 @@
          $display("%0d checks, %0d errors, %0d tracked, %0d skipped, %0d abandoned, %0d dropped, %0d refused, %0d ignored",
                   checks, errors, totals[0] + tracked_count, totals[1] + skipped_count, totals[2] + abandoned_count,
                   totals[3] + dropped_count, totals[4] + refused_count, ignored_count);
-@@ -1017,7 +1130,7 @@
+@@ -1016,8 +1129,34 @@
+         running = 1'b0;
      end
  
++    // Each full register's detector reads bits 15 to 2 a cycle late and the
++    // event in place of the gated increment, which is exact only while every
++    // count moves by at most one a cycle and its full register is set
++    // exactly at 0xFFFF (specification section 15.1): both are checked in
++    // every cycle out of reset.
++    always @(negedge clk) begin
++        if (core_rst_n) begin
++            check(dut.frames_skipped_full == (dut.frames_skipped == 16'hFFFF),
++                  $sformatf("skipped counter %h: full register %b", dut.frames_skipped, dut.frames_skipped_full));
++            check(dut.frames_abandoned_full == (dut.frames_abandoned == 16'hFFFF),
++                  $sformatf("abandoned counter %h: full register %b", dut.frames_abandoned, dut.frames_abandoned_full));
++            check(dut.results_dropped_full == (dut.results_dropped == 16'hFFFF),
++                  $sformatf("dropped counter %h: full register %b", dut.results_dropped, dut.results_dropped_full));
++            check(dut.config_refused_full == (dut.config_refused == 16'hFFFF),
++                  $sformatf("refused counter %h: full register %b", dut.config_refused, dut.config_refused_full));
++            check((&dut.frames_skipped[15:1]) == (dut.frames_skipped_high && dut.frames_skipped[1]),
++                  $sformatf("skipped counter %h: late upper bits disagree", dut.frames_skipped));
++            check((&dut.frames_abandoned[15:1]) == (dut.frames_abandoned_high && dut.frames_abandoned[1]),
++                  $sformatf("abandoned counter %h: late upper bits disagree", dut.frames_abandoned));
++            check((&dut.results_dropped[15:1]) == (dut.results_dropped_high && dut.results_dropped[1]),
++                  $sformatf("dropped counter %h: late upper bits disagree", dut.results_dropped));
++            check((&dut.config_refused[15:1]) == (dut.config_refused_high && dut.config_refused[1]),
++                  $sformatf("refused counter %h: late upper bits disagree", dut.config_refused));
++        end
++    end
++
      initial begin
 -        #10ms;
 +        #100ms;

@@ -46,7 +46,8 @@ set exclude_file $reports/metal_exclude.txt
 set avoid_file   $reports/metal_avoid.txt
 set whole_file   $reports/metal_whole.txt
 set triage_file  $reports/metal_triage.txt
-foreach path [list $exclude_file $avoid_file $whole_file] {
+set reroute_file $reports/metal_reroute.txt
+foreach path [list $exclude_file $avoid_file $whole_file $reroute_file] {
     close [open $path w]
 }
 set ::env(SCRATCH_DEF)     $build/metal_scratch.def
@@ -59,6 +60,13 @@ for {set round 1} {1} {incr round} {
     if {$plan} {
         run openroad -python -exit $scripts/metal_fix.py $start_odb $build/metal_edit.odb \
             --layers {*}$layers --reach 700 --reports $reports --exclude $exclude_file --def $build/metal_edit.def
+        # Held nets that earlier rounds routed again stay on the new plan's list
+        set file [open $reroute_file]
+        set again [read $file]
+        close $file
+        set file [open $touched_file a]
+        puts -nonewline $file $again
+        close $file
         set plan 0
     }
     run openroad -python -exit $scripts/metal_wires.py scratch $build/metal_edit.odb $build/metal_edit.def \
@@ -81,7 +89,12 @@ for {set round 1} {1} {incr round} {
     foreach line [lrange $lines 1 end] {
         set name [string range $line [expr {[string first " " $line] + 1}] end]
         switch [lindex [split $line] 0] {
-            route   {set path $touched_file}
+            route   {
+                set file [open $reroute_file a]
+                puts $file $name
+                close $file
+                set path $touched_file
+            }
             exclude {set path $exclude_file; set plan 1}
             avoid   {set path $avoid_file}
             whole   {set path $whole_file}

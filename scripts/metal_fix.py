@@ -22,6 +22,8 @@ SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 TIE_NET = re.compile(r"^spare_(\d+)_low_\d$")
 LIBERTY = "sg13g2_stdcell_typ_1p20V_25C.lib"
 BUFFER_SPAN = 250      # um of wire from a driver to a detector gate before a spare buffer
+SHIELD_SPAN = 150      # um of wire on the enable before a spare buffer beside its driver
+HIGH_REACH = 1000      # um from the high register to the middle of its bits and to the full register
 
 
 class Failure(Exception):
@@ -333,6 +335,8 @@ class Plan:
         self.costs = []
         self.nets = []         # new nets
         self.moved = []        # (counter, instance, pin, old net, new net)
+        self.reset_loads = {}  # reset net: loads that the plan adds
+        self.index = 0
 
     def nearest(self, role, points):
         """The unused spare of a role nearest its inputs, within reach of each."""
@@ -346,7 +350,7 @@ class Plan:
                 best = (cost, inst)
         return best
 
-    def nearest_flop(self, counter, points):
+    def nearest_flop(self, counter, points, reach=None):
         """The nearest unused spare flip-flop clocked from the counter's clock root."""
         root = clock_root(counter.flops[0].findITerm("CLK").getNet())
         best = None
@@ -354,7 +358,7 @@ class Plan:
             if clock_root(inst.findITerm("CLK").getNet()) != root:
                 continue
             spans = [distance(self.centres[inst.getName()], point) for point in points]
-            if max(spans) > self.reach * self.dbu:
+            if max(spans) > (reach or self.reach) * self.dbu:
                 continue
             if best is None or sum(spans) < best[0]:
                 best = (sum(spans), inst)
@@ -379,52 +383,156 @@ class Plan:
         return options
 
     def counter(self, counter, event, loads):
-        """A full-count register on a spare flip-flop, its detector and the gated enable.
+        """The full-count register, its detector and the gated enable, on spares.
 
         The count reads 0xFFFF after this cycle when bits 15 to 1 are set and
-        bit 0 is set or counts now. Bit 0 counts exactly when its next value
-        differs, so the detector is the AND of q[15:1] and (q[0] or d[0]).
-        The register's inverted output gates the increment's enable, and the
-        detector has a whole cycle.
+        bit 0 is set or the gated enable is high. The register is set exactly
+        while the count reads 0xFFFF, so at 0xFFFE the gated enable is the
+        enable itself. A second register holds AND(q[15:2]) of the cycle
+        before, which equals the count's own bits 15 to 2 wherever bit 1 is
+        set (specification section 15.1), so the register's detector is
+        high & q[1] & (q[0] | enable). Its inverted output gates the enable.
         """
-        index = 0
+        self.index = 0
         points = [centre(pin.getInst()) for pin in loads]
-        d0 = counter.d[0]
 
         # The gate on the enable is in the increment's path, so it and the
         # register are chosen first, nearest the enable and bit 0
         source = driver(self.block.findNet(event))
-        gate = self.nearest("mux", points + [centre(source.getInst())] if source else points)
+        if source is None:
+            raise Failure(f"{counter.name}: the enable {event} has no driver")
+        event_point = centre(source.getInst())
+        gate = self.nearest("mux", points + [event_point])
         if gate is None:
             raise Miss(f"no multiplexer within {self.reach:.0f} um of the enable's driver and loads")
         self.take(gate[1], "mux")
-        flop = self.nearest_flop(counter, points + [centre(driver(d0).getInst())])
+        flop = self.nearest_flop(counter, points + [event_point, event_point, centre(counter.flops[0])])
         if flop is None:
             raise Miss(f"no spare flip-flop on the counter's clock within {self.reach:.0f} um of its enable")
         self.take(flop[1], "flop")
-        # The count's reset net with the fewest loads, since the kit's
-        # fanout limit of 8 holds on the reset tree's buffers too
-        resets = {flop_inst.findITerm("RESET_B").getNet() for flop_inst in counter.flops}
-        reset_net = min(resets, key=lambda net: (len(list(net.getITerms())), net.getName()))
-        if len(list(reset_net.getITerms())) > 8:
-            raise Miss("every reset net of the count has its fanout limit of 8 loads")
-        reset = reset_net.getName()
+        # The late upper bits' register, nearest bits 15 to 2 and the full
+        # register that reads it
+        upper = [centre(counter.flops[bit]) for bit in range(2, WIDTH)]
+        high = self.nearest_flop(counter, upper + [centre(flop[1])] * 4)
+        if high is None:
+            raise Miss(f"no second spare flip-flop on the counter's clock within {self.reach:.0f} um of its bits")
+        self.take(high[1], "flop")
         self.points[counter.q[0].getName()] = centre(counter.flops[0])
-        self.points[d0.getName()] = centre(driver(d0).getInst())
+        self.points[event] = event_point
+        flop_point = self.centres[flop[1].getName()]
 
-        signals = []
-        for bit in range(1, WIDTH):
-            domain, net, point = self.literal_options(counter, bit)[0]
-            text = f"{'' if domain == 'T' else '!'}q[{bit}]"
-            signals.append({"domain": domain, "net": net.getName(), "point": point, "text": text, "level": 0})
-            self.points[net.getName()] = point
+        # Bit 0 and the enable join last: a nor and a nor after bit 1 and the
+        # late register meet in a nand, or an OR and an AND after they meet
+        # in a nor where bit 1 is read from an inverter. The enable is in the
+        # increment's path, so this gate is chosen before the trees, by the
+        # enable's driver, and takes the enable through a buffer beside it.
+        high_q = self.literal(counter, 1)
+        if high_q["domain"] == "T":
+            leaf_role, leaf_pins, leaf_text = "nor", {"A": counter.q[0].getName(), "B": event}, "nor(q[0], enable)"
+        else:
+            leaf_role, leaf_pins, leaf_text = "mux", {"S": counter.q[0].getName(), "A1": counter.q[0].getName(),
+                                                      "A0": event}, "or(q[0], enable)"
+        found = self.nearest(leaf_role, (event_point, event_point, centre(counter.flops[0]), flop_point))
+        if found is None:
+            raise Miss(f"no {leaf_role} within {self.reach:.0f} um of q[0] and the enable")
+        leaf = self.new_net(counter)
+        leaf_point = self.centres[found[1].getName()]
+        shielded = self.shield(counter, event, leaf_point)
+        leaf_pins = {pin: shielded if net == event else net for pin, net in leaf_pins.items()}
+        self.use(counter, found[1], leaf_role, leaf_pins, leaf, leaf_text, found[0])
+
+        # The late upper bits' register, nearest the middle of bits 15 to 2
+        # and the full register that reads it, and its tree. Both its input
+        # and its output have a whole cycle, so it may stand further off
+        # than the gates, and the clusters near the counts hold six spare
+        # flip-flops on their clock for the eight registers.
+        upper = [centre(counter.flops[bit]) for bit in range(2, WIDTH)]
+        middle = (sum(x for x, _ in upper) / len(upper), sum(y for _, y in upper) / len(upper))
+        high = self.nearest_flop(counter, [middle, middle, flop_point], HIGH_REACH)
+        if high is None:
+            raise Miss(f"no second spare flip-flop on the counter's clock within {HIGH_REACH} um of its bits")
+        self.take(high[1], "flop")
+        signals = [self.literal(counter, bit) for bit in range(2, WIDTH)]
+        high_point = self.centres[high[1].getName()]
+        upper_tree = self.tree(counter, signals, "T", (high_point, high_point))
+        high_pin = "Q" if high_q["domain"] == "T" else "Q_N"
+        high_net = f"eco12_{counter.name}_high" + ("" if high_pin == "Q" else "_n")
+        self.nets.append(high_net)
+        self.points[high_net] = high_point
+        high_gate = (counter.name, high[1], "flop",
+                     {"D": self.feed(counter, upper_tree["net"], high_point), "RESET_B": self.reset(counter), "CLK": None},
+                     high_net, f"high register of {upper_tree['text']}", high_pin)
+        self.costs.append(high[0])
+
+        # The late register and bit 1, then the last merge by the register
+        late = {"domain": high_q["domain"], "net": high_net, "point": high_point,
+                "text": "high" if high_pin == "Q" else "!high", "level": 0}
+        tree = self.tree(counter, [late, high_q], "C" if high_q["domain"] == "T" else "T",
+                         (flop_point, flop_point, leaf_point))
+        found = self.nearest(leaf_role, (tree["point"], leaf_point, flop_point, flop_point))
+        if found is None:
+            raise Miss(f"no {leaf_role} within {self.reach:.0f} um of the detector's last inputs")
+        net = self.new_net(counter)
+        if leaf_role == "nor":
+            pins, text = {"A": tree["net"], "B": leaf}, f"nor({tree['text']}, {leaf_text})"
+        else:
+            pins, text = {"S": tree["net"], "A0": tree["net"], "A1": leaf}, f"and({tree['text']}, {leaf_text})"
+        self.use(counter, found[1], leaf_role, pins, net, text, found[0])
+
+        # The two registers, then the enable gated by the full register's
+        # inverted output. They go last in the plan, after the gates.
+        self.gates.append(high_gate)
+        full = f"eco12_{counter.name}_full_n"
+        self.nets.append(full)
+        data = self.feed(counter, net, flop_point)
+        self.gates.append((counter.name, flop[1], "flop", {"D": data, "RESET_B": self.reset(counter), "CLK": None},
+                           full, "full register", "Q_N"))
+        self.costs.append(flop[0])
+        enable = f"eco12_{counter.name}_enable"
+        self.nets.append(enable)
+        self.gates.append((counter.name, gate[1], "mux", {"S": full, "A0": full, "A1": event}, enable,
+                           f"and({event}, not full)", None))
+        self.costs.append(10 * gate[0])
+        for pin in loads:
+            self.moved.append((counter.name, pin.getInst().getName(), pin.getMTerm().getName(), event, enable))
+        return f"{text}, high = {upper_tree['text']}"
+
+    def reset(self, counter):
+        """The count's reset net with the fewest loads, the plan's own included.
+
+        The kit's fanout limit of 8 holds on the reset tree's buffers too.
+        """
+        resets = {flop_inst.findITerm("RESET_B").getNet() for flop_inst in counter.flops}
+
+        def loads(net):
+            return len([pin for pin in net.getITerms() if pin.isInputSignal()]) + self.reset_loads.get(net.getName(), 0)
+
+        net = min(resets, key=lambda net: (loads(net), net.getName()))
+        if loads(net) >= 8:
+            raise Miss("every reset net of the count has its fanout limit of 8 loads")
+        self.reset_loads[net.getName()] = self.reset_loads.get(net.getName(), 0) + 1
+        return net.getName()
+
+    def literal(self, counter, bit):
+        """A register bit as a tree leaf: its own net or an inverter's that the netlist holds."""
+        domain, net, point = self.literal_options(counter, bit)[0]
+        self.points[net.getName()] = point
+        return {"domain": domain, "net": net.getName(), "point": point,
+                "text": f"{'' if domain == 'T' else '!'}q[{bit}]", "level": 0}
+
+    def tree(self, counter, signals, want, last_points):
+        """A balanced tree of two-input merges, the last one also near last_points.
+
+        want is the root's polarity ("T" true, "C" inverted), or None for either.
+        """
+        signals = [dict(signal) for signal in signals]
         while len(signals) > 1:
             level = min(signal["level"] for signal in signals)
             group = [position for position, signal in enumerate(signals) if signal["level"] == level]
             if len(group) == 1:
                 signals[group[0]]["level"] += 1
                 continue
-            last = False
+            last = len(signals) == 2
             best = None
             for first in group:
                 for second in group:
@@ -432,9 +540,9 @@ class Plan:
                     if second <= first or a["domain"] != b["domain"]:
                         continue
                     for role, domain_in, domain_out, pins in MERGES:
-                        if domain_in != a["domain"] or (last and domain_out != "T"):
+                        if domain_in != a["domain"] or (last and want and domain_out != want):
                             continue
-                        found = self.nearest(role, (a["point"], b["point"]))
+                        found = self.nearest(role, (a["point"], b["point"]) + (last_points if last else ()))
                         if found and (best is None or found[0] < best[0]):
                             best = (found[0], found[1], role, domain_out, pins, first, second)
             if best is None:
@@ -451,13 +559,7 @@ class Plan:
                 if not choices:
                     raise Miss(f"no merge or inverter within {self.reach:.0f} um at level {level}")
                 cost, inst, position = min(choices, key=lambda item: item[0])
-                signal = signals[position]
-                net = self.new_net(counter, index)
-                index += 1
-                text = f"!({signal['text']})"
-                self.use(counter, inst, "inv", {"A": signal["net"]}, net, text, cost)
-                signals[position] = {"domain": "T" if signal["domain"] == "C" else "C", "net": net,
-                                     "point": centre(inst), "text": text, "level": level}
+                signals[position] = self.invert(counter, signals[position], inst, cost)
                 continue
             cost, inst, role, domain_out, pins, first, second = best
             a, b = signals[first], signals[second]
@@ -465,72 +567,39 @@ class Plan:
             connections.update({pin: b["net"] for pin in pins[1]})
             operator = {"nand": "nand", "nor": "nor", "andor": "or"}.get(role, "and" if domain_out == "T" else "or")
             text = f"{operator}({a['text']}, {b['text']})"
-            net = self.new_net(counter, index)
-            index += 1
+            net = self.new_net(counter)
             self.use(counter, inst, role, connections, net, text, cost)
             signals = [signal for position, signal in enumerate(signals) if position not in (first, second)]
             signals.append({"domain": domain_out, "net": net, "point": centre(inst), "text": text,
                             "level": level + 1})
+        root = signals[0]
+        if want and root["domain"] != want:
+            found = self.nearest("inv", (root["point"],) + last_points)
+            if found is None:
+                raise Miss(f"no inverter within {self.reach:.0f} um of the tree's root")
+            root = self.invert(counter, root, found[1], found[0])
+        return root
 
-        # Bit 0 and its next value join last, since d[0] comes late in the
-        # cycle: a nor and a nor after an inverted tree, or an OR and an AND
-        tree = signals[0]
-        # d[0] is late, so its driver, the register and the two gates between
-        # them are kept together, weighted twice over the rest
-        d0_point = centre(driver(d0).getInst())
-        points_d0 = (centre(counter.flops[0]), d0_point, d0_point, centre(flop[1]))
-        if tree["domain"] == "C":
-            leaf_role, leaf_pins, leaf_text = "nor", {"A": counter.q[0].getName(), "B": d0.getName()}, "nor(q[0], d[0])"
-        else:
-            leaf_role, leaf_pins, leaf_text = "mux", {"S": counter.q[0].getName(), "A1": counter.q[0].getName(),
-                                                      "A0": d0.getName()}, "or(q[0], d[0])"
-        found = self.nearest(leaf_role, points_d0)
-        if found is None:
-            raise Miss(f"no {leaf_role} within {self.reach:.0f} um of q[0] and d[0]")
-        leaf = self.new_net(counter, index)
-        index += 1
-        self.use(counter, found[1], leaf_role, leaf_pins, leaf, leaf_text, found[0])
-        leaf_point = centre(found[1])
-        found = self.nearest(leaf_role, (tree["point"], leaf_point, leaf_point, centre(flop[1]), centre(flop[1])))
-        if found is None:
-            raise Miss(f"no {leaf_role} within {self.reach:.0f} um of the detector's last inputs")
-        net = self.new_net(counter, index)
-        index += 1
-        if leaf_role == "nor":
-            pins, text = {"A": tree["net"], "B": leaf}, f"nor({tree['text']}, {leaf_text})"
-        else:
-            pins, text = {"S": tree["net"], "A0": tree["net"], "A1": leaf}, f"and({tree['text']}, {leaf_text})"
-        self.use(counter, found[1], leaf_role, pins, net, text, found[0])
-        root = {"domain": "T", "net": net, "point": centre(found[1]), "text": text}
-
-        # Full-count register, then the enable gated by its inverted output
-        full = f"eco12_{counter.name}_full_n"
-        self.nets.append(full)
-        data = self.feed(counter, root["net"], self.centres[flop[1].getName()])
-        self.gates.append((counter.name, flop[1], "flop", {"D": data, "RESET_B": reset, "CLK": None},
-                           full, "full register", "Q_N"))
-        self.costs.append(flop[0])
-        net = f"eco12_{counter.name}_enable"
-        self.nets.append(net)
-        self.gates.append((counter.name, gate[1], "mux", {"S": full, "A0": full, "A1": event}, net,
-                           f"and({event}, not full)", None))
-        self.costs.append(10 * gate[0])
-        for pin in loads:
-            self.moved.append((counter.name, pin.getInst().getName(), pin.getMTerm().getName(), event, net))
-        return root["text"]
+    def invert(self, counter, signal, inst, cost):
+        net = self.new_net(counter)
+        text = f"!({signal['text']})"
+        self.use(counter, inst, "inv", {"A": signal["net"]}, net, text, cost)
+        return {"domain": "T" if signal["domain"] == "C" else "C", "net": net,
+                "point": centre(inst), "text": text, "level": signal["level"]}
 
     def state(self):
         return ({role: list(insts) for role, insts in self.pool.items()}, list(self.gates), list(self.nets),
-                list(self.moved), list(self.costs), dict(self.points))
+                list(self.moved), list(self.costs), dict(self.points), dict(self.reset_loads))
 
     def restore(self, state):
-        pool, gates, nets, moved, costs, points = state
+        pool, gates, nets, moved, costs, points, reset_loads = state
         self.pool = {role: list(insts) for role, insts in pool.items()}
         self.gates, self.nets, self.moved, self.costs = list(gates), list(nets), list(moved), list(costs)
-        self.points = dict(points)
+        self.points, self.reset_loads = dict(points), dict(reset_loads)
 
-    def new_net(self, counter, index):
-        name = f"eco12_{counter.name}_{index}"
+    def new_net(self, counter):
+        name = f"eco12_{counter.name}_{self.index}"
+        self.index += 1
         self.nets.append(name)
         return name
 
@@ -562,6 +631,27 @@ class Plan:
         self.nets.append(name)
         self.gates.append((counter.name, found[1], "buf", {"A": net}, name, "buffer", None))
         self.points[name] = buffer_point
+        return name
+
+
+    def shield(self, counter, net, point):
+        """The net, or a spare buffer beside its driver where the gate at point is far off.
+
+        The enable is in the increment's path: a long wire on its driver
+        would slow that path, where a buffer's input adds one pin.
+        """
+        source = self.points[net]
+        if distance(source, point) <= SHIELD_SPAN * self.dbu:
+            return net
+        found = self.nearest("buf", (source,))
+        if found is None or distance(source, self.centres[found[1].getName()]) > SHIELD_SPAN * self.dbu:
+            return self.feed(counter, net, point)
+        self.take(found[1], "buf")
+        self.costs.append(found[0])
+        name = f"eco12_{counter.name}_buffer_{len(self.nets)}"
+        self.nets.append(name)
+        self.gates.append((counter.name, found[1], "buf", {"A": net}, name, "buffer", None))
+        self.points[name] = self.centres[found[1].getName()]
         return name
 
 
@@ -636,26 +726,44 @@ def literal_values(counter, registers, mask):
 
 
 def check_function(counter, functions, table, new_gates, event):
-    """The detector against AND(q[15:1]) & (q[0] | d[0]), and the gated next state."""
+    """The two detectors against AND(q[15:2]) and high & q[1] & (q[0] | enable), and the gated next state."""
     mask = (1 << LANES) - 1
     enable = f"eco12_{counter.name}_enable"
-    flop = [gate for gate in new_gates if sequential(gate)][0]
+    full_n = f"eco12_{counter.name}_full_n"
+    flops = [gate for gate in new_gates if sequential(gate)]
+    full = [gate for gate in flops if gate.findITerm("Q_N").getNet() and gate.findITerm("Q_N").getNet().getName() == full_n]
+    high = [gate for gate in flops if gate not in full]
+    if len(full) != 1 or len(high) != 1:
+        raise Failure(f"{counter.name}: the fix has {len(flops)} flip-flops, not a full and a high register")
+    full, high = full[0], high[0]
+    high_pin = high.findITerm("Q") if high.findITerm("Q").getNet() else high.findITerm("Q_N")
+    if high_pin.getNet() is None:
+        raise Failure(f"{counter.name}: the high register drives nothing")
     gating = [gate for gate in new_gates if not sequential(gate) and output_of(gate).getNet().getName() == enable]
-    tree = {gate.getName(): gate for gate in new_gates if gate is not flop and gate not in gating}
+    tree = {gate.getName(): gate for gate in new_gates if gate not in flops and gate not in gating}
     rng = random.Random(2)
     for seed in range(8):
         registers = random_registers(rng.getrandbits(32))
         registers[4:8] = [0xFFFE, 0xFFFF, 0xFFFE, 0x7FFE]
+        registers[8:12] = [0xFFFC, 0xFFFD, 0xFFF2, 0xFFFB]
         values = literal_values(counter, registers, mask)
-        values[counter.d[0].getName()] = rng.getrandbits(LANES)
-        result = evaluate(tree, functions, values, mask)[flop.findITerm("D").getNet().getName()]
+        values[event] = rng.getrandbits(LANES)
+        late = rng.getrandbits(LANES)
+        late |= rng.getrandbits(LANES)
+        values[high_pin.getNet().getName()] = late if high_pin.getMTerm().getName() == "Q" else ~late & mask
+        result = evaluate(tree, functions, values, mask)
         upper = mask
-        for bit in range(1, WIDTH):
+        for bit in range(2, WIDTH):
             upper &= values[counter.q[bit].getName()]
-        expected = upper & (values[counter.q[0].getName()] | values[counter.d[0].getName()])
-        if result != expected:
-            lane = (result ^ expected).bit_length() - 1
-            raise Failure(f"{counter.name}: the detector is wrong from {registers[lane]:04x}")
+        got = result[high.findITerm("D").getNet().getName()]
+        if got != upper:
+            lane = (got ^ upper).bit_length() - 1
+            raise Failure(f"{counter.name}: the high register's detector is wrong from {registers[lane]:04x}")
+        expected = late & values[counter.q[1].getName()] & (values[counter.q[0].getName()] | values[event])
+        got = result[full.findITerm("D").getNet().getName()]
+        if got != expected:
+            lane = (got ^ expected).bit_length() - 1
+            raise Failure(f"{counter.name}: the full register's detector is wrong from {registers[lane]:04x}")
 
     # Next state with the register clear counts as before, and holds with it set
     gates = dict(counter.gates)
@@ -697,7 +805,8 @@ def main():
     parser.add_argument("--layers", nargs="+", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--reach", type=float, default=300.0)
-    parser.add_argument("--plant-fault", action="store_true", help="connect one gate to a wrong bit")
+    parser.add_argument("--plant-fault", nargs="?", type=int, const=1, metavar="GATE",
+                        help="connect the first count's gate of this place in the plan (1 if not given) to a wrong bit")
     parser.add_argument("--exclude", help="spares that the plan must not use, one a line")
     parser.add_argument("--def", dest="def_out", help="also write the edited database as DEF")
     args = parser.parse_args()
@@ -740,9 +849,9 @@ def main():
     lines += [f"{name}: not made, {reason}" for name, reason in missed]
 
     # A wrong bit in the first gate, to see the check below fail
-    if args.plant_fault:
+    if args.plant_fault is not None:
         counter = fitted[0][0]
-        name, inst, role, connections, output, text, output_pin = plan.gates[fitted[0][3] + 1]
+        name, inst, role, connections, output, text, output_pin = plan.gates[fitted[0][3] + args.plant_fault]
         pin = sorted(connections)[0]
         connections[pin] = counter.q[0].getName() if connections[pin] != counter.q[0].getName() \
             else counter.q[1].getName()

@@ -146,6 +146,7 @@ class Record:
         self.vias = []         # (layer, via, x, y)
         self.segment = None    # (layer, x1, y1, x2, y2, width) of a single straight piece
         self.rects = []        # patches (layer, x1, y1, x2, y2)
+        self.cuts = []         # each via: (op index, its boxes, layer after it)
 
 
 def wire_records(net, patches):
@@ -197,11 +198,12 @@ def wire_records(net, patches):
             via = decoder.getVia() if opcode == Decoder.VIA else decoder.getTechVia()
             record.ops.append(("via" if opcode == Decoder.VIA else "tech_via", via.getName()))
             record.vias.append((layer.getName(), via.getName(), previous[0], previous[1]))
-            for box in via.getBoxes():
-                if box.getTechLayer() is not None:
-                    record.boxes.append((box.getTechLayer().getName(), previous[0] + box.xMin(),
-                                         previous[1] + box.yMin(), previous[0] + box.xMax(), previous[1] + box.yMax()))
+            via_boxes = [(box.getTechLayer().getName(), previous[0] + box.xMin(), previous[1] + box.yMin(),
+                          previous[0] + box.xMax(), previous[1] + box.yMax())
+                         for box in via.getBoxes() if box.getTechLayer() is not None]
+            record.boxes += via_boxes
             layer = via.getTopLayer() if via.getBottomLayer().getName() == layer.getName() else via.getBottomLayer()
+            record.cuts.append((len(record.ops) - 1, via_boxes, layer.getName()))
             width = layer.getWidth()
             previous = (previous[0], previous[1], width // 2)
         elif opcode == Decoder.RECT:
@@ -230,21 +232,74 @@ def pin_box(iterm):
     return ("Metal1", box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-def prune(records, terminals, removed=()):
-    """Records less those on a removed pin, which now belongs to another net.
+def cut_pins(records, pins):
+    """Take the vias down to removed pins, and the Metal1 patches on them, out of the records.
 
-    What led only to the removed pins stays as a stub on its own net, so
-    that no layer above the fix's changes, and the terminals must stay
-    joined without the records taken away.
+    A piece on Metal2 that passes over a pin which now belongs to another
+    net keeps its path, so that the pieces on either side stay joined; only
+    the via that lands on the pin and the patches beside it go. Returns the
+    records that hold nothing else.
     """
-    alive = {index for index in range(len(records))
-             if not any(touch(box, pin) for box in records[index].boxes for pin in removed)}
+    def on_pin(boxes):
+        return any(box[0] == "Metal1" and touch(box, pin) for box in boxes for pin in pins)
+
+    emptied = set()
+    for index, record in enumerate(records):
+        for position, (op_index, via_boxes, after) in reversed(list(enumerate(record.cuts))):
+            if not on_pin(via_boxes):
+                continue
+            ops = record.ops
+            rect_ops = [i for i, op in enumerate(ops) if op[0] == "rect"]
+            points = [i for i, op in enumerate(ops[:op_index]) if op[0] == "point"]
+            if all(op[0] == "rect" for op in ops[op_index + 1:]):
+                # The via ends the record: it and the patches after it go
+                drop = {op_index} | {i for i in rect_ops if i > op_index}
+                new_ops = [op for i, op in enumerate(ops) if i not in drop]
+            elif len(points) == 1 and ops[0][0] == "path" and ops[0][1] == "Metal1":
+                # The record starts on the pin and climbs: it starts above
+                drop = {0, op_index} | {i for i in rect_ops if i < op_index}
+                new_ops = [("path", after, ops[0][2])] + [op for i, op in enumerate(ops) if i not in drop]
+            else:
+                continue
+            gone = list(via_boxes) + [record.rects[k] for k, i in enumerate(rect_ops) if i in drop]
+            record.rects = [box for k, box in enumerate(record.rects) if rect_ops[k] not in drop]
+            boxes = list(record.boxes)
+            for box in gone:
+                boxes.remove(box)
+            record.boxes = boxes
+            record.ops = new_ops
+            del record.vias[position]
+            del record.cuts[position]
+        if not record.boxes or not any(op[0] in ("via", "tech_via", "rect") for op in record.ops) \
+                and record.segment is None:
+            emptied.add(index)
+    return emptied
+
+
+def prune(records, terminals, removed=(), dropped=(), allowed=()):
+    """The records that stay when the pieces near removed pins go, in their joined groups.
+
+    A removed pin now belongs to another net, whose new wire must reach it,
+    so the pieces on the fix's layers near it go and are routed again. A
+    group that then reaches no terminal and holds nothing above the fix's
+    layers goes as well. Returns the records left, their groups, and the
+    terminals that no group reaches.
+    """
+    alive = {index for index in range(len(records)) if index not in dropped
+             and not any(touch(box, pin) for box in records[index].boxes for pin in removed)}
     near = {index: [j for j in range(len(records)) if j != index and any(
         touch(a, b) for a in records[index].boxes for b in records[j].boxes)] for index in range(len(records))}
 
-    # Every terminal must still be reached from the others
+    def on_terminal(index):
+        return any(touch(box, terminal) for box in records[index].boxes for terminal in terminals)
+
+    def low(index):
+        return all(box[0] in allowed for box in records[index].boxes)
+
     groups = []
     for index in sorted(alive):
+        if any(index in group for group in groups):
+            continue
         group = {index}
         stack = [index]
         while stack:
@@ -252,13 +307,23 @@ def prune(records, terminals, removed=()):
                 if j in alive and j not in group:
                     group.add(j)
                     stack.append(j)
-        if not any(index in known for known in groups):
+        if any(on_terminal(j) for j in group) or not all(low(j) for j in group):
             groups.append(group)
-    reached = [any(any(touch(box, terminal) for index in group for box in records[index].boxes)
-                   for group in groups) for terminal in terminals]
-    joined = [group for group in groups if any(touch(box, terminal) for index in group
-                                               for box in records[index].boxes for terminal in terminals)]
-    return alive, all(reached) and len(joined) <= 1
+
+    # Groups on one terminal are joined through the pin
+    merged = []
+    for group in groups:
+        pins = {position for position, terminal in enumerate(terminals)
+                if any(touch(box, terminal) for index in group for box in records[index].boxes)}
+        for other in [item for item in merged if item[1] & pins]:
+            merged.remove(other)
+            group, pins = group | other[0], pins | other[1]
+        merged.append((group, pins))
+    groups = [group for group, pins in merged]
+    alive = set().union(*groups) if groups else set()
+    unreached = [position for position, terminal in enumerate(terminals)
+                 if not any(touch(box, terminal) for index in alive for box in records[index].boxes)]
+    return alive, groups, unreached
 
 
 # ------------------------------------------------------------------
@@ -266,6 +331,7 @@ def prune(records, terminals, removed=()):
 # ------------------------------------------------------------------
 
 TAP_HALF = 250
+NEAR_PIN = 400         # dbu around a removed pin in which kept pieces on the fix's layers go
 TAP_GAP = 300
 TAP_END = 800
 GRID = 10
@@ -359,24 +425,43 @@ def scratch(args):
                 losing = bool(before - after)
                 if losing and not wire_layers(net) - allowed:
                     records = None
+                if losing and list(net.getBTerms()):
+                    records = None
                 if (losing or added) and records:
-                    terminals = [pin_box(iterm) for iterm in net.getITerms() if pin_key(iterm) not in added]
-                    gone = [zone(pin_box(block.findInst(inst).findITerm(pin)), layer)
-                            for inst, pin in before - after for layer in ("Metal1", "Via1", "Metal2")]
-                    alive, joined = prune(records, terminals, gone)
-                    tap = None
-                    if added:
-                        targets = [((iterm.getBBox().xMin() + iterm.getBBox().xMax()) / 2,
-                                    (iterm.getBBox().yMin() + iterm.getBBox().yMax()) / 2)
-                                   for iterm in net.getITerms() if pin_key(iterm) in added]
-                        tap = choose_tap(records, alive, targets, allowed, avoid.get(name, ()))
-                    if joined and (tap or not added):
-                        plan = (records, alive, tap, added)
+                    own = [(pin, iterm) for pin, iterm in zip(pins[len(list(net.getBTerms())):], net.getITerms())
+                           if pin_key(iterm) not in added]
+                    terminals = [pin_box(iterm) for pin, iterm in own]
+                    removed_pins = [pin_box(block.findInst(inst).findITerm(pin))
+                                    for inst, pin in sorted(before - after)]
+                    emptied = cut_pins(records, removed_pins)
+                    gone = [zone(box, layer, NEAR_PIN) for box in removed_pins for layer in sorted(allowed)]
+                    alive, groups, unreached = prune(records, terminals, gone, emptied, allowed)
+                    targets = [((iterm.getBBox().xMin() + iterm.getBBox().xMax()) / 2,
+                                (iterm.getBBox().yMin() + iterm.getBBox().yMax()) / 2)
+                               for iterm in net.getITerms() if pin_key(iterm) in added]
+                    targets += [((terminals[position][1] + terminals[position][3]) / 2,
+                                 (terminals[position][2] + terminals[position][4]) / 2) for position in unreached]
+                    targets = targets or [((box[1] + box[3]) / 2, (box[2] + box[4]) / 2) for box in removed_pins]
+                    chosen = []
+                    if added or unreached or len(groups) > 1:
+                        for group in groups:
+                            tap = choose_tap(records, group, targets, allowed, avoid.get(name, ()))
+                            if tap is None:
+                                chosen = None
+                                break
+                            chosen.append(tap)
+                    if groups and chosen is not None:
+                        unreached_pins = [own[position][0] for position in unreached]
+                        plan = (records, alive, chosen, added, removed_pins, unreached_pins)
             if plan is None:
                 regular.append(f"- {name} " + " ".join(pins) + " + USE SIGNAL ;")
                 continue
 
-            records, alive, tap, added = plan
+            # The kept pieces as special wiring of the net, each tap's piece
+            # cut open around it, and the taps, the new pins and the pins
+            # that no kept piece reaches as one net for the router
+            records, alive, chosen, added, removed_pins, unreached_pins = plan
+            cut_at = {tap[1]: tap for tap in chosen}
             vias, boxes = [], []
             for index in sorted(alive):
                 record = records[index]
@@ -385,7 +470,8 @@ def scratch(args):
                 if record.segment is None:
                     continue
                 layer, x1, y1, x2, y2, width = record.segment
-                if tap is None or tap[1] != index:
+                tap = cut_at.get(index)
+                if tap is None:
                     boxes.append((layer, x1, y1, x2, y2))
                 elif tap[4]:
                     boxes += [(layer, x1, y1, tap[2] - TAP_HALF - TAP_GAP, y2),
@@ -393,25 +479,28 @@ def scratch(args):
                 else:
                     boxes += [(layer, x1, y1, x2, tap[3] - TAP_HALF - TAP_GAP),
                               (layer, x1, tap[3] + TAP_HALF + TAP_GAP, x2, y2)]
-            kept_pins = [pin for pin, iterm in zip(pins[len(list(net.getBTerms())):], net.getITerms())
-                         if pin_key(iterm) not in added]
-            held.append(special_entry(name, [pin for pin in pins[:len(list(net.getBTerms()))]] + kept_pins,
-                                      vias, boxes))
-            entry = {"keep": sorted(alive)}
-            if tap is not None:
-                tap_name = f"eco12_tap_{len(taps)}"
-                layer, x1, y1, x2, y2, width = records[tap[1]].segment
-                half = width // 2
-                shape = (f"( -{TAP_HALF} -{half} ) ( {TAP_HALF} {half} )" if tap[4]
-                         else f"( -{half} -{TAP_HALF} ) ( {half} {TAP_HALF} )")
-                taps.append(f"- {tap_name} + NET {tap_name} + DIRECTION INPUT + USE SIGNAL\n"
-                            f"  + PORT\n    + LAYER {layer} {shape}\n    + FIXED ( {tap[2]} {tap[3]} ) N ;")
-                new_pins = [pin for pin, iterm in zip(pins[len(list(net.getBTerms())):], net.getITerms())
-                            if pin_key(iterm) in added]
-                regular.append(f"- {tap_name} ( PIN {tap_name} ) " + " ".join(new_pins) + " + USE SIGNAL ;")
-                entry["tap"] = tap_name
-                entry["tap_record"] = tap[1]
-                entry["tap_piece"] = list(records[tap[1]].segment[:5])
+            bterm_pins = pins[:len(list(net.getBTerms()))]
+            routed_pins = [pin for pin, iterm in zip(pins[len(bterm_pins):], net.getITerms())
+                           if pin_key(iterm) in added] + unreached_pins
+            kept_pins = [pin for pin, iterm in zip(pins[len(bterm_pins):], net.getITerms())
+                         if pin_key(iterm) not in added and pin not in unreached_pins]
+            held.append(special_entry(name, bterm_pins + kept_pins, vias, boxes))
+            entry = {"keep": sorted(alive), "cut_pins": [list(box) for box in removed_pins]}
+            if chosen:
+                tap_net = f"eco12_tap_{len(taps)}"
+                tap_pins = []
+                for position, tap in enumerate(chosen):
+                    tap_pin = tap_net if position == 0 else f"{tap_net}_{position}"
+                    layer, x1, y1, x2, y2, width = records[tap[1]].segment
+                    half = width // 2
+                    shape = (f"( -{TAP_HALF} -{half} ) ( {TAP_HALF} {half} )" if tap[4]
+                             else f"( -{half} -{TAP_HALF} ) ( {half} {TAP_HALF} )")
+                    taps.append(f"- {tap_pin} + NET {tap_net} + DIRECTION INPUT + USE SIGNAL\n"
+                                f"  + PORT\n    + LAYER {layer} {shape}\n    + FIXED ( {tap[2]} {tap[3]} ) N ;")
+                    tap_pins.append(f"( PIN {tap_pin} )")
+                regular.append(f"- {tap_net} " + " ".join(tap_pins + routed_pins) + " + USE SIGNAL ;")
+                entry["tap"] = tap_net
+                entry["taps"] = [[tap[1], list(records[tap[1]].segment[:5])] for tap in chosen]
             kept[name] = entry
             continue
         boxes, vias = wire_shapes(net, patches.get(name, []))
@@ -525,6 +614,8 @@ def splice(args):
         records = wire_records(target, list(old_patches.get(name, []))) if plan else None
         if plan and records is None:
             raise Failure(f"net {name}: its wire is not in the router's form")
+        if plan:
+            cut_pins(records, [tuple(box) for box in plan.get("cut_pins", [])])
         removed |= wire_layers(target)
         source = routed.findNet(plan["tap"] if plan and "tap" in plan else name) if not plan or "tap" in plan else None
         if target.getWire() is not None:
@@ -566,6 +657,13 @@ def fix_layers(tech, names):
     return allowed
 
 
+def nearest_tap(tap_pieces, box):
+    """The record of the tap piece nearest a marker's box."""
+    def gap(piece):
+        return max(piece[1] - box[3], box[1] - piece[3], 0) + max(piece[2] - box[4], box[2] - piece[4], 0)
+    return min(tap_pieces, key=lambda item: gap(item[1]))[0]
+
+
 def triage(args):
     """A branch that touches its own net's wire is no marker, since both are
     one net after the splice, but one that comes too near it moves its tap.
@@ -575,7 +673,7 @@ def triage(args):
     db, block = read_block(args.odb)
     allowed = fix_layers(db.getTech(), args.layers)
     touched = set(read_names(args.touched))
-    parents, records, pieces = {}, {}, {}
+    parents, pieces = {}, {}
     with open(args.kept) as file:
         kept_entries = json.load(file)
     kept_parents = set(kept_entries)
@@ -583,8 +681,7 @@ def triage(args):
     for parent, entry in kept_entries.items():
         if "tap" in entry:
             parents[entry["tap"]] = parent
-            records[entry["tap"]] = entry["tap_record"]
-            pieces[entry["tap"]] = entry["tap_piece"]
+            pieces[entry["tap"]] = entry["taps"]
     with open(args.report) as file:
         text = file.read()
     markers = re.findall(r"violation type: ([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)"
@@ -598,21 +695,21 @@ def triage(args):
         own = len(nets) == 2 and (parents.get(nets[0]) == nets[1] or parents.get(nets[1]) == nets[0])
         if own and "Short" in kind:
             continue
-        # Near its own net's wire inside the piece that the tap cut open is
-        # no notch, since that piece is whole again after the splice
+        # Near its own net's wire inside a piece that a tap cut open is no
+        # notch, since that piece is whole again after the splice
+        marker = (layer, round(float(x1) * dbu), round(float(y1) * dbu), round(float(x2) * dbu),
+                  round(float(y2) * dbu))
         if own:
-            piece = pieces[nets[0] if nets[0] in parents else nets[1]]
-            box = (layer, round(float(x1) * dbu), round(float(y1) * dbu), round(float(x2) * dbu),
-                   round(float(y2) * dbu))
-            if box[0] == piece[0] and piece[1] <= box[1] and box[3] <= piece[3] \
-                    and piece[2] <= box[2] and box[4] <= piece[4]:
+            tap_pieces = pieces[nets[0] if nets[0] in parents else nets[1]]
+            if any(marker[0] == piece[0] and piece[1] <= marker[1] and marker[3] <= piece[3]
+                   and piece[2] <= marker[2] and marker[4] <= piece[4] for record, piece in tap_pieces):
                 continue
         real += 1
         if own:
             # A branch too near its own net's wire leaves a notch, which
             # the deck counts as spacing: the branch takes another tap
             tap = nets[0] if nets[0] in parents else nets[1]
-            entry = f"{parents[tap]} {records[tap]}"
+            entry = f"{parents[tap]} {nearest_tap(pieces[tap], marker)}"
             if entry not in moved:
                 moved.append(entry)
             continue
@@ -645,7 +742,7 @@ def triage(args):
                 if min(spares)[1] not in excluded:
                     excluded.append(min(spares)[1])
             elif taps:
-                moved.append(f"{parents[taps[0]]} {records[taps[0]]}")
+                moved.append(f"{parents[taps[0]]} {nearest_tap(pieces[taps[0]], marker)}")
             else:
                 added.append(name)
     with open(args.out, "w") as file:

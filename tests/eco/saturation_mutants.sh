@@ -27,16 +27,20 @@ rtl=$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[
     "$revision/design.json") || fail "no RTL file list in $revision/design.json"
 
 # Expectations
-# Each mutant takes one counter's limit out of the revision. The unit bench
-# drives all four counters past 0xFFFF, and the top-level run only
-# FRAMES_ABANDONED, so that run is left out (-) for the other three. A
-# failure counts only with an error line that names the counter.
+# Each of the first four mutants takes one counter's limit out of the
+# revision. The fifth has the dropped count's late detector term read bits
+# 15 to 3, so that the count stops at 0xFFFB and the bench's check of the
+# late term against bits 15 to 1 fails as well. The unit bench drives all
+# four counters past 0xFFFF, and the top-level run only FRAMES_ABANDONED,
+# so that run is left out (-) for the others. A failure counts only with
+# an error line that names the counter.
 expectations="
 clean             pass  pass  -
 frames_skipped    fail  -     skipped counter|FRAMES_SKIPPED
 frames_abandoned  fail  fail  abandoned counter|FRAMES_ABANDONED
 results_dropped   fail  -     dropped counter|RESULTS_DROPPED
 config_refused    fail  -     refused counter|CONFIG_REFUSED
+dropped_high      fail  -     dropped counter|RESULTS_DROPPED
 "
 
 # Copies

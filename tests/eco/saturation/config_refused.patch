@@ -1,6 +1,6 @@
 --- a/rtl/trk_sequencer.sv
 +++ b/rtl/trk_sequencer.sv
-@@ -385,7 +385,7 @@
+@@ -396,7 +396,7 @@
      assign skipped_count = skipped_event && !frames_skipped_full;
      assign abandoned_count = abandoned_event && !frames_abandoned_full;
      assign dropped_count = result_dropped && !results_dropped_full;

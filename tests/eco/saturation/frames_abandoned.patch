@@ -1,8 +1,8 @@
 --- a/rtl/trk_sequencer.sv
 +++ b/rtl/trk_sequencer.sv
-@@ -383,7 +383,7 @@
-     // read 0xFFFF after this cycle, and holds off the increment, so the
-     // 16-bit detector has a whole cycle and the increment keeps its path.
+@@ -394,7 +394,7 @@
+     // the rest of the detector each have a whole cycle, and neither is in
+     // the increment's path.
      assign skipped_count = skipped_event && !frames_skipped_full;
 -    assign abandoned_count = abandoned_event && !frames_abandoned_full;
 +    assign abandoned_count = abandoned_event;

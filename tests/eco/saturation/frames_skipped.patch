@@ -1,9 +1,9 @@
 --- a/rtl/trk_sequencer.sv
 +++ b/rtl/trk_sequencer.sv
-@@ -382,7 +382,7 @@
-     // core reset. A register beside each count is set when the count will
-     // read 0xFFFF after this cycle, and holds off the increment, so the
-     // 16-bit detector has a whole cycle and the increment keeps its path.
+@@ -393,7 +393,7 @@
+     // the increment there (specification section 15.1). The 14-bit AND and
+     // the rest of the detector each have a whole cycle, and neither is in
+     // the increment's path.
 -    assign skipped_count = skipped_event && !frames_skipped_full;
 +    assign skipped_count = skipped_event;
      assign abandoned_count = abandoned_event && !frames_abandoned_full;

@@ -1,7 +1,7 @@
 --- a/rtl/trk_sequencer.sv
 +++ b/rtl/trk_sequencer.sv
-@@ -384,7 +384,7 @@
-     // 16-bit detector has a whole cycle and the increment keeps its path.
+@@ -395,7 +395,7 @@
+     // the increment's path.
      assign skipped_count = skipped_event && !frames_skipped_full;
      assign abandoned_count = abandoned_event && !frames_abandoned_full;
 -    assign dropped_count = result_dropped && !results_dropped_full;
