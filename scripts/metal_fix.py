@@ -410,13 +410,6 @@ class Plan:
         if flop is None:
             raise Miss(f"no spare flip-flop on the counter's clock within {self.reach:.0f} um of its enable")
         self.take(flop[1], "flop")
-        # The late upper bits' register, nearest bits 15 to 2 and the full
-        # register that reads it
-        upper = [centre(counter.flops[bit]) for bit in range(2, WIDTH)]
-        high = self.nearest_flop(counter, upper + [centre(flop[1])] * 4)
-        if high is None:
-            raise Miss(f"no second spare flip-flop on the counter's clock within {self.reach:.0f} um of its bits")
-        self.take(high[1], "flop")
         self.points[counter.q[0].getName()] = centre(counter.flops[0])
         self.points[event] = event_point
         flop_point = self.centres[flop[1].getName()]
