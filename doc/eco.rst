@@ -198,8 +198,11 @@ on the wafer. ``flow/metal_eco.tcl`` (``make metal``) writes
    Metal3 pieces near the new pins, and a tap pin in the gap; a branch net
    joins the tap pin to the new pins. New nets, tie nets that lose spare
    inputs and enables that lose their loads are routed whole. An enable
-   whose wire reaches above Metal3 keeps it instead, less what hangs off
-   the removed loads.
+   whose wire reaches above Metal3 keeps it instead, less the vias onto
+   the removed loads and its pieces on Metal1 to Metal3 within 0.4 um of
+   them; the pieces left form groups, each of which takes a tap, and the
+   branch net joins the taps, the new pins and any old pin that no group
+   reaches.
 3. ``flow/metal_route.tcl`` routes the open nets on Metal2 and Metal3
    (Metal1 for pin access), with antennas mended by layer jumpers alone,
    since a diode is a new cell. ``metal_wires.py triage`` then sorts the

@@ -171,4 +171,7 @@ stopped before finishing. C22 is the CI script on a clean clone of
 d202f8b, which failed its revision sign-off step on the updated kit's
 Liberty that it had not built (stopped by hand after that step); C23 is
 the CI script on a clean clone of 85d5a59, which builds it. It passed all 15 steps in 1,837 s.
+M10 to M13 (``metal_m13.rst``) are the metal stage of the late-register
+form of the fix; none reached a routed database, so they have no row.
+M13 (558eb98) stopped after six routing rounds on one marker.
 

@@ -49,7 +49,17 @@ the `[frozen] layers` list (which named the changed layers where the check
 wants the kept ones) and the missing record row (`runs/metal_m9.rst`).
 Commits d202f8b to 85d5a59 address them: in run M9 spare buffers on long
 detector inputs took the miss to 0.304 ns in the flow's own extraction,
-and the Metal4 piece was still removed; no sign-off run was made on M9. No release run of
+and the Metal4 piece was still removed; no sign-off run was made on M9.
+Commits 9706659 and 558eb98 change the form: the full register reads bits
+15 to 2 from a second spare flip-flop a cycle late and the enable in
+place of `d[0]`, exact in every reachable state (specification section
+15.1; the unit bench checks both terms each cycle and a fifth mutant is
+killed). In placement estimates every detector meets by 2.4 ns or more.
+A kept wire that loses pins now keeps its pieces in groups, each joined
+to the new branch by a tap, so the abandon enable keeps its Metal4 piece.
+Run M13 of 558eb98 stopped after six routing rounds on one marker that
+the triage has no action for (30, 14, 4, 2, 1, 1 markers), so there is no
+routed database of this form yet (`runs/metal_m13.rst`). No release run of
 revision 1.2 has been made.
 
 **Release 1.0** is commit 914dbea (release run R17). Run R18 built it again
@@ -109,16 +119,16 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 
 Open items and weaknesses, each with its cause in the records:
 
-- Revision 1.2's metal database is not signed off (runs M4 and M9,
-  above). M9 still misses setup by 0.304 ns at slow on the abandon
-  count's detector, and its abandon enable still loses a Metal4 piece.
-  Registering the upper byte's AND a cycle ahead halves each detector's
-  depth, at the cost of a second spare flip-flop on `clk` for each count
-  (`runs/metal_m9.rst`, section 8).
-- The metal stage routes in rounds, and a held net that it routes again
-  is dropped from the list when a spare is left out and the plan made
-  anew, so it is found again a round later. Run M9 took five rounds or
-  more; M4 took four.
+- Revision 1.2's metal database is not signed off (runs M4, M9 and
+  M13, above). The stage of 558eb98 ends with an error on a spacing
+  marker that names one new branch net alone, for which the metal
+  triage has no action; the routed timing of the late-register form has
+  not been measured (`runs/metal_m13.rst`, section 4).
+- The metal stage's plan takes the two registers of each count from
+  eight spare flip-flops on `clk`; near the counters there are six, so
+  two stand 460 to 690 um off, within the 1,000 um that the high
+  register is allowed. A triage that leaves a flip-flop out can leave a
+  count without one (runs M10 and M12).
 
 - The tree builder leaves 22 more flip-flops 150 to 436 um from their
   tree buffer with no other buffer within 80 um, 14 of them spare
