@@ -73,7 +73,9 @@ detector is wrong".
 4. Next
 =======
 
-- The triage must act on a marker that names one new net alone: move
-  its tap, or route that branch again with the marker's area avoided.
+- The triage must act on a marker that names one new net alone. Commit
+  after 7087c09 moves the branch's tap for such a marker: run by hand on
+  M13's last marker report, it gave ``avoid u_sequencer.config_refused[1]
+  2`` where it had given no action. No stage has run with it.
 - Then the routed timing of this form, a sign-off run with
   ``--record``, views, and the release run of section 5 of the issue.

@@ -666,7 +666,8 @@ def nearest_tap(tap_pieces, box):
 
 def triage(args):
     """A branch that touches its own net's wire is no marker, since both are
-    one net after the splice, but one that comes too near it moves its tap.
+    one net after the splice, but one that comes too near it, or leaves a
+    notch in itself, moves its tap.
     A held net in a marker is routed again when its wire stays on the fix's
     layers; otherwise the spare whose pin it blocks is left out of the next
     plan."""
@@ -705,6 +706,12 @@ def triage(args):
                    and piece[2] <= marker[2] and marker[4] <= piece[4] for record, piece in tap_pieces):
                 continue
         real += 1
+        # A branch's notch against itself: the branch takes another tap
+        if len(nets) == 1 and nets[0] in parents:
+            entry = f"{parents[nets[0]]} {nearest_tap(pieces[nets[0]], marker)}"
+            if entry not in moved:
+                moved.append(entry)
+            continue
         if own:
             # A branch too near its own net's wire leaves a notch, which
             # the deck counts as spacing: the branch takes another tap

@@ -122,8 +122,9 @@ Open items and weaknesses, each with its cause in the records:
 - Revision 1.2's metal database is not signed off (runs M4, M9 and
   M13, above). The stage of 558eb98 ends with an error on a spacing
   marker that names one new branch net alone, for which the metal
-  triage has no action; the routed timing of the late-register form has
-  not been measured (`runs/metal_m13.rst`, section 4).
+  triage had no action (it now moves that branch's tap; no stage has run
+  with that yet); the routed timing of the late-register form has not
+  been measured (`runs/metal_m13.rst`, section 4).
 - The metal stage's plan takes the two registers of each count from
   eight spare flip-flops on `clk`; near the counters there are six, so
   two stand 460 to 690 um off, within the 1,000 um that the high
