@@ -32,8 +32,9 @@ proc run {args} {
 # Spares within 700 um of each input: all four counts fit at 700 and
 # only two at 500, and the detectors have a whole cycle.
 #
-# Every unchanged net is held as it is, and a changed net that keeps its
-# wire gets a branch to a tap pin on it (scripts/metal_wires.py). After
+# Every unchanged net is held as it is. A changed net whose wire reaches
+# above Metal3 keeps it and gets a branch to a tap pin on it; the others
+# are routed whole (scripts/metal_wires.py). After
 # each round the markers are sorted: a branch on its own net's wire is one
 # net after the splice; a held wire on the fix's layers that blocks the
 # fix is routed again with it; one that reaches higher keeps its wire, and

@@ -400,11 +400,11 @@ def scratch(args):
     if not (nets_start and nets_end and special_end and special_count and pins_count and pins_end):
         raise Failure(f"{args.full_def} lacks a PINS, NETS or SPECIALNETS section")
 
-    # A changed net keeps its old wire and reaches its new pins by a branch
-    # to a tap pin cut into one of its Metal2 or Metal3 pieces, so that it
-    # moves no other wire. One that loses pins is routed again unless its
-    # wire reaches above the fix's layers: then what hangs off the removed
-    # pins is cut away and the rest stays.
+    # A changed net whose wire lies on the fix's layers alone is routed
+    # again whole, since those layers change anyway. One whose wire reaches
+    # above them keeps it, so that no higher layer changes: it reaches its
+    # new pins by a branch to a tap pin cut into one of its Metal2 or
+    # Metal3 pieces, and what hangs off its removed pins is cut away.
     regular, held, taps, kept = [], [], [], {}
     for net in block.getNets():
         if net.isSpecial():
@@ -419,11 +419,12 @@ def scratch(args):
                 after = {pin_key(iterm) for iterm in net.getITerms()}
                 added = after - before
                 records = wire_records(net, list(patches.get(name, [])))
-                # A net that loses pins is pruned only when it must keep wires
-                # above the fix's layers, since a piece that passes several
-                # pins cannot be cut back to one
+                # A tap's branch ends beside its own net's wire, which the
+                # router counts as a short or a notch until the splice, and a
+                # moved tap makes new markers: only a net that must keep a
+                # higher layer gets one
                 losing = bool(before - after)
-                if losing and not wire_layers(net) - allowed:
+                if not wire_layers(net) - allowed:
                     records = None
                 if losing and list(net.getBTerms()):
                     records = None
