@@ -193,16 +193,20 @@ on the wafer. ``flow/metal_eco.tcl`` (``make metal``) writes
    the changed nets.
 2. ``scripts/metal_wires.py scratch`` writes a scratch DEF in which every
    unchanged net is special wiring with its shapes as they are, so that
-   the router cannot move it. A changed net that only gains pins keeps its
-   wire as special wiring too, with a gap cut into one of its Metal2 or
-   Metal3 pieces near the new pins, and a tap pin in the gap; a branch net
-   joins the tap pin to the new pins. New nets, tie nets that lose spare
-   inputs and enables that lose their loads are routed whole. An enable
-   whose wire reaches above Metal3 keeps it instead, less the vias onto
-   the removed loads and its pieces on Metal1 to Metal3 within 0.4 um of
-   them; the pieces left form groups, each of which takes a tap, and the
-   branch net joins the taps, the new pins and any old pin that no group
-   reaches.
+   the router cannot move it. New nets, tie nets that lose spare inputs,
+   and changed nets whose wires lie on Metal1 to Metal3 alone are routed
+   whole, since those layers change in any case. A changed net whose wire
+   reaches above Metal3 keeps it as special wiring, less the vias onto
+   removed loads and its pieces on Metal1 to Metal3 within 0.4 um of
+   them; the pieces left form groups, each with a gap cut into one of its
+   Metal2 or Metal3 pieces near the new pins and a tap pin in the gap, and
+   a branch net joins the taps, the new pins and any old pin that no group
+   reaches. Eight nets are of this kind: the abandon enable, six counter
+   bits and one gate output of the sequencer. A branch ends beside its own
+   net's wire, which the router marks as a short or a notch until the
+   splice and works on to its last iteration: in run M14, which tapped
+   all 70 changed nets that keep a wire, each round took about 18
+   minutes.
 3. ``flow/metal_route.tcl`` routes the open nets on Metal2 and Metal3
    (Metal1 for pin access), with antennas mended by layer jumpers alone,
    since a diode is a new cell. ``metal_wires.py triage`` then sorts the

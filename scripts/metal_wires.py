@@ -232,21 +232,19 @@ def pin_box(iterm):
     return ("Metal1", box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-def cut_pins(records, pins):
-    """Take the vias down to removed pins, and the Metal1 patches on them, out of the records.
+def cut_vias(records, hit, any_layer=False):
+    """Take each via at an end of a record for which hit(its boxes) holds, and
+    the patches beyond it, out of the records.
 
-    A piece on Metal2 that passes over a pin which now belongs to another
-    net keeps its path, so that the pieces on either side stay joined; only
-    the via that lands on the pin and the patches beside it go. Returns the
-    records that hold nothing else.
+    A via ends a record when only patches follow it, or starts one when one
+    point on a path of its own comes before it. With any_layer unset, the
+    second form is taken only from Metal1, as for a via onto a pin. Returns
+    the records that hold nothing else.
     """
-    def on_pin(boxes):
-        return any(box[0] == "Metal1" and touch(box, pin) for box in boxes for pin in pins)
-
     emptied = set()
     for index, record in enumerate(records):
         for position, (op_index, via_boxes, after) in reversed(list(enumerate(record.cuts))):
-            if not on_pin(via_boxes):
+            if not hit(via_boxes):
                 continue
             ops = record.ops
             rect_ops = [i for i, op in enumerate(ops) if op[0] == "rect"]
@@ -255,8 +253,8 @@ def cut_pins(records, pins):
                 # The via ends the record: it and the patches after it go
                 drop = {op_index} | {i for i in rect_ops if i > op_index}
                 new_ops = [op for i, op in enumerate(ops) if i not in drop]
-            elif len(points) == 1 and ops[0][0] == "path" and ops[0][1] == "Metal1":
-                # The record starts on the pin and climbs: it starts above
+            elif len(points) == 1 and ops[0][0] == "path" and (any_layer or ops[0][1] == "Metal1"):
+                # The record starts below the via and climbs: it starts above
                 drop = {0, op_index} | {i for i in rect_ops if i < op_index}
                 new_ops = [("path", after, ops[0][2])] + [op for i, op in enumerate(ops) if i not in drop]
             else:
@@ -274,6 +272,41 @@ def cut_pins(records, pins):
                 and record.segment is None:
             emptied.add(index)
     return emptied
+
+
+def cut_pins(records, pins):
+    """Take the vias down to removed pins, and the Metal1 patches on them, out of the records.
+
+    A piece on Metal2 that passes over a pin which now belongs to another
+    net keeps its path, so that the pieces on either side stay joined; only
+    the via that lands on the pin and the patches beside it go.
+    """
+    return cut_vias(records, lambda boxes: any(box[0] == "Metal1" and touch(box, pin)
+                                               for box in boxes for pin in pins))
+
+
+def loose_vias(records, alive, terminals):
+    """The cut boxes of vias at a record's end whose far side meets nothing kept.
+
+    Pruning can take the piece that a via led to and leave the via, whose
+    landing alone is under the layer's minimum area.
+    """
+    loose = []
+    for index in sorted(alive):
+        record = records[index]
+        for op_index, via_boxes, after in record.cuts:
+            ops = record.ops
+            points = [i for i, op in enumerate(ops[:op_index]) if op[0] == "point"]
+            ends = []
+            if all(op[0] == "rect" for op in ops[op_index + 1:]):
+                ends.append(after)
+            if len(points) == 1 and ops[0][0] == "path":
+                ends.append(ops[0][1])
+            others = [box for j in alive if j != index for box in records[j].boxes] + list(terminals)
+            if any(not any(touch(box, other) for box in via_boxes if box[0] == end for other in others)
+                   for end in ends):
+                loose.append([box for box in via_boxes if box[0].startswith(("Via", "TopVia"))])
+    return loose
 
 
 def prune(records, terminals, removed=(), dropped=(), allowed=()):
@@ -331,6 +364,7 @@ def prune(records, terminals, removed=(), dropped=(), allowed=()):
 # ------------------------------------------------------------------
 
 TAP_HALF = 250
+REROUTE_ABOVE = {"Via3", "Metal4"}   # layers above the fix's from which a held wire may be taken
 NEAR_PIN = 400         # dbu around a removed pin in which kept pieces on the fix's layers go
 TAP_GAP = 300
 TAP_END = 800
@@ -437,6 +471,10 @@ def scratch(args):
                     emptied = cut_pins(records, removed_pins)
                     gone = [zone(box, layer, NEAR_PIN) for box in removed_pins for layer in sorted(allowed)]
                     alive, groups, unreached = prune(records, terminals, gone, emptied, allowed)
+                    loose = loose_vias(records, alive, terminals)
+                    alive -= cut_vias(records, lambda boxes: any(box in boxes for cut in loose for box in cut),
+                                      True)
+                    groups = [group & alive for group in groups if group & alive]
                     targets = [((iterm.getBBox().xMin() + iterm.getBBox().xMax()) / 2,
                                 (iterm.getBBox().yMin() + iterm.getBBox().yMax()) / 2)
                                for iterm in net.getITerms() if pin_key(iterm) in added]
@@ -453,7 +491,7 @@ def scratch(args):
                             chosen.append(tap)
                     if groups and chosen is not None:
                         unreached_pins = [own[position][0] for position in unreached]
-                        plan = (records, alive, chosen, added, removed_pins, unreached_pins)
+                        plan = (records, alive, chosen, added, removed_pins, unreached_pins, loose)
             if plan is None:
                 regular.append(f"- {name} " + " ".join(pins) + " + USE SIGNAL ;")
                 continue
@@ -461,7 +499,7 @@ def scratch(args):
             # The kept pieces as special wiring of the net, each tap's piece
             # cut open around it, and the taps, the new pins and the pins
             # that no kept piece reaches as one net for the router
-            records, alive, chosen, added, removed_pins, unreached_pins = plan
+            records, alive, chosen, added, removed_pins, unreached_pins, loose = plan
             cut_at = {tap[1]: tap for tap in chosen}
             vias, boxes = [], []
             for index in sorted(alive):
@@ -486,7 +524,8 @@ def scratch(args):
             kept_pins = [pin for pin, iterm in zip(pins[len(bterm_pins):], net.getITerms())
                          if pin_key(iterm) not in added and pin not in unreached_pins]
             held.append(special_entry(name, bterm_pins + kept_pins, vias, boxes))
-            entry = {"keep": sorted(alive), "cut_pins": [list(box) for box in removed_pins]}
+            entry = {"keep": sorted(alive), "cut_pins": [list(box) for box in removed_pins],
+                     "cut_vias": [[list(box) for box in cut] for cut in loose]}
             if chosen:
                 tap_net = f"eco12_tap_{len(taps)}"
                 tap_pins = []
@@ -617,6 +656,8 @@ def splice(args):
             raise Failure(f"net {name}: its wire is not in the router's form")
         if plan:
             cut_pins(records, [tuple(box) for box in plan.get("cut_pins", [])])
+            loose = [[tuple(box) for box in cut] for cut in plan.get("cut_vias", [])]
+            cut_vias(records, lambda boxes: any(box in boxes for cut in loose for box in cut), True)
         removed |= wire_layers(target)
         source = routed.findNet(plan["tap"] if plan and "tap" in plan else name) if not plan or "tap" in plan else None
         if target.getWire() is not None:
@@ -669,9 +710,12 @@ def triage(args):
     """A branch that touches its own net's wire is no marker, since both are
     one net after the splice, but one that comes too near it, or leaves a
     notch in itself, moves its tap.
-    A held net in a marker is routed again when its wire stays on the fix's
-    layers; otherwise the spare whose pin it blocks is left out of the next
-    plan."""
+    A held net in a marker, or a kept one, is routed again when its wire
+    stays on the fix's layers; otherwise the spare whose pin it blocks is
+    left out of the next plan, or a branch beside it takes another tap.
+    With neither, a wire that reaches no higher than Metal4 is routed again
+    on the fix's layers, so that Via3 and Metal4 lose its pieces there, and
+    one that reaches higher stays, with the marker."""
     db, block = read_block(args.odb)
     allowed = fix_layers(db.getTech(), args.layers)
     touched = set(read_names(args.touched))
@@ -721,18 +765,25 @@ def triage(args):
             if entry not in moved:
                 moved.append(entry)
             continue
+        # A kept wire against the fix is routed whole if it reaches no higher
+        # than Metal4; one that reaches higher stays, as a held wire does,
+        # and the fix gives way to it
         kept_nets = [name for name in nets if name in kept_parents and name not in parents]
+        held_kept = None
         if len(nets) == 2 and kept_nets and any(other.startswith("eco12_") or other in touched
                                                 for other in nets if other not in kept_nets):
-            if kept_nets[0] not in whole:
-                whole.append(kept_nets[0])
-            continue
+            if not wire_layers(block.findNet(kept_nets[0])) - allowed - REROUTE_ABOVE:
+                if kept_nets[0] not in whole:
+                    whole.append(kept_nets[0])
+                continue
+            held_kept = kept_nets[0]
         centre_point = ((float(x1) + float(x2)) / 2 * dbu, (float(y1) + float(y2)) / 2 * dbu)
         for name in nets:
-            if name.startswith("eco12_") or name in touched or name in added or name in ("VDD", "VSS"):
+            if name != held_kept and (name.startswith("eco12_") or name in touched or name in added
+                                      or name in ("VDD", "VSS")):
                 continue
             net = block.findNet(name)
-            if net is None or not wire_layers(net) - allowed:
+            if net is None or (name != held_kept and not wire_layers(net) - allowed):
                 added.append(name)
                 continue
             # The spare nearest the marker on the other net gives way
@@ -751,8 +802,11 @@ def triage(args):
                     excluded.append(min(spares)[1])
             elif taps:
                 moved.append(f"{parents[taps[0]]} {nearest_tap(pieces[taps[0]], marker)}")
-            else:
+            elif name != held_kept and not wire_layers(net) - allowed - REROUTE_ABOVE:
                 added.append(name)
+            # Otherwise no action: routing a wire on Via4 or above again
+            # would change a kept layer, so the marker stays and the stage
+            # stops
     with open(args.out, "w") as file:
         file.write(f"markers {real}\n")
         for name in added:

@@ -51,10 +51,12 @@ rcx  = "build/kit/rcx_patterns_fast.rules"
 
 # A metal-only change: every instance, fill included, stays where it is
 # with its master; only spare cells are connected, their ties cut and
-# loads moved. The fix's wires lie on Metal1 to Metal3 with Via1 and
-# Via2, so the layers above them stay as they were.
+# loads moved. The fix's new wires lie on Metal1 to Metal3 with Via1 and
+# Via2. A held wire that blocks the fix and reaches no higher than Metal4
+# is routed again on those layers, so Via3 and Metal4 can lose pieces;
+# every layer from Via4 up stays as it was.
 [frozen]
 start  = "build/lbp_tracker_eco/final.odb"
 keep   = ["base_layers", "clock_tree", "outline", "pins", "pin_order", "ports"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "the metal ECO routes on Metal1 to Metal3 only and keeps every wire above them"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "the metal ECO routes on Metal1 to Metal3 and takes Via3 and Metal4 pieces only off held nets that it routes again, so every wire from Via4 up stays"
