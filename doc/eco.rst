@@ -218,7 +218,16 @@ on the wafer. ``flow/metal_eco.tcl`` (``make metal``) writes
    if the held net lies on Metal1 to Metal3 it is routed again with the
    changed nets, and otherwise the spare whose pin it covers is left out
    and the plan is made again, or a branch that it blocks takes another
-   tap. Routing runs again, at most eight rounds.
+   tap. With neither, a held wire that reaches no higher than Metal4 is
+   routed again on Metal1 to Metal3, so that Via3 and Metal4 lose its
+   pieces there, and one that reaches higher stays and the stage stops
+   with the marker. A kept wire is treated alike. Routing runs again, at
+   most eight rounds.
+
+   Pruning can leave a via at the end of a kept piece with nothing on its
+   far side, whose landing alone is under the layer's minimum area (run
+   M14's sign-off found one Via2 so on the abandon enable). Such a via is
+   taken out, in the scratch design and in the splice.
 4. ``scripts/metal_wires.py splice`` copies the new wires into the edited
    database, each branch onto its net's kept wire, and ``compare`` lists
    the layers whose wires differ from the start

@@ -386,12 +386,13 @@ class Plan:
         """The full-count register, its detector and the gated enable, on spares.
 
         The count reads 0xFFFF after this cycle when bits 15 to 1 are set and
-        bit 0 is set or the gated enable is high. The register is set exactly
-        while the count reads 0xFFFF, so at 0xFFFE the gated enable is the
-        enable itself. A second register holds AND(q[15:2]) of the cycle
-        before, which equals the count's own bits 15 to 2 wherever bit 1 is
-        set (specification section 15.1), so the register's detector is
-        high & q[1] & (q[0] | enable). Its inverted output gates the enable.
+        bit 0 is set or the count steps. Bit 0's next state d[0] is q[0] XOR
+        the step, so q[0] | d[0] equals q[0] | step for every set of events,
+        where an enable alone may not (the refusal count steps on three
+        inputs). A second register holds AND(q[15:2]) of the cycle before,
+        which equals the count's own bits 15 to 2 wherever bit 1 is set
+        (specification section 15.1), so the register's detector is
+        high & q[1] & (q[0] | d[0]). Its inverted output gates the enable.
         """
         self.index = 0
         points = [centre(pin.getInst()) for pin in loads]
@@ -414,24 +415,31 @@ class Plan:
         self.points[event] = event_point
         flop_point = self.centres[flop[1].getName()]
 
-        # Bit 0 and the enable join last: a nor and a nor after bit 1 and the
-        # late register meet in a nand, or an OR and an AND after they meet
-        # in a nor where bit 1 is read from an inverter. The enable is in the
-        # increment's path, so this gate is chosen before the trees, by the
-        # enable's driver, and takes the enable through a buffer beside it.
+        # Bit 0 and its next state join last: a nor and a nor after bit 1 and
+        # the late register meet in a nand, or an OR and an AND after they
+        # meet in a nor where bit 1 is read from an inverter. d[0] is the
+        # end of bit 0's path, so this gate is chosen before the trees, by
+        # bit 0's register, and takes d[0] through a buffer beside its
+        # driver where the gate is far.
+        step = counter.d[0].getName()
+        step_source = driver(counter.d[0])
+        if step_source is None:
+            raise Failure(f"{counter.name}: bit 0's next state {step} has no driver")
+        step_point = centre(step_source.getInst())
+        self.points[step] = step_point
         high_q = self.literal(counter, 1)
         if high_q["domain"] == "T":
-            leaf_role, leaf_pins, leaf_text = "nor", {"A": counter.q[0].getName(), "B": event}, "nor(q[0], enable)"
+            leaf_role, leaf_pins, leaf_text = "nor", {"A": counter.q[0].getName(), "B": step}, "nor(q[0], d[0])"
         else:
             leaf_role, leaf_pins, leaf_text = "mux", {"S": counter.q[0].getName(), "A1": counter.q[0].getName(),
-                                                      "A0": event}, "or(q[0], enable)"
-        found = self.nearest(leaf_role, (event_point, event_point, centre(counter.flops[0]), flop_point))
+                                                      "A0": step}, "or(q[0], d[0])"
+        found = self.nearest(leaf_role, (step_point, centre(counter.flops[0]), centre(counter.flops[0]), flop_point))
         if found is None:
-            raise Miss(f"no {leaf_role} within {self.reach:.0f} um of q[0] and the enable")
+            raise Miss(f"no {leaf_role} within {self.reach:.0f} um of q[0] and d[0]")
         leaf = self.new_net(counter)
         leaf_point = self.centres[found[1].getName()]
-        shielded = self.shield(counter, event, leaf_point)
-        leaf_pins = {pin: shielded if net == event else net for pin, net in leaf_pins.items()}
+        shielded = self.shield(counter, step, leaf_point)
+        leaf_pins = {pin: shielded if net == step else net for pin, net in leaf_pins.items()}
         self.use(counter, found[1], leaf_role, leaf_pins, leaf, leaf_text, found[0])
 
         # The late upper bits' register, nearest the middle of bits 15 to 2
@@ -719,8 +727,10 @@ def literal_values(counter, registers, mask):
 
 
 def check_function(counter, functions, table, new_gates, event):
-    """The two detectors against AND(q[15:2]) and high & q[1] & (q[0] | enable), and the gated next state."""
+    """The two detectors against AND(q[15:2]) and high & q[1] & (q[0] | d[0]), the gated next state,
+    and the full register's next state against the count's own, for every set of events."""
     mask = (1 << LANES) - 1
+    step = counter.d[0].getName()
     enable = f"eco12_{counter.name}_enable"
     full_n = f"eco12_{counter.name}_full_n"
     flops = [gate for gate in new_gates if sequential(gate)]
@@ -729,6 +739,7 @@ def check_function(counter, functions, table, new_gates, event):
     if len(full) != 1 or len(high) != 1:
         raise Failure(f"{counter.name}: the fix has {len(flops)} flip-flops, not a full and a high register")
     full, high = full[0], high[0]
+    full_d = full.findITerm("D").getNet().getName()
     high_pin = high.findITerm("Q") if high.findITerm("Q").getNet() else high.findITerm("Q_N")
     if high_pin.getNet() is None:
         raise Failure(f"{counter.name}: the high register drives nothing")
@@ -740,7 +751,7 @@ def check_function(counter, functions, table, new_gates, event):
         registers[4:8] = [0xFFFE, 0xFFFF, 0xFFFE, 0x7FFE]
         registers[8:12] = [0xFFFC, 0xFFFD, 0xFFF2, 0xFFFB]
         values = literal_values(counter, registers, mask)
-        values[event] = rng.getrandbits(LANES)
+        values[step] = rng.getrandbits(LANES)
         late = rng.getrandbits(LANES)
         late |= rng.getrandbits(LANES)
         values[high_pin.getNet().getName()] = late if high_pin.getMTerm().getName() == "Q" else ~late & mask
@@ -752,7 +763,7 @@ def check_function(counter, functions, table, new_gates, event):
         if got != upper:
             lane = (got ^ upper).bit_length() - 1
             raise Failure(f"{counter.name}: the high register's detector is wrong from {registers[lane]:04x}")
-        expected = late & values[counter.q[1].getName()] & (values[counter.q[0].getName()] | values[event])
+        expected = late & values[counter.q[1].getName()] & (values[counter.q[0].getName()] | values[step])
         got = result[full.findITerm("D").getNet().getName()]
         if got != expected:
             lane = (got ^ expected).bit_length() - 1
@@ -773,6 +784,26 @@ def check_function(counter, functions, table, new_gates, event):
                 if after[lane] != expected:
                     raise Failure(f"{counter.name}: from {registers[lane]:04x} with events {combo:b} and the "
                                   f"register {'set' if held else 'clear'} the fix gives {after[lane]:04x}")
+
+        # In a reachable state the full register is set exactly at 0xFFFF
+        # and the late register holds AND(q[15:2]); its next state must then
+        # be set exactly where the count's next state is 0xFFFF
+        held = sum(1 << lane for lane in range(LANES) if registers[lane] == 0xFFFF)
+        after = next_state(patched, functions, registers, dict(values, **{full: mask ^ held}), LANES)
+        state = literal_values(counter, registers, mask)
+        state.update(values)
+        state[full] = mask ^ held
+        state[step] = sum((after[lane] & 1) << lane for lane in range(LANES))
+        upper = mask
+        for bit in range(2, WIDTH):
+            upper &= state[counter.q[bit].getName()]
+        state[high_pin.getNet().getName()] = upper if high_pin.getMTerm().getName() == "Q" else ~upper & mask
+        got = evaluate(tree, functions, state, mask)[full_d]
+        wanted = sum(1 << lane for lane in range(LANES) if after[lane] == 0xFFFF)
+        if got != wanted:
+            lane = (got ^ wanted).bit_length() - 1
+            raise Failure(f"{counter.name}: from {registers[lane]:04x} with events {combo:b} the full register "
+                          f"reads {(got >> lane) & 1} where the count goes to {after[lane]:04x}")
 
 
 def cases(counter, functions, events):
