@@ -988,6 +988,17 @@ killed by that check. The 14-bit AND has a whole cycle into ``high``,
 the rest of the detector a whole cycle into ``full``, and neither is in
 the increment's path: the enable gains one gate and one pin.
 
+In the netlist the fix reads ``q[0] | d[0]`` in place of ``q[0] |
+enable``, ``d[0]`` being bit 0's next value: it is ``q[0]`` XOR the gated
+step, so the two are equal in every state and for every set of events.
+The netlist's count of refusals steps on three inputs (the decision, the
+refusal and a third term of synthesis), and the single enable net that
+the script traces and gates holds the count whenever it is low but is
+not the whole step: a detector that read it set ``full`` at 0xFFFE on a
+cycle in which another input held the count (run M14's ``equiv`` failed
+on that count's 16 bits). ``d[0]`` ends bit 0's path, so it reaches the
+fix through a spare buffer beside its driver where the gate is far off.
+
 Three other forms were tried and rejected on timing:
 
 - The detector of all 16 terms into ``full`` in one cycle
@@ -1012,7 +1023,7 @@ The fix of each count takes two spare flip-flops for the registers, one
 ``mux`` on the enable (``S`` and ``A0`` on the full register's ``Q_N``,
 ``A1`` on the enable), a tree of 13 merges over ``q[15:2]`` into the high
 register, and three gates after it: ``nand(high, q[1])``,
-``nor(q[0], enable)`` and the ``nor`` of the two into the full register
+``nor(q[0], d[0])`` and the ``nor`` of the two into the full register
 (or a ``nor``, an OR and an AND where bit 1 is read from an inverter).
 The clusters hold gates of two inputs (``nand``, ``nor``, ``mux`` wired as
 an AND or OR of two signals, ``andor`` wired as an OR), so that is 19
@@ -1028,10 +1039,10 @@ tracing the netlist. For each count it takes, in order:
    from the count's own clock root (``clk`` through buffers only, since
    the spare flip-flops of some clusters sit behind the patch units'
    clock gates),
-3. the OR of ``q[0]`` and the enable, by the enable's driver; where that
-   gate stands more than 150 um from the driver, a spare ``buf`` beside
-   the driver takes the enable to it, so that the increment's path gains
-   one pin and no long wire,
+3. the OR of ``q[0]`` and ``d[0]``, by bit 0's register and the driver
+   of ``d[0]``; where that gate stands more than 150 um from the driver,
+   a spare ``buf`` beside the driver takes ``d[0]`` to it, so that bit
+   0's path gains one pin and no long wire,
 4. the second flip-flop, on the same clock root, nearest the middle of
    bits 15 to 2 and the first, and a balanced tree over ``q[15:2]`` into
    it, each bit read from its register or from an inverter that the
@@ -1050,7 +1061,10 @@ of its inputs. Where a detector input would run more than 250 um, a spare
 took 1.2 to 1.7 ns at slow in run M4. The script tries the four counts in every order and keeps
 the order that fits the most counts with the least wire, checks each
 detector and each gated next state against the conditions above by
-simulating the cells' Liberty functions, and writes the plan to
+simulating the cells' Liberty functions, and requires the full
+register's next state to be set exactly where the patched count goes to
+0xFFFF, from sampled states with every pattern of the count's inputs (a
+detector that reads the traced enable fails it on the refusal count), and writes the plan to
 ``metal_plan.txt`` with each spare's master, cluster and distance to its
 inputs. The tree builder adds an inverter wherever the two signals left at
 one level differ in polarity, so a count can take more than the least.

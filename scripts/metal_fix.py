@@ -407,9 +407,17 @@ class Plan:
         if gate is None:
             raise Miss(f"no multiplexer within {self.reach:.0f} um of the enable's driver and loads")
         self.take(gate[1], "mux")
-        flop = self.nearest_flop(counter, points + [event_point, event_point, centre(counter.flops[0])])
+        # The full register stands by bit 0's next state, which ends the
+        # longest path into it (the refusal count's enable comes from the
+        # register file through the crossing's one-cycle bound)
+        step = counter.d[0].getName()
+        step_source = driver(counter.d[0])
+        if step_source is None:
+            raise Failure(f"{counter.name}: bit 0's next state {step} has no driver")
+        step_point = centre(step_source.getInst())
+        flop = self.nearest_flop(counter, [step_point, step_point, centre(counter.flops[0]), event_point])
         if flop is None:
-            raise Miss(f"no spare flip-flop on the counter's clock within {self.reach:.0f} um of its enable")
+            raise Miss(f"no spare flip-flop on the counter's clock within {self.reach:.0f} um of bit 0")
         self.take(flop[1], "flop")
         self.points[counter.q[0].getName()] = centre(counter.flops[0])
         self.points[event] = event_point
@@ -421,11 +429,6 @@ class Plan:
         # end of bit 0's path, so this gate is chosen before the trees, by
         # bit 0's register, and takes d[0] through a buffer beside its
         # driver where the gate is far.
-        step = counter.d[0].getName()
-        step_source = driver(counter.d[0])
-        if step_source is None:
-            raise Failure(f"{counter.name}: bit 0's next state {step} has no driver")
-        step_point = centre(step_source.getInst())
         self.points[step] = step_point
         high_q = self.literal(counter, 1)
         if high_q["domain"] == "T":
@@ -433,7 +436,7 @@ class Plan:
         else:
             leaf_role, leaf_pins, leaf_text = "mux", {"S": counter.q[0].getName(), "A1": counter.q[0].getName(),
                                                       "A0": step}, "or(q[0], d[0])"
-        found = self.nearest(leaf_role, (step_point, centre(counter.flops[0]), centre(counter.flops[0]), flop_point))
+        found = self.nearest(leaf_role, (step_point, step_point, centre(counter.flops[0]), flop_point))
         if found is None:
             raise Miss(f"no {leaf_role} within {self.reach:.0f} um of q[0] and d[0]")
         leaf = self.new_net(counter)
@@ -441,6 +444,14 @@ class Plan:
         shielded = self.shield(counter, step, leaf_point)
         leaf_pins = {pin: shielded if net == step else net for pin, net in leaf_pins.items()}
         self.use(counter, found[1], leaf_role, leaf_pins, leaf, leaf_text, found[0])
+
+        # The last merge is on the same path, so it is chosen now, between
+        # this gate and the register, before the trees take the spares
+        # there; its other input has a whole cycle
+        merge = self.nearest(leaf_role, (leaf_point, flop_point))
+        if merge is None:
+            raise Miss(f"no {leaf_role} within {self.reach:.0f} um of the full register and its last input")
+        self.take(merge[1], leaf_role)
 
         # The late upper bits' register, nearest the middle of bits 15 to 2
         # and the full register that reads it, and its tree. Both its input
@@ -470,9 +481,8 @@ class Plan:
                 "text": "high" if high_pin == "Q" else "!high", "level": 0}
         tree = self.tree(counter, [late, high_q], "C" if high_q["domain"] == "T" else "T",
                          (flop_point, flop_point, leaf_point))
-        found = self.nearest(leaf_role, (tree["point"], leaf_point, flop_point, flop_point))
-        if found is None:
-            raise Miss(f"no {leaf_role} within {self.reach:.0f} um of the detector's last inputs")
+        found = merge
+        self.pool[leaf_role].append(merge[1])
         net = self.new_net(counter)
         if leaf_role == "nor":
             pins, text = {"A": tree["net"], "B": leaf}, f"nor({tree['text']}, {leaf_text})"
