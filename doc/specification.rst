@@ -1033,23 +1033,32 @@ joined to logic, none left on a tie net.
 ``scripts/metal_fix.py`` finds the count registers by name and the rest by
 tracing the netlist. For each count it takes, in order:
 
-1. the ``mux`` nearest the enable's driver and loads, since it is in the
-   increment's path,
-2. the spare flip-flop nearest the enable and bit 0 whose clock comes
-   from the count's own clock root (``clk`` through buffers only, since
-   the spare flip-flops of some clusters sit behind the patch units'
-   clock gates),
-3. the OR of ``q[0]`` and ``d[0]``, by bit 0's register and the driver
-   of ``d[0]``; where that gate stands more than 150 um from the driver,
-   a spare ``buf`` beside the driver takes ``d[0]`` to it, so that bit
-   0's path gains one pin and no long wire,
+1. the ``mux`` on the enable, since it is in the increment's path; the
+   four counts' multiplexers are chosen together before any tree, among
+   each count's six nearest to its enable's driver and loads, by the
+   shortest longest span and then the shortest sum (in run M16 another
+   count's tree took the refusal count's nearest one, which then stood
+   356 um from its driver, and setup missed by 0.717 ns at slow on the
+   refusal count's bit 15),
+2. the spare flip-flop nearest the driver of ``d[0]`` and bit 0 whose
+   clock comes from the count's own clock root (``clk`` through buffers
+   only, since the spare flip-flops of some clusters sit behind the
+   patch units' clock gates),
+3. the OR of ``q[0]`` and ``d[0]``, by the driver of ``d[0]``; where
+   that gate stands more than 150 um from the driver, a spare ``buf``
+   beside the driver takes ``d[0]`` to it, so that bit 0's path gains one
+   pin and no long wire; and the last merge, between that gate and the
+   full register, before the trees take the spares there, since ``d[0]``
+   ends the refusal count's path from the register file through the
+   crossing's one-cycle bound (placement estimate: -0.342 ns at slow on
+   that register with the last merge chosen after the trees, 500 um off,
+   and +0.311 ns so),
 4. the second flip-flop, on the same clock root, nearest the middle of
    bits 15 to 2 and the first, and a balanced tree over ``q[15:2]`` into
    it, each bit read from its register or from an inverter that the
    netlist already holds on it, whichever keeps the fix off nets routed
    above Metal3,
-5. the merge of the high register and ``q[1]``, and the last merge, by the
-   full register.
+5. the merge of the high register and ``q[1]``, by the full register.
 
 Each register's reset pin joins the one of the count's reset nets with
 the fewest loads, counting the loads that the plan adds, since the kit's

@@ -78,4 +78,4 @@ detector is wrong".
   M13's last marker report, it gave ``avoid u_sequencer.config_refused[1]
   2`` where it had given no action. No stage has run with it.
 - Then the routed timing of this form, a sign-off run with
-  ``--record``, views, and the release run of section 5 of the issue.
+  ``--record``, views, and the release run of revision 1.2.

@@ -336,6 +336,7 @@ class Plan:
         self.nets = []         # new nets
         self.moved = []        # (counter, instance, pin, old net, new net)
         self.reset_loads = {}  # reset net: loads that the plan adds
+        self.reserved = {}     # counter: its enable's multiplexer, (cost, instance)
         self.index = 0
 
     def nearest(self, role, points):
@@ -366,6 +367,42 @@ class Plan:
 
     def take(self, inst, role):
         self.pool[role].remove(inst)
+
+    def reserve(self, targets):
+        """The enables' multiplexers, taken before any count's trees.
+
+        Each is in its count's increment path, which for the refusal count
+        comes from the register file under the crossing's one-cycle bound:
+        run M16 gave that count's nearest multiplexer to another count's
+        tree and took one 356 um from the enable's driver, and setup missed
+        by 0.717 ns. Among each count's six nearest, the assignment with the
+        shortest longest span wins, then the shortest sum.
+        """
+        choices = []
+        for counter, event, loads in targets:
+            source = driver(self.block.findNet(event))
+            if source is None:
+                return
+            points = [centre(pin.getInst()) for pin in loads] + [centre(source.getInst())]
+            ranked = []
+            for inst in self.pool.get("mux", []):
+                spans = [distance(self.centres[inst.getName()], point) for point in points]
+                if max(spans) <= self.reach * self.dbu:
+                    ranked.append((max(spans), sum(spans), inst))
+            ranked.sort(key=lambda item: (item[0], item[1], item[2].getName()))
+            choices.append(ranked[:6])
+        best = None
+        for combo in itertools.product(*choices):
+            if len({item[2].getName() for item in combo}) < len(combo):
+                continue
+            score = (max(item[0] for item in combo), sum(item[1] for item in combo))
+            if best is None or score < best[0]:
+                best = (score, combo)
+        if best is None:
+            return
+        for (counter, event, loads), (longest, total, inst) in zip(targets, best[1]):
+            self.take(inst, "mux")
+            self.reserved[counter.name] = (total, inst)
 
     def um(self, value):
         return value / self.dbu
@@ -403,10 +440,11 @@ class Plan:
         if source is None:
             raise Failure(f"{counter.name}: the enable {event} has no driver")
         event_point = centre(source.getInst())
-        gate = self.nearest("mux", points + [event_point])
+        gate = self.reserved.pop(counter.name, None) or self.nearest("mux", points + [event_point])
         if gate is None:
             raise Miss(f"no multiplexer within {self.reach:.0f} um of the enable's driver and loads")
-        self.take(gate[1], "mux")
+        if gate[1] in self.pool["mux"]:
+            self.take(gate[1], "mux")
         # The full register stands by bit 0's next state, which ends the
         # longest path into it (the refusal count's enable comes from the
         # register file through the crossing's one-cycle bound)
@@ -600,13 +638,13 @@ class Plan:
 
     def state(self):
         return ({role: list(insts) for role, insts in self.pool.items()}, list(self.gates), list(self.nets),
-                list(self.moved), list(self.costs), dict(self.points), dict(self.reset_loads))
+                list(self.moved), list(self.costs), dict(self.points), dict(self.reset_loads), dict(self.reserved))
 
     def restore(self, state):
-        pool, gates, nets, moved, costs, points, reset_loads = state
+        pool, gates, nets, moved, costs, points, reset_loads, reserved = state
         self.pool = {role: list(insts) for role, insts in pool.items()}
         self.gates, self.nets, self.moved, self.costs = list(gates), list(nets), list(moved), list(costs)
-        self.points, self.reset_loads = dict(points), dict(reset_loads)
+        self.points, self.reset_loads, self.reserved = dict(points), dict(reset_loads), dict(reserved)
 
     def new_net(self, counter):
         name = f"eco12_{counter.name}_{self.index}"
@@ -863,6 +901,7 @@ def main():
     # The order that fits the most counters, then the least wire
     def attempt(order):
         plan = Plan(block, args.layers, args.reach, excluded)
+        plan.reserve(sorted(order, key=lambda target: target[0].name))
         fitted, missed = [], []
         for counter, event, loads in order:
             state = plan.state()
