@@ -58,10 +58,10 @@
 +            frames_abandoned_high <= &frames_abandoned[15:2];
 +            results_dropped_high <= &results_dropped[15:2];
 +            config_refused_high <= &config_refused[15:2];
-+            frames_skipped_full <= frames_skipped_high && frames_skipped[1] && (frames_skipped[0] || skipped_event);
-+            frames_abandoned_full <= frames_abandoned_high && frames_abandoned[1] && (frames_abandoned[0] || abandoned_event);
-+            results_dropped_full <= results_dropped_high && results_dropped[1] && (results_dropped[0] || result_dropped);
-+            config_refused_full <= config_refused_high && config_refused[1] && (config_refused[0] || decide && bundle_refused);
++            frames_skipped_full <= frames_skipped_high && frames_skipped[1] && (frames_skipped[0] || skipped_count);
++            frames_abandoned_full <= frames_abandoned_high && frames_abandoned[1] && (frames_abandoned[0] || abandoned_count);
++            results_dropped_full <= results_dropped_high && results_dropped[1] && (results_dropped[0] || dropped_count);
++            config_refused_full <= config_refused_high && config_refused[1] && (config_refused[0] || refused_count);
              if (publish) begin
                  frames_tracked <= frames_tracked + 16'd1;
              end

@@ -7,5 +7,5 @@
 -            results_dropped_high <= &results_dropped[15:2];
 +            results_dropped_high <= &results_dropped[15:3];
              config_refused_high <= &config_refused[15:2];
-             frames_skipped_full <= frames_skipped_high && frames_skipped[1] && (frames_skipped[0] || skipped_event);
-             frames_abandoned_full <= frames_abandoned_high && frames_abandoned[1] && (frames_abandoned[0] || abandoned_event);
+             frames_skipped_full <= frames_skipped_high && frames_skipped[1] && (frames_skipped[0] || skipped_count);
+             frames_abandoned_full <= frames_abandoned_high && frames_abandoned[1] && (frames_abandoned[0] || abandoned_count);
