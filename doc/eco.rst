@@ -239,12 +239,21 @@ A first form routed every changed net whole. Their old wires reached
 Metal4 and Metal5 on nine nets, so Metal1 to Metal5 and Via1 to Via4
 changed, although the new wires used only Metal1 to Metal3.
 
-Run M4 (``runs/metal_m9.rst``) connected 76 spares in 25 clusters and left
-80 clusters whole. Its sign-off passed ``equiv``, ``rtl``, ``lvs``,
-``gatesim`` and the ``[frozen]`` items ``base_layers``, ``clock_tree``,
-``outline``, ``pins``, ``pin_order`` and ``ports``, and missed setup by
-0.563 ns on one detector, with a fanout and two notches that later
-commits address. Near the sequencer's counters only cluster 62 is still
-whole, so a second fix there would draw on the partly used clusters
-(their ``xor`` cells and most flip-flops are free) or reach farther.
+Run M16 (``runs/metal_m16.rst``) connected 93 spares in 27 clusters and
+left 78 clusters whole, with 7 loads moved from the four enables to the
+gated ones. The nets joined are the new nets of the detectors, the two
+registers of each count and the gated enables; the nets cut are the tie
+nets of the used spares' inputs and the four enables, which lose their
+loads to the multiplexers. Its wires changed Metal1 to Metal3 and Via1
+and Via2 on 224 to 236 nets, and Via3 and Metal4 on two held counter
+bits that the triage routed again, so seven masks change (Metal1 to
+Metal4, Via1 to Via3); Via4 and above are those of the kit-update ECO,
+which the sign-off's ``[frozen]`` check confirmed with ``base_layers``.
+With the RTL of commit 4c6e5b2 its ``equiv`` and ``rtl`` pass; it misses
+setup by 0.717 ns on the refusal count, which commit 414e670 addresses
+(placement estimate only). Near the sequencer's counters few clusters
+are still whole, so a second fix there would draw on the partly used
+clusters (their ``xor`` cells and most flip-flops are free) or reach
+farther; the spare flip-flops on ``clk`` near the counters are the
+scarcest kind.
 

@@ -963,7 +963,7 @@ of the cycle before:
 
     count = enable & !full
     high <= q[15] & q[14] & ... & q[2]
-    full <= high & q[1] & (q[0] | enable)
+    full <= high & q[1] & (q[0] | count)
 
 Both registers reset with the count. The form is exact in every state
 that the count can reach from a reset, by induction over the cycles:
@@ -977,7 +977,12 @@ that the count can reach from a reset, by induction over the cycles:
    a cycle before and so reads at least 0xFFFC now. Bits 15 to 1 are all
    set exactly when ``high`` and ``q[1]`` are.
 3. ``q[0] | count`` matters only at 0xFFFE, where ``full`` is clear (by
-   1.), so ``count`` equals ``enable`` there.
+   1.), so ``count`` equals ``enable`` there, and the raw enable would
+   serve as well in every reachable state. The form reads ``count``
+   because the netlist's does: with ``full`` set the two differ, and a
+   check of the netlist against the RTL compares the registers' next
+   states in every state (run M16's ``equiv`` found all four full
+   registers without a partner while the RTL read the raw enable).
 
 So ``full`` takes the same value as ``q[15:1] == all ones & (q[0] | count)``,
 the condition of the count reading 0xFFFF after this cycle. The
@@ -988,9 +993,9 @@ killed by that check. The 14-bit AND has a whole cycle into ``high``,
 the rest of the detector a whole cycle into ``full``, and neither is in
 the increment's path: the enable gains one gate and one pin.
 
-In the netlist the fix reads ``q[0] | d[0]`` in place of ``q[0] |
-enable``, ``d[0]`` being bit 0's next value: it is ``q[0]`` XOR the gated
-step, so the two are equal in every state and for every set of events.
+In the netlist the fix reads ``q[0] | d[0]``, ``d[0]`` being bit 0's
+next value: it is ``q[0]`` XOR the gated step, so ``q[0] | d[0]`` equals
+``q[0] | count`` in every state and for every set of events.
 The netlist's count of refusals steps on three inputs (the decision, the
 refusal and a third term of synthesis), and the single enable net that
 the script traces and gates holds the count whenever it is low but is

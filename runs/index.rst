@@ -82,6 +82,8 @@ R28E   af8499c  12       eco     +0.164  0.000   +0.026  0         0      930,29
 M1     1718c82  12       metal   -0.577  -0.577  +0.038  n/a       n/a    930,295     ``metal_m9.rst``
 M4     1718c82  12       metal   -0.563  -0.563  +0.026  n/a       2      930,295     ``metal_m9.rst``
 M9     85d5a59  12       metal   -0.304  -0.304  +0.038  n/a       n/a    930,295     ``metal_m9.rst``
+M14    0a13959  12       metal   +0.135  0.000   +0.026  n/a       1      930,295     ``metal_m16.rst``
+M16    e99fc18  12       metal   -0.717  -2.966  +0.026  n/a       0      930,295     ``metal_m16.rst``
 C22    d202f8b  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 C23    85d5a59  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
@@ -174,4 +176,7 @@ the CI script on a clean clone of 85d5a59, which builds it. It passed all 15 ste
 M10 to M13 (``metal_m13.rst``) are the metal stage of the late-register
 form of the fix; none reached a routed database, so they have no row.
 M13 (558eb98) stopped after six routing rounds on one marker.
+M14 to M16 (``metal_m16.rst``) carry the sign-off's own figures (M14
+without ``--record``, M16 in its ``make signoff``); M15 (124f841) stopped
+after its stage and has no row.
 

@@ -35,31 +35,28 @@ cells into one it did not see, which had stopped run R27
 **Revision 1.2 is not released.** It makes four event counters of the
 status registers stop at 0xFFFF (`FRAMES_TRACKED` keeps wrapping), as a
 metal-only ECO on release 1.1's kit-update ECO database: each count gets
-a full register on a spare flip-flop of its clock, a detector on spare
-gates and a spare multiplexer on its enable, with no instance added,
-removed, moved or resized (specification section 15, `doc/eco.rst`
-section 5). The revision's function passes its checks (`eco/rev12.patch`,
-unit bench, top-level saturation run, four mutants killed, sign-off
-`lock`, `design`, `bench`). On run M4's metal database (commit 1718c82)
-the sign-off passed 25 checks, `equiv`, `rtl`, `lvs`, `gatesim` and
-`base_layers` among them, and failed six: setup by 0.563 ns at slow on
-the abandon count's detector, a fanout of 9 on a reset buffer, two Metal2
-notches where a branch ran beside its own net, one Metal4 piece removed,
-the `[frozen] layers` list (which named the changed layers where the check
-wants the kept ones) and the missing record row (`runs/metal_m9.rst`).
-Commits d202f8b to 85d5a59 address them: in run M9 spare buffers on long
-detector inputs took the miss to 0.304 ns in the flow's own extraction,
-and the Metal4 piece was still removed; no sign-off run was made on M9.
-Commits 9706659 and 558eb98 change the form: the full register reads bits
-15 to 2 from a second spare flip-flop a cycle late and the enable in
-place of `d[0]`, exact in every reachable state (specification section
-15.1; the unit bench checks both terms each cycle and a fifth mutant is
-killed). In placement estimates every detector meets by 2.4 ns or more.
-A kept wire that loses pins now keeps its pieces in groups, each joined
-to the new branch by a tap, so the abandon enable keeps its Metal4 piece.
-Run M13 of 558eb98 stopped after six routing rounds on one marker that
-the triage has no action for (30, 14, 4, 2, 1, 1 markers), so there is no
-routed database of this form yet (`runs/metal_m13.rst`). No release run of
+a full register and a late register of its upper bits on spare
+flip-flops of its clock, a detector on spare gates and a spare
+multiplexer on its enable, with no instance added, removed, moved or
+resized (specification section 15, `doc/eco.rst` section 5). The
+revision's function passes its checks (`eco/rev12.patch`, unit bench,
+top-level saturation run of 67,211 cycles, five mutants killed, sign-off
+`lock`, `design`, `bench`). Run M16 (commit e99fc18, `make -j2 signoff`
+in a clone beside the lock whose release 1.1 stages a clean clone of
+9e50371 had built) signed off both release 1.1 databases again with
+R28's figures, and gave a routed metal database that passed 27 checks,
+`frozen` (with `base_layers`, Via4 and up kept), `routing`, `drc`, `lvs`
+and `gatesim` among them, and every own check. It failed setup by 0.717
+ns at slow in both modes on the refusal count's bit 15: another count's
+tree had taken that count's nearest spare multiplexer, and the one it
+got stood 356 um from the enable's driver, on a path from the register
+file under the crossing's one-cycle bound. It also failed `equiv` and
+`rtl`, since the RTL read the raw event where the netlist reads bit 0's
+next state; with the RTL of commit 4c6e5b2 both pass on M16's database
+(`runs/metal_m16.rst`). Commit 414e670 chooses the four multiplexers
+first; its placement estimate reads +0.401 ns there, and no stage has
+run with it. The revision changes Via3 and Metal4 on two held counter
+bits as well as Metal1 to Metal3 and Via1 and Via2. No release run of
 revision 1.2 has been made.
 
 **Release 1.0** is commit 914dbea (release run R17). Run R18 built it again
@@ -119,12 +116,15 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 
 Open items and weaknesses, each with its cause in the records:
 
-- Revision 1.2's metal database is not signed off (runs M4, M9 and
-  M13, above). The stage of 558eb98 ends with an error on a spacing
-  marker that names one new branch net alone, for which the metal
-  triage had no action (it now moves that branch's tap; no stage has run
-  with that yet); the routed timing of the late-register form has not
-  been measured (`runs/metal_m13.rst`, section 4).
+- Revision 1.2's metal database is not signed off: run M16 missed setup
+  by 0.717 ns on the refusal count (`runs/metal_m16.rst`); the change
+  after it (414e670) has a placement estimate only.
+- The metal triage routes a held wire that blocks the fix again on
+  Metal1 to Metal3 when it reaches no higher than Metal4, which takes its
+  Via3 and Metal4 pieces off: M16 did so on two counter bits, so the
+  revision changes seven masks (Metal1 to Metal4, Via1 to Via3) where the
+  fix's own wires need five. Keeping such a wire's Metal4 pieces, as the
+  taps do for changed nets, is not written.
 - The metal stage's plan takes the two registers of each count from
   eight spare flip-flops on `clk`; near the counters there are six, so
   two stand 460 to 690 um off, within the 1,000 um that the high
@@ -161,21 +161,21 @@ from the command's own extraction, with each mode and corner in a session of
 its own; flow figures from the flow's own extraction are marked as such.
 The following table gives the targets against the measured results.
 
-| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Revision 1.2 metal ECO, run M4 (1718c82) |
+| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Revision 1.2 metal ECO, run M16 (e99fc18) |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 25 checks passed; failed `slack`, `electrical`, `routing`, `drc`, `frozen`, `record` |
-| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func -0.563 ns (1 endpoint), shift +0.175 ns |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 27 checks passed; failed `slack`, `equiv`, `rtl` (`equiv` and `rtl` pass with 4c6e5b2's RTL) |
+| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func -0.717 ns, shift -0.717 ns, TNS -2.966 ns (8 endpoints) |
 | Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns | +0.026 ns |
 | Clock transition at typ | sign-off: 150 ps | met | met | met | met | met |
 | Hold-fix cells | under 8% | 1.22% | 1.62% | 1.01% | 1.17% | 1.17% |
 | SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.3%, input 67.3% | output 31.8%, input 71.5% | output 31.8%, input 71.5% |
 | Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged | not judged |
-| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% | 76 used in 25 clusters; 80 whole clusters left, worst coverage 703.7 um (not judged) |
-| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um | no instance changed (`base_layers` passed) |
+| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% | 93 used in 27 clusters; 78 whole clusters left, worst coverage 696.5 um (not judged) |
+| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um | no instance changed (`base_layers` passed); Via4 and up unchanged |
 | Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | none | none |
 | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run |
 
-The die and core are those of the freeze in every column. The M4 column is the sign-off's own run on the metal database without `--record` (`runs/metal_m9.rst`, section 5).
+The die and core are those of the freeze in every column. The M16 column is the sign-off's own run with `--record` in M16's `make -j2 signoff`, in a clone whose release 1.1 stages a clean clone of 9e50371 had built (`runs/metal_m16.rst`); it changes the masks Metal1 to Metal4 and Via1 to Via3.
 
 ### RTL freeze
 
