@@ -266,7 +266,18 @@ $(METAL_BUILD)/final.odb: $(METAL_BUILD)/6_eco.odb $(METAL_BUILD)/stamp/finish
 	$(METAL_ENV) openroad -exit -no_init -threads $(THREADS) flow/finish.tcl 2>&1 | tee $(METAL_BUILD)/logs/7_finish.log > /dev/null
 	test -f $@
 
-$(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb $(METAL_BUILD)/stamp/gds
+# The fix drives new wires from spare gates, and its router sees no
+# electrical limit: every pin is held within its Liberty limit at slow, in
+# the flow's extraction, before the GDS is written
+$(METAL_BUILD)/stamp/limits: FORCE
+	@scripts/stamp.sh $@ scripts/sram_pins.tcl $(SLOW_LIBS)
+
+$(METAL_BUILD)/reports/pin_limits.txt: $(METAL_BUILD)/final.odb $(METAL_BUILD)/stamp/limits
+	ODB=$< SPEF=$(METAL_BUILD)/final.spef LIBS="$(SLOW_LIBS)" SDC=constraints/$(DESIGN)_func.sdc EVERY_PIN=1 \
+	    openroad -exit -no_init -threads 2 scripts/sram_pins.tcl > $@.part 2>&1 || { tail -12 $@.part; exit 1; }
+	mv $@.part $@
+
+$(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb $(METAL_BUILD)/reports/pin_limits.txt $(METAL_BUILD)/stamp/gds
 	$(METAL_ENV) klayout -b -r flow/gds.py 2>&1 | tee $(METAL_BUILD)/logs/8_gds.log > /dev/null
 	test -f $@
 

@@ -34,13 +34,15 @@ proc run {args} {
 #
 # Every unchanged net is held as it is. A changed net whose wire reaches
 # above Metal3 keeps it and gets a branch to a tap pin on it; the others
-# are routed whole (scripts/metal_wires.py). After
-# each round the markers are sorted: a branch on its own net's wire is one
-# net after the splice; a held wire on the fix's layers that blocks the
-# fix is routed again with it; one that reaches higher keeps its wire, and
-# the spare whose pin it covers is left out of a new plan, or the branch
-# takes another tap. A kept wire that blocks the fix is routed whole after
-# all. At most eight rounds.
+# are routed whole (scripts/metal_wires.py). After each round the markers
+# are sorted: a branch on its own net's wire is one net after the splice;
+# a held wire that blocks the fix is routed again with it if it reaches no
+# higher than Metal4; otherwise the spare whose pin the marker covers is
+# left out of a new plan, or the branch takes another tap, or no action is
+# found and the stage stops, since routing a wire on Via4 or above again
+# would change a kept layer. A kept wire that blocks the fix is routed
+# whole if it reaches no higher than Metal4, and is held otherwise. At
+# most eight rounds.
 set touched_file $reports/metal_touched.txt
 set kept_file    $reports/metal_kept.json
 set exclude_file $reports/metal_exclude.txt

@@ -337,6 +337,7 @@ class Plan:
         self.moved = []        # (counter, instance, pin, old net, new net)
         self.reset_loads = {}  # reset net: loads that the plan adds
         self.reserved = {}     # counter: its enable's multiplexer, (cost, instance)
+        self.unbuffered = []   # (counter, net, um) long NAND and NOR wires that no spare buffer serves
         self.index = 0
 
     def nearest(self, role, points):
@@ -638,13 +639,15 @@ class Plan:
 
     def state(self):
         return ({role: list(insts) for role, insts in self.pool.items()}, list(self.gates), list(self.nets),
-                list(self.moved), list(self.costs), dict(self.points), dict(self.reset_loads), dict(self.reserved))
+                list(self.moved), list(self.costs), dict(self.points), dict(self.reset_loads), dict(self.reserved),
+                list(self.unbuffered))
 
     def restore(self, state):
-        pool, gates, nets, moved, costs, points, reset_loads, reserved = state
+        pool, gates, nets, moved, costs, points, reset_loads, reserved, unbuffered = state
         self.pool = {role: list(insts) for role, insts in pool.items()}
         self.gates, self.nets, self.moved, self.costs = list(gates), list(nets), list(moved), list(costs)
         self.points, self.reset_loads, self.reserved = dict(points), dict(reset_loads), dict(reserved)
+        self.unbuffered = list(unbuffered)
 
     def new_net(self, counter):
         name = f"eco12_{counter.name}_{self.index}"
@@ -664,16 +667,32 @@ class Plan:
         self.points[output] = point
 
     def feed(self, counter, net, point):
-        """The net, or a spare buffer on it where the wire to the gate would be long."""
+        """The net, or a spare buffer on it where the wire to the gate would be long.
+
+        A buffer between the driver and the gate serves first. Failing
+        that, a NAND or NOR gate, which has no output stage, gets the buffer
+        nearest it, which then drives the long wire: in run
+        M17 the router took two nets of 2-input NOR gates, 377 and 532 um
+        apart, round held wires on 1,074 and 977 um of Metal2 and Metal3, and
+        their transitions at slow read 2.79 and 2.59 ns against 2.51.
+        """
         source = self.points.get(net)
         if source is None or distance(source, point) <= BUFFER_SPAN * self.dbu:
             return net
         found = self.nearest("buf", (source, point))
+        if found is not None:
+            buffer_point = self.centres[found[1].getName()]
+            if max(distance(source, buffer_point), distance(buffer_point, point)) > 0.75 * distance(source, point):
+                found = None
         if found is None:
-            return net
+            # Only the 2-input NAND and NOR gates have no output stage
+            if not any(gate[4] == net and gate[2] in ("nand", "nor") for gate in self.gates):
+                return net
+            found = self.nearest("buf", (source,))
+            if found is None or found[0] > BUFFER_SPAN * self.dbu:
+                self.unbuffered.append((counter.name, net, distance(source, point) / self.dbu))
+                return net
         buffer_point = self.centres[found[1].getName()]
-        if max(distance(source, buffer_point), distance(buffer_point, point)) > 0.75 * distance(source, point):
-            return net
         self.take(found[1], "buf")
         self.costs.append(found[0])
         name = f"eco12_{counter.name}_buffer_{len(self.nets)}"
@@ -957,12 +976,15 @@ def main():
                        f"{output} = {text}\n")
         for name, inst_name, pin, old, new in plan.moved:
             file.write(f"{name:18} load {inst_name}/{pin} moved from {old} to {new}\n")
+        for name, net, span in plan.unbuffered:
+            file.write(f"{name:18} net {net} of a NAND or NOR runs {span:.1f} um to a gate, no spare buffer in reach\n")
     with open(os.path.join(args.reports, "metal_touched.txt"), "w") as file:
         for name in sorted(touched):
             file.write(name + "\n")
     for line in lines:
         print(f"metal_fix: {line[:160]}")
-    print(f"metal_fix: {len(plan.gates)} spares used, {len(plan.moved)} loads moved, {len(touched)} nets touched")
+    print(f"metal_fix: {len(plan.gates)} spares used, {len(plan.moved)} loads moved, {len(touched)} nets touched, "
+          f"{len(plan.unbuffered)} long NAND or NOR wires without a buffer")
     odb.write_db(db, args.out)
     if args.def_out:
         odb.write_def(block, args.def_out)

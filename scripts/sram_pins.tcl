@@ -2,6 +2,7 @@
 # sram_pins.tcl    SRAM pin load and slew against Liberty limits
 # ------------------------------------------------------------------
 # Usage: ODB=... SPEF=... LIBS="..." SDC=... [LIMIT_PCT=80] [COUNT=5] [CAP_SCALE=1.12] [SCRATCH=dir]
+#        [EVERY_PIN=1: every pin within its limit as well]
 #   openroad -exit -no_init -threads 4 scripts/sram_pins.tcl
 
 proc env_or {name default} {
@@ -241,6 +242,30 @@ if {[llength $over]} {
     set failed 1
 } else {
     puts "PASS  every SRAM pin with a limit is within $limit_pct% of it"
+}
+# Every pin, where EVERY_PIN is 1: the metal ECO's gate ahead of its GDS,
+# since its fix drives new wires from spare gates
+if {[env_or EVERY_PIN 0]} {
+    set above {}
+    foreach {kind table unit} [list load $loads fF slew $slews ns] {
+        dict for {pin entry} $table {
+            lassign $entry value limit
+            if {$limit > 0 && $value > $limit} { lappend above [list $pin $kind $value $limit $unit] }
+        }
+    }
+    if {[dict size $loads] == 0 || [dict size $slews] == 0} {
+        puts "FAIL  report_check_types listed no pin with a limit"
+        set failed 1
+    } elseif {[llength $above]} {
+        puts "FAIL  [llength $above] pins above their Liberty limit:"
+        foreach entry $above {
+            lassign $entry pin kind value limit unit
+            puts [format "      %-44s %-5s %9.3f %9.3f %s" $pin $kind $value $limit $unit]
+        }
+        set failed 1
+    } else {
+        puts "PASS  every pin of [dict size $loads] with a load limit and [dict size $slews] with a slew limit is within it"
+    }
 }
 puts [expr {$failed ? "FAIL" : "PASS"}]
 exit $failed
