@@ -243,7 +243,7 @@ METAL_ENV    := DESIGN=$(DESIGN) BUILD=$(METAL_BUILD) COLUMNS=$(COLUMNS) THREADS
 METAL_INPUTS := flow/config.tcl flow/common.tcl flow/metal_eco.tcl flow/metal_route.tcl scripts/metal_fix.py \
                 scripts/metal_wires.py $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
 
-.PHONY: metal metal-views
+.PHONY: metal metal-views picture-metal
 
 $(METAL_BUILD)/stamp/metal_eco: FORCE
 	@scripts/stamp.sh $@ $(METAL_INPUTS)
@@ -290,6 +290,13 @@ $(METAL_BUILD)/views/$(DESIGN).lef: $(METAL_BUILD)/final.odb $(METAL_BUILD)/stam
 
 metal: $(METAL_BUILD)/final.gds
 metal-views: $(METAL_BUILD)/views/$(DESIGN).lef
+
+# The floorplan picture with the clusters whose spares the fix uses
+picture-metal: $(METAL_BUILD)/final.odb
+	ODB=$< USED=$(METAL_BUILD)/reports/spares_used.txt PNG=$(METAL_BUILD)/reports/final.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(THREADS) scripts/layout_picture.tcl \
+	    > $(METAL_BUILD)/logs/picture.log 2>&1
+	convert $(METAL_BUILD)/reports/final.png -resize 600x -colors 32 -strip PNG8:runs/layout_metal.png
 
 # ------------------------------------------------------------------
 # Model and tests

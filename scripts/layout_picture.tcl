@@ -187,8 +187,28 @@ if {$macros != 10} {
 }
 
 # Spare clusters, too small to see as cells at this scale, each get a
-# mark of their own colour at their centre.
+# mark of their own colour at their centre. With USED (a list of spare
+# instances, as the metal ECO writes it), a cluster with a used spare is
+# marked in a second colour.
 set spare_color orange
+set used_color  white
+set used_clusters {}
+if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+    set file [open $::env(USED)]
+    foreach name [split [string trim [read $file]] \n] {
+        if {![regexp {^spare_(\d+)_} $name -> cluster]} {
+            error "USED: '$name' is not a spare instance"
+        }
+        if {[$block findInst $name] eq "NULL"} {
+            error "USED: $name is not in the database"
+        }
+        dict set used_clusters $cluster 1
+    }
+    close $file
+    if {[dict size $used_clusters] == 0} {
+        error "USED: no spare listed in $::env(USED)"
+    }
+}
 foreach inst [$block getInsts] {
     if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
         set box [$inst getBBox]
@@ -199,15 +219,15 @@ foreach inst [$block getInsts] {
 foreach cluster [array names spare_x] {
     set x [expr {[tcl::mathop::+ {*}$spare_x($cluster)] / double([llength $spare_x($cluster)])}]
     set y [expr {[tcl::mathop::+ {*}$spare_y($cluster)] / double([llength $spare_y($cluster)])}]
-    add_label -position [list [microns $x] [microns $y]] -color $spare_color -size 12 "\u25c6"
+    set color [expr {[dict exists $used_clusters $cluster] ? $used_color : $spare_color}]
+    add_label -position [list [microns $x] [microns $y]] -color $color -size 12 "\u25c6"
 }
-puts [format "Spare clusters %5d" [array size spare_x]]
+puts [format "Spare clusters %5d, %d with a used spare" [array size spare_x] [dict size $used_clusters]]
 if {[array size spare_x] == 0} {
     error "no spare clusters"
 }
 
-# Legend strip below the die
-set legend_height 160.0
+# Legend strip below the die, five entries a row
 set die_width     [microns [$die xMax]]
 set die_height    [microns [$die yMax]]
 set column_width  [expr {$die_width / 5}]
@@ -216,10 +236,14 @@ foreach {unit group color label} $units {
     lappend entries $color $label
 }
 lappend entries gray "clock tree" $spare_color "spare cluster"
+if {[dict size $used_clusters]} {
+    lappend entries $used_color "spare cluster used by revision 1.2"
+}
+set legend_height [expr {30.0 + 65.0 * (([llength $entries] / 2 + 4) / 5)}]
 set entry 0
 foreach {color label} $entries {
     set x [expr {20.0 + ($entry % 5) * $column_width}]
-    set y [expr {$entry < 5 ? -50.0 : -115.0}]
+    set y [expr {-50.0 - 65.0 * ($entry / 5)}]
     add_label -position [list $x $y] -anchor "left center" -color $color -size 10 "\u25a0 $label"
     incr entry
 }
