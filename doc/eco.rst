@@ -188,9 +188,14 @@ on the wafer. ``flow/metal_eco.tcl`` (``make metal``) writes
 1. ``scripts/metal_fix.py`` traces the counters, plans the gates of
    section 15 of the specification on unused spares, cuts their inputs
    from the tie nets, joins them to the traced nets and moves the enables'
-   loads to the gated nets. It lists the spares used
-   (``reports/spares_used.txt``), the plan (``reports/metal_plan.txt``) and
-   the changed nets.
+   loads to the gated nets. A wire over 250 um between two gates gets a
+   spare buffer where one stands between them; a 2-input NAND or NOR,
+   which has no output stage, gets the free buffer nearest it otherwise,
+   which then drives the long wire (run M17's router took two NOR nets
+   377 and 532 um apart on about 1,000 um of wire each, and their
+   transitions missed the limit at slow). It lists the spares used
+   (``reports/spares_used.txt``), the plan (``reports/metal_plan.txt``,
+   with any NAND or NOR wire that no buffer serves) and the changed nets.
 2. ``scripts/metal_wires.py scratch`` writes a scratch DEF in which every
    unchanged net is special wiring with its shapes as they are, so that
    the router cannot move it. New nets, tie nets that lose spare inputs,
@@ -233,7 +238,11 @@ on the wafer. ``flow/metal_eco.tcl`` (``make metal``) writes
    the layers whose wires differ from the start
    (``reports/metal_layers.txt``). ``flow/finish.tcl`` then checks and
    extracts the database as for the other two. Its filler placement adds
-   no cell to the filled database.
+   no cell to the filled database. The GDS is written only once every
+   pin with a Liberty limit is within it at slow in that extraction
+   (``scripts/sram_pins.tcl`` with ``EVERY_PIN=1``,
+   ``reports/pin_limits.txt``), since the stage's router sees no
+   electrical limit.
 
 A first form routed every changed net whole. Their old wires reached
 Metal4 and Metal5 on nine nets, so Metal1 to Metal5 and Via1 to Via4

@@ -58,5 +58,5 @@ rcx  = "build/kit/rcx_patterns_fast.rules"
 [frozen]
 start  = "build/lbp_tracker_eco/final.odb"
 keep   = ["base_layers", "clock_tree", "outline", "pins", "pin_order", "ports"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "the metal ECO routes on Metal1 to Metal3 and takes Via3 and Metal4 pieces only off held nets that it routes again, so every wire from Via4 up stays"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "the metal ECO routes its nets on Metal1 to Metal3 with Via1 and Via2, and keeps the wires of changed nets that reach higher with taps on Metal2 or Metal3, so every wire from Via3 up stays and five masks change"
