@@ -240,7 +240,8 @@ kit-dry-run: $(BUILD)/final.odb $(KIT)/banned_cells.txt
 
 METAL_BUILD  := build/$(DESIGN)_metal
 METAL_ENV    := DESIGN=$(DESIGN) BUILD=$(METAL_BUILD) COLUMNS=$(COLUMNS) THREADS=$(THREADS) KIT=$(KIT)
-METAL_INPUTS := flow/config.tcl flow/common.tcl flow/metal_eco.tcl flow/metal_route.tcl scripts/metal_fix.py \
+METAL_INPUTS := flow/config.tcl flow/common.tcl flow/metal_eco.tcl flow/metal_route.tcl flow/metal_antennas.tcl \
+                scripts/metal_fix.py \
                 scripts/metal_wires.py $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
 
 .PHONY: metal metal-views picture-metal

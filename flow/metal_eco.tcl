@@ -83,35 +83,84 @@ for {set round 1} {1} {incr round} {
     set file [open $triage_file]
     set lines [split [string trim [read $file]] \n]
     close $file
-    if {[lindex $lines 0] eq "markers 0"} {
+    if {[lindex $lines 0] ne "markers 0"} {
+        if {$round == 8 || [llength $lines] == 1} {
+            error "router markers left after $round rounds: [lindex $lines 0]"
+        }
+        foreach line [lrange $lines 1 end] {
+            set name [string range $line [expr {[string first " " $line] + 1}] end]
+            switch [lindex [split $line] 0] {
+                route   {
+                    set file [open $reroute_file a]
+                    puts $file $name
+                    close $file
+                    set path $touched_file
+                }
+                exclude {set path $exclude_file; set plan 1}
+                avoid   {set path $avoid_file}
+                whole   {set path $whole_file}
+            }
+            set file [open $path a]
+            puts $file $name
+            close $file
+        }
+        puts "Round $round: [join [lrange $lines 1 end] {, }]"
+        continue
+    }
+
+    run openroad -python -exit $scripts/metal_wires.py splice $build/metal_edit.odb $build/metal_routed.odb \
+        $build/metal_routed.def $touched_file $build/6_eco.odb --edit-def $build/metal_edit.def --kept $kept_file
+    elapsed "spliced"
+
+    # Antennas on the spliced database, as the finishing stage and the
+    # sign-off judge them: the router mends them by jumpers on the global
+    # route only, and in run M18 a Metal2 wire to a spare NOR's input kept
+    # a ratio of 210 against 200 after five tries. A spare whose input
+    # breaks the rule is left out of a new plan; any other pin stops the
+    # stage.
+    set ::env(ODB)    $build/6_eco.odb
+    set ::env(REPORT) $reports/metal_antennas.txt
+    run openroad -exit -no_init -no_splash [file join $flow_dir metal_antennas.tcl]
+    set file [open $reports/metal_antennas.txt]
+    set text [read $file]
+    close $file
+    set net ""
+    set pin ""
+    set spares {}
+    set others {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)/\S+} $line -> pin]} {
+            continue
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$pin eq ""} {
+                error "antenna report: a violation before any pin in $reports/metal_antennas.txt"
+            }
+            if {[regexp {^spare_\d+_} $pin]} {
+                if {$pin ni $spares} { lappend spares $pin }
+            } elseif {"$net $pin" ni $others} {
+                lappend others "$net $pin"
+            }
+        }
+    }
+    if {[llength $others]} {
+        error "antenna violations on pins that are not spares: [join $others {, }]"
+    }
+    if {[llength $spares] == 0} {
         break
     }
-    if {$round == 8 || [llength $lines] == 1} {
-        error "router markers left after $round rounds: [lindex $lines 0]"
+    if {$round == 8} {
+        error "antenna violations left after $round rounds: [join $spares {, }]"
     }
-    foreach line [lrange $lines 1 end] {
-        set name [string range $line [expr {[string first " " $line] + 1}] end]
-        switch [lindex [split $line] 0] {
-            route   {
-                set file [open $reroute_file a]
-                puts $file $name
-                close $file
-                set path $touched_file
-            }
-            exclude {set path $exclude_file; set plan 1}
-            avoid   {set path $avoid_file}
-            whole   {set path $whole_file}
-        }
-        set file [open $path a]
+    set file [open $exclude_file a]
+    foreach name $spares {
         puts $file $name
-        close $file
     }
-    puts "Round $round: [join [lrange $lines 1 end] {, }]"
+    close $file
+    set plan 1
+    puts "Round $round: antennas, exclude [join $spares {, exclude }]"
 }
-
-run openroad -python -exit $scripts/metal_wires.py splice $build/metal_edit.odb $build/metal_routed.odb \
-    $build/metal_routed.def $touched_file $build/6_eco.odb --edit-def $build/metal_edit.def --kept $kept_file
-elapsed "spliced"
 
 # Layers whose wires differ from the kit ECO's, for the sign-off
 # configuration's [frozen] layers
