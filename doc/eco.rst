@@ -237,7 +237,11 @@ on the wafer. ``flow/metal_eco.tcl`` (``make metal``) writes
    database, each branch onto its net's kept wire, and ``compare`` lists
    the layers whose wires differ from the start
    (``reports/metal_layers.txt``). ``flow/finish.tcl`` then checks and
-   extracts the database as for the other two. Its filler placement adds
+   extracts the database as for the other two. Before that, the stage
+   checks antennas on the spliced database: a spare whose input breaks
+   the rule is left out and the stage plans and routes again (run M18
+   kept one at 209.98 against 200 that the jumper repair could not mend).
+   Its filler placement adds
    no cell to the filled database. The GDS is written only once every
    pin with a Liberty limit is within it at slow in that extraction
    (``scripts/sram_pins.tcl`` with ``EVERY_PIN=1``,
@@ -248,21 +252,22 @@ A first form routed every changed net whole. Their old wires reached
 Metal4 and Metal5 on nine nets, so Metal1 to Metal5 and Via1 to Via4
 changed, although the new wires used only Metal1 to Metal3.
 
-Run M16 (``runs/metal_m16.rst``) connected 93 spares in 27 clusters and
-left 78 clusters whole, with 7 loads moved from the four enables to the
-gated ones. The nets joined are the new nets of the detectors, the two
-registers of each count and the gated enables; the nets cut are the tie
-nets of the used spares' inputs and the four enables, which lose their
-loads to the multiplexers. Its wires changed Metal1 to Metal3 and Via1
-and Via2 on 224 to 236 nets, and Via3 and Metal4 on two held counter
-bits that the triage routed again, so seven masks change (Metal1 to
-Metal4, Via1 to Via3); Via4 and above are those of the kit-update ECO,
-which the sign-off's ``[frozen]`` check confirmed with ``base_layers``.
-With the RTL of commit 4c6e5b2 its ``equiv`` and ``rtl`` pass; it misses
-setup by 0.717 ns on the refusal count, which commit 414e670 addresses
-(placement estimate only). Near the sequencer's counters few clusters
-are still whole, so a second fix there would draw on the partly used
-clusters (their ``xor`` cells and most flip-flops are free) or reach
-farther; the spare flip-flops on ``clk`` near the counters are the
-scarcest kind.
+Run M19 (``runs/metal_m19.rst``) connected 96 spares in 26 clusters
+(18 of them buffers) and left 79 clusters whole, with 7 loads moved from
+the four enables to the gated ones; ``reports/metal_plan.txt`` of the
+run gives each spare's master, cluster and distance. The nets joined are
+the new nets of the detectors, the two registers of each count and the
+gated enables; the nets cut are the tie nets of the used spares' inputs
+and the four enables, which lose their loads to the multiplexers. Its
+wires changed Metal1 to Metal3 and Via1 and Via2 on 232 to 243 nets, so
+five masks change (Metal1, Via1, Metal2, Via2, Metal3); Via3 and above
+are those of the kit-update ECO, which the sign-off's ``[frozen]`` check
+confirms with ``base_layers`` and the layers Via3 to TopMetal1. Earlier
+runs (M14 to M16, ``runs/metal_m16.rst``) routed held counter bits that
+reached Metal4 again and so changed seven masks. Near the sequencer's
+counters few clusters are still whole, so a second fix there would draw
+on the partly used clusters (their ``xor`` cells and most flip-flops are
+free) or reach farther; the spare flip-flops on ``clk`` near the counters
+are the scarcest kind (M19's drop count took one 733 um from its inputs
+in sum).
 

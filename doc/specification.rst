@@ -1072,7 +1072,12 @@ fanout limit of 8 holds there too.
 Every gate is the nearest unused spare of its kind within 700 um of each
 of its inputs. Where a detector input would run more than 250 um, a spare
 ``buf`` near the middle drives it, since a gate of drive 1 on such a wire
-took 1.2 to 1.7 ns at slow in run M4. The script tries the four counts in every order and keeps
+took 1.2 to 1.7 ns at slow in run M4. Where no buffer stands between, a
+2-input NAND or NOR, which has no output stage, takes the free ``buf``
+nearest it (within 250 um) to drive the wire: in run M17 two NOR gates
+377 and 532 um from their loads, routed round held wires on about
+1,000 um each, reached 2.79 and 2.59 ns at slow against the limit of
+2.51 ns. The script tries the four counts in every order and keeps
 the order that fits the most counts with the least wire, checks each
 detector and each gated next state against the conditions above by
 simulating the cells' Liberty functions, and requires the full
@@ -1082,3 +1087,11 @@ detector that reads the traced enable fails it on the refusal count), and writes
 ``metal_plan.txt`` with each spare's master, cluster and distance to its
 inputs. The tree builder adds an inverter wherever the two signals left at
 one level differ in polarity, so a count can take more than the least.
+
+A diode is a new cell, so the fix's wires mend antennas by layer
+jumpers alone, and a spare whose input still breaks the antenna rule on
+the spliced database is left out of a new plan (run M18 left
+``spare_101_nor`` at a ratio of 209.98 against 200 on Metal2; run M19
+left it out and ended with no violation). Every pin of the metal
+database must be within its Liberty limits at slow in the flow's
+extraction before its GDS is written.

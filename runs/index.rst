@@ -84,6 +84,9 @@ M4     1718c82  12       metal   -0.563  -0.563  +0.026  n/a       2      930,29
 M9     85d5a59  12       metal   -0.304  -0.304  +0.038  n/a       n/a    930,295     ``metal_m9.rst``
 M14    0a13959  12       metal   +0.135  0.000   +0.026  n/a       1      930,295     ``metal_m16.rst``
 M16    e99fc18  12       metal   -0.717  -2.966  +0.026  n/a       0      930,295     ``metal_m16.rst``
+M17    7b4829a  12       metal   +0.144  0.000   +0.026  n/a       0      930,295     ``metal_m19.rst``
+M18    44b87a3  12       metal   +0.147  0.000   +0.026  n/a       0      930,295     ``metal_m19.rst``
+M19    e8f8041  12       metal   +0.125  0.000   +0.025  n/a       0      930,295     ``metal_m19.rst``
 C22    d202f8b  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 C23    85d5a59  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
@@ -178,5 +181,9 @@ form of the fix; none reached a routed database, so they have no row.
 M13 (558eb98) stopped after six routing rounds on one marker.
 M14 to M16 (``metal_m16.rst``) carry the sign-off's own figures (M14
 without ``--record``, M16 in its ``make signoff``); M15 (124f841) stopped
-after its stage and has no row.
+after its stage and has no row. M17 and M18 (``metal_m19.rst``) carry the
+sign-off's own figures from their ``make signoff``; M17 failed only
+``electrical`` (four pins over the slew limit at slow) and M18 only
+``antenna`` (one pin). M19 carries the figures of its ``signoff run
+--record`` on the metal database alone.
 

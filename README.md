@@ -32,32 +32,35 @@ side by side. The kit ECO's first legalization no longer pushes a chain of
 cells into one it did not see, which had stopped run R27
 (`runs/release_r28.rst`).
 
-**Revision 1.2 is not released.** It makes four event counters of the
-status registers stop at 0xFFFF (`FRAMES_TRACKED` keeps wrapping), as a
-metal-only ECO on release 1.1's kit-update ECO database: each count gets
-a full register and a late register of its upper bits on spare
-flip-flops of its clock, a detector on spare gates and a spare
+**Revision 1.2's metal database is signed off (run M19, commit
+e8f8041); release 1.2 is not yet made.** The revision makes four event
+counters of the status registers stop at 0xFFFF (`FRAMES_TRACKED` keeps
+wrapping), as a metal-only ECO on release 1.1's kit-update ECO database:
+each count gets a full register and a late register of its upper bits on
+spare flip-flops of its clock, a detector on spare gates and a spare
 multiplexer on its enable, with no instance added, removed, moved or
 resized (specification section 15, `doc/eco.rst` section 5). The
 revision's function passes its checks (`eco/rev12.patch`, unit bench,
-top-level saturation run of 67,211 cycles, five mutants killed, sign-off
-`lock`, `design`, `bench`). Run M16 (commit e99fc18, `make -j2 signoff`
-in a clone beside the lock whose release 1.1 stages a clean clone of
-9e50371 had built) signed off both release 1.1 databases again with
-R28's figures, and gave a routed metal database that passed 27 checks,
-`frozen` (with `base_layers`, Via4 and up kept), `routing`, `drc`, `lvs`
-and `gatesim` among them, and every own check. It failed setup by 0.717
-ns at slow in both modes on the refusal count's bit 15: another count's
-tree had taken that count's nearest spare multiplexer, and the one it
-got stood 356 um from the enable's driver, on a path from the register
-file under the crossing's one-cycle bound. It also failed `equiv` and
-`rtl`, since the RTL read the raw event where the netlist reads bit 0's
-next state; with the RTL of commit 4c6e5b2 both pass on M16's database
-(`runs/metal_m16.rst`). Commit 414e670 chooses the four multiplexers
-first; its placement estimate reads +0.401 ns there, and no stage has
-run with it. The revision changes Via3 and Metal4 on two held counter
-bits as well as Metal1 to Metal3 and Via1 and Via2. No release run of
-revision 1.2 has been made.
+top-level saturation run, five mutants killed, sign-off `lock`, `design`,
+`bench`). Run M19 took 96 spares in 26 clusters and changed five masks,
+Metal1 to Metal3, Via1 and Via2; `signoff run` on its metal database gave
+SIGNOFF PASS (30 checks; setup +0.125 ns in `func` and +0.202 ns in
+`shift` at slow, hold +0.025 ns at fast), with `[frozen]` holding `base_layers`, the clock tree and
+every layer from Via3 up, and every own check passed on it (those on
+the revision's RTL in M18's `make signoff`). `signoff run --release` in
+M19's clone passed on all three configurations: 30 checks on the frozen database, 31 on the kit ECO's and 31 on the
+metal database, `record` among them; the frozen and kit-ECO figures equal
+R28's. The release 1.1 databases of these runs were
+built from the files of 9e50371 by a clean clone and taken on by copy,
+and M19's stage ran in a new clone of e8f8041 on a copy of run M18's
+build folder, so no single `make signoff` from a clean clone of one
+commit has built all three; that run is still to be made
+(`runs/metal_m19.rst`). Runs M17 and M18 failed sign-off on one check
+each, the maximum transition of two NOR wires of about 1,000 um and an
+antenna at a spare NOR's input; the stage now buffers such wires and
+leaves out a spare whose input breaks the antenna rule.
+
+![Metal database of run M19 (revision 1.2): the clusters whose spares the fix uses in white, the others in orange](runs/layout_metal.png)
 
 **Release 1.0** is commit 914dbea (release run R17). Run R18 built it again
 with `make -j2 signoff` in one command from a clean clone of 914dbea,
@@ -116,20 +119,32 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 
 Open items and weaknesses, each with its cause in the records:
 
-- Revision 1.2's metal database is not signed off: run M16 missed setup
-  by 0.717 ns on the refusal count (`runs/metal_m16.rst`); the change
-  after it (414e670) has a placement estimate only.
-- The metal triage routes a held wire that blocks the fix again on
-  Metal1 to Metal3 when it reaches no higher than Metal4, which takes its
-  Via3 and Metal4 pieces off: M16 did so on two counter bits, so the
-  revision changes seven masks (Metal1 to Metal4, Via1 to Via3) where the
-  fix's own wires need five. Keeping such a wire's Metal4 pieces, as the
-  taps do for changed nets, is not written.
+- Release 1.2 is not made: the one-command `make signoff` from a clean
+  clone of the release commit, which the release needs, has not run on
+  the files of e8f8041 (`runs/metal_m19.rst`, section 6).
+- The metal triage still routes a held wire that blocks the fix again on
+  Metal1 to Metal3 when it reaches no higher than Metal4, which would take
+  its Via3 and Metal4 pieces off; M19 did not, and the sign-off's
+  `[frozen] layers` now hold Via3 and Metal4, so such a run fails
+  `frozen` rather than change seven masks. Keeping such a wire's Metal4
+  pieces, as the taps do for changed nets, is not written.
 - The metal stage's plan takes the two registers of each count from
   eight spare flip-flops on `clk`; near the counters there are six, so
-  two stand 460 to 690 um off, within the 1,000 um that the high
-  register is allowed. A triage that leaves a flip-flop out can leave a
-  count without one (runs M10 and M12).
+  some stand far off: M19's drop count took its full register 733 um
+  from its inputs in sum, within the 1,000 um allowed. A triage that
+  leaves a flip-flop out can leave a count without one (runs M10 and
+  M12).
+- The metal stage's router mends antennas by jumpers on the global route
+  only; a spare input that keeps a violation is left out and the plan
+  made again (one extra round in M19), which can move the fix far from
+  the counters if repeated. In M19 the drop count's `nor(q[0], d[0])`
+  wire (255 um) had no spare buffer in reach; its transition met the
+  limit.
+- The metal stage's first round did not repeat: M18 and M19 made the
+  same first plan with the same plan and routing scripts, at the same
+  thread counts, but their first rounds ended with 33 and 31 real
+  markers and routed 15 and 14 held nets again. The cause was not
+  traced; M19 ran beside other sign-off runs.
 
 - The tree builder leaves 22 more flip-flops 150 to 436 um from their
   tree buffer with no other buffer within 80 um, 14 of them spare
@@ -161,21 +176,21 @@ from the command's own extraction, with each mode and corner in a session of
 its own; flow figures from the flow's own extraction are marked as such.
 The following table gives the targets against the measured results.
 
-| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Revision 1.2 metal ECO, run M16 (e99fc18) |
+| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Revision 1.2 metal ECO, run M19 (e8f8041) |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 27 checks passed; failed `slack`, `equiv`, `rtl` (`equiv` and `rtl` pass with 4c6e5b2's RTL) |
-| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func -0.717 ns, shift -0.717 ns, TNS -2.966 ns (8 endpoints) |
-| Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns | +0.026 ns |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func +0.125 ns, shift +0.202 ns, TNS 0 |
+| Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns | +0.025 ns |
 | Clock transition at typ | sign-off: 150 ps | met | met | met | met | met |
 | Hold-fix cells | under 8% | 1.22% | 1.62% | 1.01% | 1.17% | 1.17% |
 | SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.3%, input 67.3% | output 31.8%, input 71.5% | output 31.8%, input 71.5% |
 | Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged | not judged |
-| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% | 93 used in 27 clusters; 78 whole clusters left, worst coverage 696.5 um (not judged) |
-| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um | no instance changed (`base_layers` passed); Via4 and up unchanged |
+| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% | 96 used in 26 clusters; 79 whole clusters left, worst coverage 594.4 um (not judged) |
+| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um | no instance changed (`base_layers` passed); Via3 and up unchanged (`[frozen] layers`) |
 | Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | none | none |
-| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 
-The die and core are those of the freeze in every column. The M16 column is the sign-off's own run with `--record` in M16's `make -j2 signoff`, in a clone whose release 1.1 stages a clean clone of 9e50371 had built (`runs/metal_m16.rst`); it changes the masks Metal1 to Metal4 and Via1 to Via3.
+The die and core are those of the freeze in every column. The M19 column is the sign-off's own run with `--record` on the metal database of run M19, in a new clone of e8f8041 whose build folder took run M18's release 1.1 stages, kit dry run and revision synthesis by copy, and its `--release` run in the same clone (`runs/metal_m19.rst`); the revision changes the masks Metal1 to Metal3, Via1 and Via2.
 
 ### RTL freeze
 
@@ -237,7 +252,8 @@ the port budgets, as the command requires.
 | `make kit-dry-run` | the frozen database timed and checked under the updated kit |
 | `make eco`, `make eco-views` | the kit-update ECO on the frozen routed database into `build/lbp_tracker_eco/`, and its views |
 | `make revision` | revision 1.2's sources: a copy with `eco/rev12.patch` applied in `build/lbp_tracker_metal/rev/`, and its synthesis into `build/lbp_tracker_metal/1_synth.v` |
-| `make metal`, `make metal-views` | the metal-only ECO of revision 1.2 on the kit ECO's database into `build/lbp_tracker_metal/`, and its views |
+| `make metal`, `make metal-views` | the metal-only ECO of revision 1.2 on the kit ECO's database into `build/lbp_tracker_metal/`, its GDS once every pin is within its Liberty limit at slow, and its views |
+| `make picture-metal` | `runs/layout_metal.png`: the floorplan picture of the metal database with the clusters whose spares the fix uses marked in white |
 | `make signoff` | the three databases with GDS and views, the dry run, the revision's sources, the three whole sign-off runs with `--record`, and the project's own checks of each: scan shift simulation, hold-fix share, spare check (with the used spares named on the metal ECO), SRAM pin limits, floorplan and scan check, change count, moves and spares of the kit ECO, four-state check and update bound on both RTL revisions (the views' check against full timing runs with the views) |
 | `tests/eco/saturation_mutants.sh` | revision 1.2's unit bench and top-level saturation run on the revision and on four mutants, each of which takes one counter's saturation out and must fail |
 | `tests/scan/run.sh [--break] [NETLIST]` | scan shift simulation through the nine chains; `--break` breaks one chain to show the check failing |
