@@ -268,6 +268,6 @@ reached Metal4 again and so changed seven masks. Near the sequencer's
 counters few clusters are still whole, so a second fix there would draw
 on the partly used clusters (their ``xor`` cells and most flip-flops are
 free) or reach farther; the spare flip-flops on ``clk`` near the counters
-are the scarcest kind (M19's drop count took one 733 um from its inputs
-in sum).
+are the scarcest kind (M19's drop count took one 733 um from the
+farthest driver of its pins).
 

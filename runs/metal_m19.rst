@@ -42,7 +42,7 @@ Via1 220, Via2 225. The stage's log was overwritten by M18 before it was
 kept; these figures were read from it during the run.
 
 The refusal count's enable multiplexer, chosen first by 414e670, is
-``spare_89_mux``, 250.8 um from the enable's driver and loads in sum.
+``spare_89_mux``, 250.8 um from the farthest driver of its pins.
 The finishing stage read +0.144 ns of setup at slow and +0.038 ns of
 hold at fast in the flow's extraction, and the views' port timing
 matched the database within 2.0 ps in both modes.
@@ -146,8 +146,8 @@ The masks that change are Metal1 to Metal3, Via1 and Via2; Via3 and up
 are the kit-update ECO's.
 
 The enables' multiplexers and full registers are those of M17
-(``reports/metal_plan.txt``; the distance is the sum to the gate's
-inputs):
+(``reports/metal_plan.txt``; the distance is to the farthest driver of
+the gate's pins):
 
 ================  ====================  =========  ==================  =========
 Count             Enable multiplexer    um         Full register       um
@@ -238,7 +238,7 @@ Round  Router marks  Real   Time, s   Action
 5      11            0      2,526     spliced, no antenna violation
 =====  ============  =====  ========  ==========================================
 
-The stage ended at 2,631 s, slower than M18's rounds since M18's
+The stage ended at 2,631 s (its plan is ``runs/metal_m19_plan.txt``), slower than M18's rounds since M18's
 sign-off runs shared the machine until round 3. The last plan took 96
 spares in 26 clusters (22 to 25 a count), 18 of them buffers, with 7
 loads moved from the four enables. One NOR wire (the drop count's
@@ -363,7 +363,8 @@ three sign-off runs side by side (M18)        about 65 min
   traced.
 - The drop count's ``nor(q[0], d[0])`` wire (255 um) had no spare buffer
   in reach in M19; its transition met the limit.
-- The drop count's full register stands 733 um from its inputs in sum:
+- The drop count's full register stands 733 um from the farthest driver
+  of its pins:
   the spare flip-flops on ``clk`` near the counters are few.
 - M17's stage log was overwritten by M18 before it was kept; its figures
   above were read from it during the run.

@@ -130,8 +130,8 @@ Open items and weaknesses, each with its cause in the records:
   pieces, as the taps do for changed nets, is not written.
 - The metal stage's plan takes the two registers of each count from
   eight spare flip-flops on `clk`; near the counters there are six, so
-  some stand far off: M19's drop count took its full register 733 um
-  from its inputs in sum, within the 1,000 um allowed. A triage that
+  some stand far off: M19's drop count took a full register 733 um from
+  the farthest driver of its pins. A triage that
   leaves a flip-flop out can leave a count without one (runs M10 and
   M12).
 - The metal stage's router mends antennas by jumpers on the global route
