@@ -229,77 +229,6 @@ kit-dry-run: $(BUILD)/final.odb $(KIT)/banned_cells.txt
 	scripts/kit_dry_run.sh $(BUILD)/final.odb $(KIT) $(BUILD)/kit_dry_run
 
 # ------------------------------------------------------------------
-# Metal-only ECO
-# ------------------------------------------------------------------
-
-# Revision 1.2 on a copy of the kit ECO's final database. Spares are
-# connected by wires and vias alone, so finish, GDS and views run the
-# kit ECO's scripts unchanged. The filler placement in finish.tcl adds
-# no cell to a database that is already filled and moves none, so every
-# instance and all fill stay as the stage leaves them.
-
-METAL_BUILD  := build/$(DESIGN)_metal
-METAL_ENV    := DESIGN=$(DESIGN) BUILD=$(METAL_BUILD) COLUMNS=$(COLUMNS) THREADS=$(THREADS) KIT=$(KIT)
-METAL_INPUTS := flow/config.tcl flow/common.tcl flow/metal_eco.tcl flow/metal_route.tcl flow/metal_antennas.tcl \
-                scripts/metal_fix.py \
-                scripts/metal_wires.py $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
-
-.PHONY: metal metal-views picture-metal
-
-$(METAL_BUILD)/stamp/metal_eco: FORCE
-	@scripts/stamp.sh $@ $(METAL_INPUTS)
-
-$(METAL_BUILD)/stamp/finish: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
-
-$(METAL_BUILD)/stamp/gds: FORCE
-	@scripts/stamp.sh $@ flow/gds.py
-
-# The stage also lists the spares that the fix uses, for the spare check
-$(METAL_BUILD)/6_eco.odb: $(ECO_BUILD)/final.odb $(METAL_BUILD)/stamp/metal_eco
-	mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports
-	$(METAL_ENV) START=$(ECO_BUILD)/final.odb ROUTE_THREADS=$(ROUTE_THREADS) \
-	    openroad -exit -no_init -threads $(THREADS) flow/metal_eco.tcl 2>&1 | tee $(METAL_BUILD)/logs/6_metal_eco.log > /dev/null
-	test -f $@
-	test -s $(METAL_BUILD)/reports/spares_used.txt
-
-$(METAL_BUILD)/final.odb: $(METAL_BUILD)/6_eco.odb $(METAL_BUILD)/stamp/finish
-	$(METAL_ENV) openroad -exit -no_init -threads $(THREADS) flow/finish.tcl 2>&1 | tee $(METAL_BUILD)/logs/7_finish.log > /dev/null
-	test -f $@
-
-# The fix drives new wires from spare gates, and its router sees no
-# electrical limit: every pin is held within its Liberty limit at slow, in
-# the flow's extraction, before the GDS is written
-$(METAL_BUILD)/stamp/limits: FORCE
-	@scripts/stamp.sh $@ scripts/sram_pins.tcl $(SLOW_LIBS)
-
-$(METAL_BUILD)/reports/pin_limits.txt: $(METAL_BUILD)/final.odb $(METAL_BUILD)/stamp/limits
-	ODB=$< SPEF=$(METAL_BUILD)/final.spef LIBS="$(SLOW_LIBS)" SDC=constraints/$(DESIGN)_func.sdc EVERY_PIN=1 \
-	    openroad -exit -no_init -threads 2 scripts/sram_pins.tcl > $@.part 2>&1 || { tail -12 $@.part; exit 1; }
-	mv $@.part $@
-
-$(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb $(METAL_BUILD)/reports/pin_limits.txt $(METAL_BUILD)/stamp/gds
-	$(METAL_ENV) klayout -b -r flow/gds.py 2>&1 | tee $(METAL_BUILD)/logs/8_gds.log > /dev/null
-	test -f $@
-
-$(METAL_BUILD)/stamp/views: FORCE
-	@scripts/stamp.sh $@ $(VIEW_SCRIPTS)
-
-$(METAL_BUILD)/views/$(DESIGN).lef: $(METAL_BUILD)/final.odb $(METAL_BUILD)/stamp/views
-	$(METAL_ENV) openroad -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(METAL_BUILD)/logs/9_views.log > /dev/null
-	test -f $@
-
-metal: $(METAL_BUILD)/final.gds
-metal-views: $(METAL_BUILD)/views/$(DESIGN).lef
-
-# The floorplan picture with the clusters whose spares the fix uses
-picture-metal: $(METAL_BUILD)/final.odb
-	ODB=$< USED=$(METAL_BUILD)/reports/spares_used.txt PNG=$(METAL_BUILD)/reports/final.png \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(THREADS) scripts/layout_picture.tcl \
-	    > $(METAL_BUILD)/logs/picture.log 2>&1
-	convert $(METAL_BUILD)/reports/final.png -resize 600x -colors 32 -strip PNG8:runs/layout_metal.png
-
-# ------------------------------------------------------------------
 # Model and tests
 # ------------------------------------------------------------------
 
@@ -326,89 +255,31 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 
 SIGNOFF_CORES ?= 5
 
-# The three sign-off runs go side by side, each on its own share of the
-# cores, while the project's own checks run. The spare check of the metal
-# ECO is given the spares that its fix uses, and the RTL checks run on
-# the revision's copy of the RTL as well.
-signoff: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/final.gds $(ECO_BUILD)/views/$(DESIGN).lef kit-dry-run \
-         $(METAL_BUILD)/final.gds $(METAL_BUILD)/views/$(DESIGN).lef revision
+# Both sign-off runs go side by side, each on its own share of the cores,
+# while the project's own checks run
+signoff: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/final.gds $(ECO_BUILD)/views/$(DESIGN).lef kit-dry-run
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN) \
 	    > $(BUILD)/logs/signoff.log 2>&1 & frozen=$$!; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN)_eco \
 	    > $(ECO_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
-	signoff run signoff/$(DESIGN)_metal.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN)_metal \
-	    > $(METAL_BUILD)/logs/signoff.log 2>&1 & metal=$$!; \
-	for build in $(BUILD) $(ECO_BUILD) $(METAL_BUILD); do \
+	for build in $(BUILD) $(ECO_BUILD); do \
 	    echo "Own checks of $$build"; \
-	    used=; \
-	    [ $$build = $(METAL_BUILD) ] && used="--used $(METAL_BUILD)/reports/spares_used.txt"; \
 	    tests/scan/run.sh $$build/final.v || status=1; \
 	    $(PYTHON) scripts/hold_share.py $$build/final.odb || status=1; \
-	    $(PYTHON) scripts/check_spares.py $$build/final.odb --banned $(KIT)/banned_cells.txt $$used || status=1; \
+	    $(PYTHON) scripts/check_spares.py $$build/final.odb --banned $(KIT)/banned_cells.txt || status=1; \
 	    ODB=$$build/final.odb SPEF=$$build/final.spef LIBS="$(SLOW_LIBS)" SDC=constraints/$(DESIGN)_func.sdc \
 	        openroad -exit -no_init -threads 2 scripts/sram_pins.tcl || status=1; \
 	done; \
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/4_place.odb --require-chains --require-density || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/final.odb --require-chains || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(ECO_BUILD)/final.odb --require-chains || status=1; \
-	$(PYTHON) scripts/check_floorplan.py $(METAL_BUILD)/final.odb --require-chains || status=1; \
 	openroad -python -exit scripts/eco_changes.py $(BUILD)/final.odb $(ECO_BUILD)/final.odb \
 	    --banned $(KIT)/banned_cells.txt --report $(ECO_BUILD)/reports/eco_changes.txt || status=1; \
 	tests/xprop/run.sh || status=1; \
 	scripts/update_bound.sh || status=1; \
-	DESIGN_JSON=$(METAL_BUILD)/rev/design.json XPROP_OUT=$(METAL_BUILD)/xprop tests/xprop/run.sh || status=1; \
-	DESIGN_JSON=$(METAL_BUILD)/rev/design.json UPDATE_BOUND_OUT=$(METAL_BUILD)/update_bound \
-	    scripts/update_bound.sh || status=1; \
 	wait $$frozen || status=1; \
 	tail -1 $(BUILD)/logs/signoff.log; \
 	wait $$eco || status=1; \
 	tail -1 $(ECO_BUILD)/logs/signoff.log; \
-	wait $$metal || status=1; \
-	tail -1 $(METAL_BUILD)/logs/signoff.log; \
 	exit $$status
-
-# ------------------------------------------------------------------
-# Revision 1.2 function
-# ------------------------------------------------------------------
-
-# Revision 1.2 is release 1.1 with eco/rev12.patch applied to a copy of the
-# sources, and the released files are never edited. Sign-off reads the paths
-# in a design.json from the project root, not from the file's own folder, so
-# the copy's design.json names its files under the copy. Synthesis reads
-# design.json from its working folder, which gets one with absolute paths.
-
-REVISION_BUILD := build/$(DESIGN)_metal
-REVISION       := $(REVISION_BUILD)/rev
-REVISION_FILES := design.json $(RTL) tb/lbp_tracker_tb.sv tb/run_local.sh $(wildcard tests/cases/*.mem) \
-                  model/lbp_model.py model/make_cases.py tests/test_model.py tests/unit/run.sh \
-                  $(wildcard tests/unit/*_tb.sv) doc/specification.rst flow/config.tcl $(SDC)
-REVISION_SYNTH := $(REVISION_BUILD)/synth
-
-.PHONY: revision revision-copy
-
-$(REVISION_BUILD)/stamp/revision: FORCE
-	@scripts/stamp.sh $@ eco/rev12.patch scripts/rebase_design.py $(REVISION_FILES)
-
-$(REVISION)/design.json: $(REVISION_BUILD)/stamp/revision
-	rm -rf $(REVISION)
-	mkdir -p $(REVISION)
-	cp --parents $(REVISION_FILES) $(REVISION)
-	patch -d $(REVISION) -p1 --quiet --no-backup-if-mismatch < eco/rev12.patch
-	$(PYTHON) scripts/rebase_design.py $@ $@ $(REVISION)
-
-$(REVISION_BUILD)/stamp/synth: $(REVISION)/design.json FORCE
-	@files=$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) && \
-	    scripts/stamp.sh $@ $$files flow/synth.tcl flow/config.tcl scripts/unit_area.py COLUMNS=$(COLUMNS)
-
-# The frozen flow's synth.tcl, run from a folder that holds the revision's
-# design.json and links to the project's flow and scripts
-$(REVISION_BUILD)/1_synth.v: $(REVISION_BUILD)/stamp/synth
-	mkdir -p $(REVISION_SYNTH) $(REVISION_BUILD)/logs $(REVISION_BUILD)/reports
-	$(PYTHON) scripts/rebase_design.py $(REVISION)/design.json $(REVISION_SYNTH)/design.json $(CURDIR)
-	ln -sfn $(CURDIR)/flow $(REVISION_SYNTH)/flow
-	ln -sfn $(CURDIR)/scripts $(REVISION_SYNTH)/scripts
-	cd $(REVISION_SYNTH) && DESIGN=$(DESIGN) BUILD=$(CURDIR)/$(REVISION_BUILD) COLUMNS=$(COLUMNS) THREADS=$(THREADS) \
-	    TMPDIR=/tmp yosys -c $(CURDIR)/flow/synth.tcl -l $(CURDIR)/$(REVISION_BUILD)/logs/1_synth.log > /dev/null
-
-revision-copy: $(REVISION)/design.json
-revision: $(REVISION)/design.json $(REVISION_BUILD)/1_synth.v

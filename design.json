@@ -65,7 +65,8 @@
       "+test=frames",
       "+test=config",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -451,6 +451,12 @@ def frame_decision(enabled, update_running, capture_open):
     return "tracked", capture_open
 
 
+# Counters of revision 1.2. FRAMES_TRACKED wraps, since software takes
+# differences of it, and the others stop at the limit until a core reset.
+COUNTER_LIMIT = 0xFFFF
+WRAPPING_COUNTERS = ("tracked",)
+
+
 class Tracker:
     """The core at frame level: configuration, position, reference, counters, result port.
 
@@ -484,7 +490,10 @@ class Tracker:
         self.sad = 0
 
     def _count(self, name):
-        self.counters[name] = (self.counters[name] + 1) & 0xFFFF
+        if name in WRAPPING_COUNTERS:
+            self.counters[name] = (self.counters[name] + 1) & COUNTER_LIMIT
+        else:
+            self.counters[name] = min(self.counters[name] + 1, COUNTER_LIMIT)
 
     def send(self, bundle):
         """A bundle transfer arrives. A newer one replaces one still waiting."""

@@ -277,8 +277,10 @@ module trk_capture (
         !capture_go || beat_frame)
         else $error("capture_go outside the cycle after frame_start");
 
-    done_follows_last_beat : assert property (@(posedge clk)
-        region_done == $past(region_last, 3))
+    // A core reset empties the write pipeline, so a beat counts only when
+    // no reset was sampled in the three cycles after it.
+    done_follows_last_beat : assert property (@(posedge clk) disable iff (!rst_n)
+        !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) || region_done == $past(region_last, 3))
         else $error("region_done not three cycles after the region's last beat");
 
     read_meets_write : assert property (@(posedge clk)

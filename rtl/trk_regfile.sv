@@ -84,7 +84,7 @@ module trk_regfile (
     assign index = paddr[11:2];
     assign mapped = index <= CONFIG_REFUSED;
     assign writable = index == CTRL || index == INIT_POS || index == FRAME_SIZE;
-    assign write = psel && penable && pwrite && writable;
+    assign write = psel && penable && pready && pwrite && writable;
 
     // pready comes from a register of its own, one pclk edge after the
     // synchronized release. Taken straight from the reset, it would join
@@ -145,8 +145,14 @@ module trk_regfile (
     // cycles after presetn cannot launch on a stale acknowledge and change
     // the bundle while the core samples it. Changes made while the core is
     // not ready wait for its ready level, whose rise resends them anyway.
+    // The first transfer after presetn carries the reset values, so that
+    // the core applies ENABLE 0 and the next ENABLE 1 acquires whatever
+    // acquire bit it last applied. Writes made before that transfer leaves
+    // follow in the next one.
     logic ready_previous;
     logic changed;
+    logic written;
+    logic reset_pending;
     logic request_open;
     logic launch;
 
@@ -157,15 +163,21 @@ module trk_regfile (
         if (!presetn) begin
             ready_previous <= 1'b0;
             changed <= 1'b0;
+            written <= 1'b0;
+            reset_pending <= 1'b1;
             config_request <= 1'b0;
         end else begin
             ready_previous <= ready_sync;
+            if (write) begin
+                written <= 1'b1;
+            end
             if (write || (ready_sync && !ready_previous)) begin
                 changed <= 1'b1;
             end else if (launch) begin
-                changed <= 1'b0;
+                changed <= reset_pending && written;
             end
             if (launch) begin
+                reset_pending <= 1'b0;
                 config_request <= !config_request;
             end
         end
@@ -175,7 +187,7 @@ module trk_regfile (
     // core samples an open request
     always_ff @(posedge pclk) begin
         if (launch) begin
-            config_bundle <= {acquire, enable, step2, initial_y, initial_x, height, width};
+            config_bundle <= reset_pending ? '0 : {acquire, enable, step2, initial_y, initial_x, height, width};
         end
     end
 

@@ -366,10 +366,38 @@ module trk_sequencer (
     logic [15:0] config_refused;
     logic        skipped_event;
     logic        abandoned_event;
+    logic        skipped_count;
+    logic        abandoned_count;
+    logic        dropped_count;
+    logic        refused_count;
+    logic        frames_skipped_full;
+    logic        frames_abandoned_full;
+    logic        results_dropped_full;
+    logic        config_refused_full;
+    logic        frames_skipped_high;
+    logic        frames_abandoned_high;
+    logic        results_dropped_high;
+    logic        config_refused_high;
 
     // The skip and abandon decodes come from the frame start and phase
     // logic beside the capture unit, and the counters sit by the status
     // bundle, so both counts are taken one cycle after their event.
+    // Revision 1.2: all counts but the tracked one stop at 0xFFFF until a
+    // core reset. A register beside each count is set when the count will
+    // read 0xFFFF after this cycle, so exactly while the count reads 0xFFFF,
+    // and holds off the increment. Its detector reads bits 15 to 2 from a
+    // register a cycle late: a count moves by at most one a cycle and stops
+    // at 0xFFFF, so a count at 0xFFFE or 0xFFFF read at least 0xFFFC a cycle
+    // before, and one that read at least 0xFFFC with bit 1 set is at 0xFFFE
+    // or 0xFFFF. At 0xFFFE the register is clear, so the event itself is
+    // the increment there (specification section 15.1). The 14-bit AND and
+    // the rest of the detector each have a whole cycle, and neither is in
+    // the increment's path.
+    assign skipped_count = skipped_event && !frames_skipped_full;
+    assign abandoned_count = abandoned_event && !frames_abandoned_full;
+    assign dropped_count = result_dropped && !results_dropped_full;
+    assign refused_count = decide && bundle_refused && !config_refused_full;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frames_tracked <= '0;
@@ -379,22 +407,38 @@ module trk_sequencer (
             config_refused <= '0;
             skipped_event <= 1'b0;
             abandoned_event <= 1'b0;
+            frames_skipped_full <= 1'b0;
+            frames_abandoned_full <= 1'b0;
+            results_dropped_full <= 1'b0;
+            config_refused_full <= 1'b0;
+            frames_skipped_high <= 1'b0;
+            frames_abandoned_high <= 1'b0;
+            results_dropped_high <= 1'b0;
+            config_refused_high <= 1'b0;
         end else begin
             skipped_event <= skipped;
             abandoned_event <= abandoned;
+            frames_skipped_high <= &frames_skipped[15:2];
+            frames_abandoned_high <= &frames_abandoned[15:2];
+            results_dropped_high <= &results_dropped[15:2];
+            config_refused_high <= &config_refused[15:2];
+            frames_skipped_full <= frames_skipped_high && frames_skipped[1] && (frames_skipped[0] || skipped_count);
+            frames_abandoned_full <= frames_abandoned_high && frames_abandoned[1] && (frames_abandoned[0] || abandoned_count);
+            results_dropped_full <= results_dropped_high && results_dropped[1] && (results_dropped[0] || dropped_count);
+            config_refused_full <= config_refused_high && config_refused[1] && (config_refused[0] || refused_count);
             if (publish) begin
                 frames_tracked <= frames_tracked + 16'd1;
             end
-            if (skipped_event) begin
+            if (skipped_count) begin
                 frames_skipped <= frames_skipped + 16'd1;
             end
-            if (abandoned_event) begin
+            if (abandoned_count) begin
                 frames_abandoned <= frames_abandoned + 16'd1;
             end
-            if (result_dropped) begin
+            if (dropped_count) begin
                 results_dropped <= results_dropped + 16'd1;
             end
-            if (decide && bundle_refused) begin
+            if (refused_count) begin
                 config_refused <= config_refused + 16'd1;
             end
         end
@@ -418,13 +462,21 @@ module trk_sequencer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            status_bundle <= '0;
             status_request <= 1'b0;
             status_fresh <= 1'b1;
         end else if (status_launch) begin
-            status_bundle <= status_now;
             status_request <= !status_request;
             status_fresh <= 1'b0;
+        end
+    end
+
+    // Held bundle, no reset. A core reset can flip the request while the
+    // register file samples the bundle, so the bundle must not change with
+    // it. The reset holds the ready level low long enough for any such
+    // capture to end before the next launch.
+    always_ff @(posedge clk) begin
+        if (status_launch) begin
+            status_bundle <= status_now;
         end
     end
 

@@ -351,17 +351,29 @@ def scan_source(iterm):
     return None
 
 
+def drives_load(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isOutputSignal() or net is None:
+            continue
+        if net.getBTerms() or any(load.isInputSignal() for load in net.getITerms()):
+            return True
+    return False
+
+
 def check_scan(report, block, require):
     flops = [inst for inst in block.getInsts()
              if inst.getMaster().getName().startswith("sg13g2_sdf")]
-    # Spare flops stay off the chains by design
+    # Unused spare flops stay off the chains by design. A spare whose
+    # output drives a load serves the function and needs scan like any other.
     plain_flops = [inst for inst in block.getInsts()
                    if inst.getMaster().getName().startswith("sg13g2_df")]
-    spare_flops = [inst for inst in plain_flops if SPARE.match(inst.getName())]
-    plain_flops = [inst for inst in plain_flops if not SPARE.match(inst.getName())]
+    spare_flops = [inst for inst in plain_flops if SPARE.match(inst.getName()) and not drives_load(inst)]
+    plain_flops = [inst for inst in plain_flops if inst not in spare_flops]
+    named = ", ".join(sorted(inst.getName() for inst in plain_flops)[:10])
     report.check("scan flops", bool(flops) and not plain_flops,
-                 f"{len(flops)} scan flops, {len(plain_flops)} flip-flops without scan, "
-                 f"{len(spare_flops)} spare flip-flops")
+                 f"{len(flops)} scan flops, {len(plain_flops)} flip-flops without scan"
+                 f"{' (' + named + ')' if named else ''}, {len(spare_flops)} unused spare flip-flops")
 
     # Each flop's SCD is traced back to the flop or scan_in port before it.
     # A flop whose SCD comes from its own Q is a chain of one, as the

@@ -42,10 +42,6 @@ signoff_step() {
     signoff_config lbp_tracker "$@"
 }
 
-metal_signoff_step() {
-    signoff_config lbp_tracker_metal "$@"
-}
-
 # ------------------------------------------------------------------
 # Model and unit benches
 # ------------------------------------------------------------------
@@ -61,15 +57,7 @@ step kit          tests/kit/run.sh build/test/kit
 # ------------------------------------------------------------------
 
 step function     signoff_step build/signoff/function --only lock,design,bench,mutants,coverage
-
-# ------------------------------------------------------------------
-# Revision 1.2: copy, netlist, counter limits and function
-# ------------------------------------------------------------------
-
-step revision     make revision kit THREADS="$threads"
-step rev_model    "$python" -m pytest -q build/lbp_tracker_metal/rev/tests/test_model.py
 step saturation   env THREADS="$threads" tests/eco/saturation_mutants.sh
-step rev_function metal_signoff_step build/signoff/metal_function --only lock,design,bench
 
 # ------------------------------------------------------------------
 # Flow through placement, with its own checks

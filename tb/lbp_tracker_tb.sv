@@ -1497,6 +1497,47 @@ module lbp_tracker_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: saturate
+  // ------------------------------------------------------------------
+  // With pix_frame_start on every beat, each frame start after the first abandons the capture that the one
+  // before it opened, so FRAMES_ABANDONED counts once a cycle.
+  task automatic frame_start_beats(input int count);
+    repeat (count) drive_beat(next_random(), 1'b1, 1'b0);
+    drive_idle();
+  endtask
+
+  task automatic run_saturate();
+    int limit_cycles;
+    watchdog_cycles = cycle + 100_000;
+    configure(64, 48, 4, 4, 1, "saturate");
+
+    // the first beat applies the acquisition and opens a capture
+    limit_cycles = cycle;
+    frame_start_beats(32'h1_0000);
+    limit_cycles = cycle - limit_cycles;
+    wait_cycles(CROSSING_WAIT);
+    check_counters(0, 0, 'hFFFF, 0, 0, "saturate, at the limit");
+    frame_start_beats(16);
+    wait_cycles(CROSSING_WAIT);
+    check_counters(0, 0, 'hFFFF, 0, 0, "saturate, 16 more abandoned captures");
+
+    // the resent registers acquire again at the first beat after the core reset
+    assert_core_reset();
+    wait_cycles(3);
+    @(negedge clk);
+    #0.5;
+    rst_n = 1'b1;
+    wait_core_ready("saturate, core reset");
+    wait_cycles(CROSSING_WAIT);
+    check_counters(0, 0, 0, 0, 0, "saturate, after the core reset");
+    frame_start_beats(2);
+    wait_cycles(CROSSING_WAIT);
+    check_counters(0, 0, 1, 0, 0, "saturate, first abandoned capture after the core reset");
+    $display("saturate: FRAMES_ABANDONED reached 0xFFFF in %0d cycles", limit_cycles);
+    $display("FIGURE saturate_cycles %0d", cycle);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
   initial begin
@@ -1512,6 +1553,7 @@ module lbp_tracker_tb;
       "config":       run_config();
       "backpressure": run_backpressure();
       "registers":    run_registers();
+      "saturate":     run_saturate();
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

@@ -322,6 +322,29 @@ def test_disabled_frame_is_ignored():
     assert all(count == 0 for count in tracker.counters.values())
 
 
+def test_counter_limits():
+    tracker = model.Tracker()
+    for name in tracker.counters:
+        tracker.counters[name] = model.COUNTER_LIMIT - 1
+    tracker.send(model.Bundle(30, 48, 4, 4))
+    tracker.frame_start()
+    tracker.send(model.Bundle(64, 48, 4, 4))
+    for _ in range(3):
+        tracker.frame_start(capture_open=True)
+        tracker.frame_start(update_running=True)
+        tracker.update(flat_region())
+        tracker.send(model.Bundle(30, 48, 4, 4))
+        tracker.frame_start()
+    assert tracker.counters == {"tracked": 1, "skipped": 0xFFFF, "abandoned": 0xFFFF,
+                                "dropped": 0xFFFF, "refused": 0xFFFF}
+
+    tracker.reset()
+    tracker.send(model.Bundle(64, 48, 4, 4))
+    tracker.frame_start()
+    tracker.frame_start(capture_open=True)
+    assert tracker.counters["abandoned"] == 1
+
+
 # ------------------------------------------------------------------
 # Case files
 # ------------------------------------------------------------------

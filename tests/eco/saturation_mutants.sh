@@ -1,16 +1,15 @@
 #!/bin/bash
 # ------------------------------------------------------------------
-# saturation_mutants.sh    Revision 1.2 counter limits against mutants
+# saturation_mutants.sh    Counter limits against mutants
 # ------------------------------------------------------------------
 # Usage: tests/eco/saturation_mutants.sh [SCRATCH_DIR]
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=${1:-build/lbp_tracker_metal/mutants}
+out=${1:-build/mutants/saturation}
 threads=${THREADS:-4}
 python=${PYTHON:-python3}
-revision=build/lbp_tracker_metal/rev
 status=0
 
 fail() {
@@ -22,13 +21,12 @@ fail() {
 command -v verilator > /dev/null || fail "verilator not found"
 [ -d "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 mkdir -p "$out" || fail "cannot make $out"
-make --no-print-directory revision-copy > "$out/make.log" 2>&1 || fail "make revision-copy failed, see $out/make.log"
-rtl=$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-    "$revision/design.json") || fail "no RTL file list in $revision/design.json"
+rtl=$($python -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
+    fail "no RTL file list in design.json"
 
 # Expectations
 # Each of the first four mutants takes one counter's limit out of the
-# revision. The fifth has the dropped count's late detector term read bits
+# RTL. The fifth has the dropped count's late detector term read bits
 # 15 to 3, so that the count stops at 0xFFFB and the bench's check of the
 # late term against bits 15 to 1 fails as well. The unit bench drives all
 # four counters past 0xFFFF, and the top-level run only FRAMES_ABANDONED,
@@ -48,11 +46,11 @@ while read -r variant unit top pattern; do
     [ -n "$variant" ] || continue
     rm -rf "${out:?}/$variant"
     mkdir -p "$out/$variant/tests"
-    cp -a "$revision/rtl" "$revision/tb" "$out/$variant/"
-    cp -a "$revision/tests/unit" "$out/$variant/tests/"
+    cp -a rtl tb "$out/$variant/"
+    cp -a tests/unit "$out/$variant/tests/"
     if [ "$variant" != clean ]; then
         patch -d "$out/$variant" -p1 --quiet < "tests/eco/saturation/$variant.patch" ||
-            fail "tests/eco/saturation/$variant.patch does not apply to the revision"
+            fail "tests/eco/saturation/$variant.patch does not apply to the RTL"
     fi
 done <<< "$expectations"
 
@@ -95,7 +93,7 @@ top_bench() {
     if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -j 1 \
             --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
             --top-module lbp_tracker_tb -Mdir "$folder/top" -o bench -I"$folder/rtl" \
-            ${rtl//$revision\//$folder/} "$folder/tb/lbp_tracker_tb.sv" \
+            ${rtl//rtl\//$folder/rtl/} "$folder/tb/lbp_tracker_tb.sv" \
             "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
             "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
             "$out/sg13g2_slgcp_1.v" > "$folder/top.build.log" 2>&1; then
