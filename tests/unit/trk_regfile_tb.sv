@@ -174,7 +174,19 @@ module trk_regfile_tb;
     logic [10:0] width;
     logic [10:0] height;
 
+    // Bundles launched since the last presetn, taken at the request toggle
+    logic [46:0] launched [$];
+    logic        request_last = 1'b0;
+
+    always @(negedge pclk) begin
+        if (presetn && config_request != request_last) begin
+            launched.push_back(config_bundle);
+        end
+        request_last = config_request;
+    end
+
     always @(negedge presetn) begin
+        launched.delete();
         enable = 1'b0;
         step2 = 1'b0;
         acquire = 1'b0;
@@ -380,6 +392,43 @@ module trk_regfile_tb;
         end
     endtask
 
+    // The setup cycle is placed in the first pclk cycle after the release
+    // of the presetn pin, so the access meets one wait state.
+    task automatic write_through_release(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] read_data;
+        logic        error;
+        int          cycles;
+        apb_reset(2);
+        @(posedge pclk);
+        #1;
+        check(!presetn, "setup cycle after the synchronized release");
+        apb_transfer(1'b1, address, data, 1'b1, read_data, error, cycles);
+        check(!error && cycles == 2, $sformatf("write %h through the release: %0d access cycles", address, cycles));
+    endtask
+
+    // After presetn the reset values go out first, and written registers
+    // follow in exactly one more transfer.
+    task automatic check_resend(input string where, input bit written);
+        settle(where);
+        check(launched.size() == (written ? 2 : 1),
+              $sformatf("%s: %0d transfers after presetn, expected %0d", where, launched.size(), written ? 2 : 1));
+        if (launched.size() > 0) begin
+            check(launched[0] == '0, $sformatf("%s: first transfer after presetn carries %h", where, launched[0]));
+        end
+        if (written && launched.size() > 1) begin
+            check(launched[1] == expected_bundle(),
+                  $sformatf("%s: second transfer carries %h, expected %h", where, launched[1], expected_bundle()));
+        end
+    endtask
+
+    // A single write of CTRL = 0x3 after presetn, in the last transfer
+    task automatic check_acquire(input string where);
+        logic [1:0] bits;
+        bits = launched.size() > 0 ? launched[$][46:45] : 2'bxx;
+        check(bits === 2'b11, $sformatf("%s: acquire and enable %b in the transfer of CTRL = 0x3, expected 11",
+                                        where, bits));
+    endtask
+
     // ------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------
@@ -578,6 +627,55 @@ module trk_regfile_tb;
         check(!error && cycles > 1 && read_data == 32'h4C42_5054,
               $sformatf("read through the release: %h", read_data));
         settle("read through the release");
+
+        // Writes that meet the wait state after presetn take effect once
+        for (int n = 0; n < 6; n++) begin
+            request_parity(1'(n / 3));
+            case (n % 3)
+                0: begin
+                    write_through_release(12'h004, 32'h0000_0003);
+                    check_resend("CTRL through the release", 1'b1);
+                    check_acquire("CTRL through the release");
+                end
+                1: begin
+                    write_through_release(12'h008, random_next());
+                    check_resend("INIT_POS through the release", 1'b1);
+                end
+                default: begin
+                    write_through_release(12'h00C, random_next());
+                    check_resend("FRAME_SIZE through the release", 1'b1);
+                end
+            endcase
+            read_all();
+        end
+
+        // No write after presetn, with the core ready throughout
+        for (int n = 0; n < 2; n++) begin
+            request_parity(1'(n));
+            apb_reset(2);
+            check_resend("no write after presetn", 1'b0);
+        end
+
+        // Writes held back by a core that is not ready, then by the stale
+        // request that presetn leaves open
+        for (int n = 0; n < 2; n++) begin
+            request_parity(1'(n));
+            if (n == 0) begin
+                core_reset();
+            end else begin
+                core_accepting = 1'b0;
+            end
+            apb_reset(2);
+            @(posedge presetn);
+            #1;
+            write_register(12'h004, 32'h0000_0003);
+            write_register(12'h008, random_next());
+            write_register(12'h00C, random_next());
+            check(launched.size() == 0, "transfer before the writes");
+            core_accepting = 1'b1;
+            check_resend(n == 0 ? "writes before the ready rise" : "writes during the stale request", 1'b1);
+            check_acquire(n == 0 ? "writes before the ready rise" : "writes during the stale request");
+        end
 
         $display("%0d checks, %0d errors, %0d transfers", checks, errors, applied_count);
         if (errors == 0) begin

@@ -756,6 +756,64 @@ module trk_sequencer_tb;
     end
 
     // ------------------------------------------------------------------
+    // Status crossing
+    // ------------------------------------------------------------------
+
+    // A request stays open until the register file's synchronizer and
+    // acknowledge hold the request bit and the sequencer has seen the
+    // acknowledge. A core reset inside that window returns the request bit
+    // to 0, and the register file may then capture the bundle once more,
+    // so the window closes only when nothing is left in flight.
+    logic         status_open = 1'b0;
+    logic [115:0] status_sent;
+    logic [115:0] status_held;
+    logic [115:0] status_captured;
+    logic         status_request_last = 1'b0;
+    logic         status_acknowledge_last = 1'b0;
+    logic         status_reset_seen = 1'b0;
+    int           status_launches = 0;
+    int           status_captures = 0;
+
+    always @(negedge clk) begin
+        if (status_open) begin
+            check(status_bundle === status_held,
+                  $sformatf("status bundle changed from %h to %h while a request is open", status_held, status_bundle));
+            status_held = status_bundle;
+        end
+        if (!core_rst_n) begin
+            status_reset_seen = 1'b1;
+        end else if (status_request != status_request_last) begin
+            status_launches++;
+            status_open = 1'b1;
+            status_sent = status_bundle;
+            status_held = status_bundle;
+            if (status_reset_seen) begin
+                check(status_bundle == '0,
+                      $sformatf("first status transfer after a core reset carries %h", status_bundle));
+            end
+            status_reset_seen = 1'b0;
+        end
+        if (status_request == dut.status_acknowledge_sync && status_request == status_acknowledge &&
+                status_request == u_regfile.status_request_sync &&
+                status_request == u_regfile.u_status_request_sync.stage1) begin
+            status_open = 1'b0;
+        end
+        status_request_last = status_request;
+    end
+
+    always @(negedge pclk) begin
+        if (apb_rst_n && status_acknowledge != status_acknowledge_last) begin
+            status_captures++;
+            status_captured = {u_regfile.refused, u_regfile.tracking, u_regfile.config_refused,
+                               u_regfile.results_dropped, u_regfile.frames_abandoned, u_regfile.frames_skipped,
+                               u_regfile.frames_tracked, u_regfile.sad, u_regfile.position_y, u_regfile.position_x};
+            check(status_captured === status_sent,
+                  $sformatf("register file captured status %h, sent %h", status_captured, status_sent));
+        end
+        status_acknowledge_last = status_acknowledge;
+    end
+
+    // ------------------------------------------------------------------
     // APB master and stimulus
     // ------------------------------------------------------------------
 
@@ -1029,6 +1087,36 @@ module trk_sequencer_tb;
         frame(5, 300);
         wait_result();
         check_status_registers("after a core reset");
+
+        // Core reset while a status request is open, 1 to 6 cycles after
+        // the launch of an abandon count
+        for (int delay = 1; delay <= 6; delay++) begin
+            int           launches;
+            logic [115:0] held;
+            frame(5, 100000);
+            repeat (40) @(negedge clk);
+            wait (!status_open);
+            launches = status_launches;
+            frame(5, 100000);
+            wait (status_launches > launches);
+            repeat (delay) @(posedge clk);
+            #1;
+            check(status_open && status_request != dut.status_acknowledge_sync,
+                  $sformatf("core reset %0d cycles after the status launch is outside the request", delay));
+            held = status_bundle;
+            rst_n_pin = 1'b0;
+            repeat (2) @(negedge clk);
+            rst_n_pin = 1'b1;
+            check(status_bundle === held && held == status_sent && held[81:66] != 16'd0,
+                  $sformatf("status bundle %h after a core reset in its request, held %h", status_bundle, held));
+            wait (core_ready);
+            check_status_registers($sformatf("ready rise after a core reset %0d cycles into a status request", delay));
+            settle_configuration();
+        end
+        check(status_captures > 0, "no status capture");
+        frame(5, 300);
+        wait_result();
+        check_status_registers("after the core resets in status requests");
 
         // presetn alone stops tracking
         presetn_pin = 1'b0;
