@@ -428,6 +428,7 @@ module lbp_tracker_tb;
   logic [31:0] apb_mask           = '0;
   string       apb_what           = "";
   logic [31:0] apb_read_data      = '0;
+  int          apb_wait_states    = 0;
 
   // One transfer per request, with its checks. Inputs move 1 ns after the rising edge and outputs
   // are sampled at the falling edge. A server process keeps Verilator from inlining the transfer
@@ -455,8 +456,9 @@ module lbp_tracker_tb;
       waited++;
       if (waited > 32) fatal($sformatf("APB access to %h never completed", apb_address));
     end
-    apb_read_data = prdata;
-    error         = pslverr;
+    apb_read_data   = prdata;
+    apb_wait_states = waited;
+    error           = pslverr;
     @(posedge pclk);
     #1;
     psel    = 1'b0;
@@ -922,6 +924,35 @@ module lbp_tracker_tb;
     idle_cycles(vblank_cycles);
   endtask
 
+  // The core reset falls offset cycles after the edge that takes the region's last beat at the ports
+  // (offset 0 is the falling edge after it) and stays low for hold edges. The region of a 40 x 40
+  // frame is the whole frame, so its last beat is the frame's last.
+  task automatic core_reset_after_region(input int segment, input int offset, input int hold, input string what);
+    int frames = segment_frames[segment];
+    int previous_end = region_end_cycle;
+    int wx;
+    int wy;
+    window_before(segment, frames, wx, wy);
+    fork
+      stream_frame(segment, frames - 1, wx, wy);
+      begin
+        wait (region_end_cycle != previous_end);
+        wait_until_cycle(region_end_cycle + offset);
+        #0.5;
+        rst_n = 1'b0;
+        $display("%s: rst_n falls at %0t, cycle %0d", what, $realtime, cycle);
+        fork
+          watch_core_ready();
+        join_none
+        wait_cycles(hold - 1);
+        @(negedge clk);
+        #0.5;
+        rst_n = 1'b1;
+      end
+    join
+    idle_cycles(vblank_cycles);
+  endtask
+
   task automatic run_core_reset();
     int first;
     int count;
@@ -943,6 +974,26 @@ module lbp_tracker_tb;
     core_reset_in_update(segment, late, 1, 3, "one-cycle core reset");
     replay_after_core_reset(segment, "one-cycle core reset");
     $display("core_reset: resets at region row 20, update cycle 800 and update cycle %0d", late);
+
+    // A reset 0 to 4 cycles after a region's last beat, 1 to 4 cycles long, ends the update silently
+    // and the resent registers track again. Offsets 0 to 4 reach from the beat's port register to the
+    // cycle of region_done.
+    load_case("edges", first, count);
+    segment = -1;
+    for (int index = first; index < first + count && segment < 0; index++)
+      if (segment_width[index] == 40 && segment_height[index] == 40) segment = index;
+    if (segment < 0) fatal("core_reset needs a 40 x 40 segment among the edges cases");
+    watchdog_cycles = cycle + 14 * case_cycles(segment, 1) + 50_000;
+    configure_segment(segment);
+    play_frames(segment, 0, segment_frames[segment] - 1);
+    for (int offset = 0; offset <= 4; offset++)
+      for (int hold = 1; hold <= 4; hold++) begin
+        string what = $sformatf("core reset %0d cycles after the region's last beat, %0d cycles long", offset, hold);
+        core_reset_after_region(segment, offset, hold, what);
+        replay_after_core_reset(segment, what);
+      end
+    $display("core_reset: 20 resets 0 to 4 cycles after the last beat of %s, each followed by %0d frames",
+             segment_name(segment), segment_frames[segment]);
   endtask
 
   // ------------------------------------------------------------------
@@ -1004,6 +1055,132 @@ module lbp_tracker_tb;
     end
   endtask
 
+  // A step-1 segment whose initial position lies outside the clamp range in both coordinates,
+  // above it or below it
+  function automatic int find_clamped_segment(int first, int count, bit above);
+    for (int segment = first; segment < first + count; segment++)
+      if (segment_step[segment] == 1 && (above ? segment_x[segment] > segment_width[segment] - 36 &&
+                                                 segment_y[segment] > segment_height[segment] - 36
+                                               : segment_x[segment] < 4 && segment_y[segment] < 4))
+        return segment;
+    return -1;
+  endfunction
+
+  // Tracking from a reset of both domains, after an odd (one) or even (two) number of applied
+  // ACQUIRE writes, so that the core's last applied acquire bit is 1 or 0
+  task automatic track_with_acquire_writes(input int segment, input int writes, input string what);
+    watchdog_cycles = cycle + 2 * case_cycles(segment, 1) + 50_000;
+    power_on_reset();
+    configure_segment(segment);
+    play_frames(segment, 0, 1);
+    if (writes == 2) begin
+      write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_ACQUIRE | step_bits(segment_step[segment]));
+      wait_cycles(CROSSING_WAIT);
+      check_status(STATUS_CONFIG_PENDING, 1'b1, {what, ", second acquire write"});
+      play_frames(segment, 0, 1);
+    end
+    wait_cycles(CROSSING_WAIT);
+    check_counters(2 * writes, 0, 0, 0, 0, {what, ", before presetn"});
+    check_status(STATUS_TRACKING, 1'b1, {what, ", before presetn"});
+  endtask
+
+  // presetn alone, low for two pclk cycles, then CTRL = ENABLE | ACQUIRE with its setup cycle in pclk
+  // cycle setup_cycle after the release (cycle 1 ends at the first edge after it), then the target's
+  // INIT_POS and FRAME_SIZE. The first transfer carries the reset values, so a frame start applies
+  // the disabled bundle, and the target's first frame applies the written registers with exactly one
+  // acquisition: the clamped initial position with SAD 0, then the model's updates.
+  task automatic presetn_then_acquire(input int target, input int setup_cycle, input int tracked,
+                                      input string what);
+    logic [31:0] status;
+    logic [31:0] frames;
+    logic [33:0] result;
+    logic [33:0] first;
+    bit          found;
+    bit          disabled = 0;
+    int          wx;
+    int          wy;
+    int          attempts      = 0;
+    int          wait_states;
+    int          tracked_after = tracked;
+    string       kind;
+    watchdog_cycles = cycle + 2 * case_cycles(target, 1) + 50_000;
+    first = pack_result(clamp(segment_x[target], 4, segment_width[target] - 36),
+                        clamp(segment_y[target], 4, segment_height[target] - 36), 0);
+    if (expected_result(target, 0) !== first)
+      fatal($sformatf("%s: the case's first result %s is not %s", what, show_result(expected_result(target, 0)),
+                      show_result(first)));
+
+    @(negedge pclk);
+    #0.5;
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    @(negedge pclk);
+    #0.5;
+    presetn = 1'b1;
+    if (setup_cycle > 1) begin
+      repeat (setup_cycle - 1) @(posedge pclk);
+      #1;
+    end
+    register_access(1'b1, ADDR_CTRL, CTRL_ENABLE | CTRL_ACQUIRE, 32'h0, {what, ", CTRL write"}, 1'b0, 1'b1);
+    // The two-stage synchronizer releases the reset at the second edge, and pready is 0 up to the
+    // edge after it, so access cycles that end at the second and third edges wait
+    wait_states = setup_cycle < 3 ? 3 - setup_cycle : 0;
+    if (apb_wait_states != wait_states)
+      fail($sformatf("%s: the CTRL write met %0d wait state(s), expected %0d", what, apb_wait_states, wait_states));
+    $display("%s: CTRL write with its setup in pclk cycle %0d met %0d wait state(s)", what, setup_cycle,
+             apb_wait_states);
+    write_register(ADDR_INIT_POS, pair_word(segment_x[target], segment_y[target]));
+    write_register(ADDR_FRAME_SIZE, pair_word(segment_width[target], segment_height[target]));
+    check_register(ADDR_CTRL, CTRL_ENABLE, {what, ", CTRL"});
+    check_register(ADDR_INIT_POS, pair_word(segment_x[target], segment_y[target]), {what, ", INIT_POS"});
+    check_register(ADDR_FRAME_SIZE, pair_word(segment_width[target], segment_height[target]), {what, ", FRAME_SIZE"});
+
+    // Idle frame starts until the core's status shows the disabled bundle. FRAMES_TRACKED reads 0
+    // until the status has crossed since presetn. The held bundle may be decided once more first.
+    while (!disabled && attempts < 4) begin
+      pulse_frame_start();
+      attempts++;
+      wait_cycles(CROSSING_WAIT);
+      read_register(ADDR_STATUS, status);
+      read_register(ADDR_FRAMES_TRACKED, frames);
+      disabled = frames == tracked && !status[STATUS_TRACKING];
+    end
+    if (!disabled)
+      fail($sformatf("%s: no disabled bundle after %0d frame starts, STATUS %h, FRAMES_TRACKED %0d", what,
+                     attempts, status, frames));
+    check_status(STATUS_CONFIG_PENDING, 1'b1, {what, ", written registers wait for the next transfer"});
+
+    // one pass over the target's frames, stopped at the first wrong result
+    for (int frame = 0; frame < segment_frames[target]; frame++) begin
+      window_before(target, frame, wx, wy);
+      stream_frame(target, frame, wx, wy);
+      take_result(result, found, region_end_cycle + RESULT_WAIT);
+      if (!found) begin
+        fail($sformatf("%s: no result for %s frame %0d", what, segment_name(target), frame));
+        break;
+      end
+      if (result !== expected_result(target, frame)) begin
+        kind = "update";
+        if (frame == 0) kind = "acquisition";
+        fail($sformatf("%s: %s frame %0d gave %s, expected %s (%s)", what, segment_name(target), frame,
+                       show_result(result), show_result(expected_result(target, frame)), kind));
+        break;
+      end
+      tracked_after++;
+      idle_cycles(vblank_cycles);
+    end
+    if (tracked_after == tracked + segment_frames[target]) begin
+      wait_cycles(CROSSING_WAIT);
+      check_status(STATUS_CONFIG_PENDING, 1'b0, {what, ", end"});
+      check_status(STATUS_TRACKING, 1'b1, {what, ", end"});
+      check_counters(tracked_after, 0, 0, 0, 0, {what, ", end"});
+      check_position(expected_result(target, segment_frames[target] - 1), 1, {what, ", end"});
+    end
+    $display("%s: %s, then %0d of %0d frames of %s as expected", what,
+             disabled ? $sformatf("disabled bundle at frame start %0d", attempts) : "no disabled bundle",
+             tracked_after - tracked, segment_frames[target], segment_name(target));
+  endtask
+
   task automatic run_apb_reset();
     int first;
     int count;
@@ -1012,6 +1189,8 @@ module lbp_tracker_tb;
     int victim;
     int wx;
     int wy;
+    int above;
+    int below;
     logic [31:0] status;
     logic [33:0] last;
     load_case(RESET_CASE, first, count);
@@ -1096,6 +1275,20 @@ module lbp_tracker_tb;
     check_status(STATUS_REFUSED, 1'b0, "presetn, refused, disabled bundle applied");
     check_register(ADDR_FRAMES_TRACKED, tracked_total, "presetn, refused, FRAMES_TRACKED");
     $display("presetn, refused: CONFIG_REFUSED %0d after the resend", status);
+
+    // presetn alone after an odd and an even number of applied ACQUIRE writes, then CTRL = 0x3 in the
+    // first or third pclk cycle after the release and a valid size: exactly one acquisition each time
+    load_case("edges", first, count);
+    above = find_clamped_segment(first, count, 1'b1);
+    below = find_clamped_segment(first, count, 1'b0);
+    if (above < 0 || below < 0) fatal("apb_reset needs step-1 edges segments that start beyond the clamps");
+    for (int combination = 0; combination < 4; combination++) begin
+      int    writes      = combination < 2 ? 1 : 2;
+      int    setup_cycle = combination % 2 == 0 ? 3 : 1;
+      string what        = $sformatf("presetn after %0d acquire write(s), CTRL in cycle %0d", writes, setup_cycle);
+      track_with_acquire_writes(segment, writes, what);
+      presetn_then_acquire(combination % 2 == 0 ? above : below, setup_cycle, 2 * writes, what);
+    end
   endtask
 
   // ------------------------------------------------------------------
