@@ -218,7 +218,79 @@ They were settled in the specification before the RTL was written.
      - Bench run ``core_reset`` (one-cycle ``rst_n`` pulse).
      - passes: ``core_reset``
 
-3. Surviving Mutants
+3. Faults Found After Release 1.1
+=================================
+
+Probes of release 1.1 at its ports and in its files found the faults below.
+Release 1.2 mends each of them in the RTL or the checks, and is laid out
+anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - A write was taken in every access cycle of its transfer. A write of
+       CTRL = 0x3 set up in the first ``pclk`` cycle after ``presetn``
+       meets wait states, so it inverted the acquire toggle twice.
+     - serious
+     - A write is taken only in the access cycle with ``pready`` 1
+       (specification 6.3, interface 5).
+     - Unit bench ``trk_regfile_tb`` (writes of CTRL, INIT_POS and
+       FRAME_SIZE through the release, six cases).
+     - passes: ``trk_regfile_tb``
+   * - F2
+     - After ``presetn`` alone a write of ENABLE and ACQUIRE made before
+       the first transfer went out in it, and the core compared the
+       restarted toggle with its last applied bit, so it acquired only when
+       the two differed.
+     - serious
+     - The first transfer after ``presetn`` carries the reset values, and
+       registers written before it leaves go out in the next one
+       (specification 6.3).
+     - Bench run ``apb_reset`` (one or two applied ACQUIRE writes, then
+       CTRL = 0x3 in the first or third ``pclk`` cycle, one acquisition
+       each); ``trk_regfile_tb``.
+     - passes: ``apb_reset``, ``trk_regfile_tb``
+   * - F3
+     - The assertion ``done_follows_last_beat`` failed on a core reset 2 to
+       4 cycles after a region's last beat.
+     - minor
+     - The assertion is disabled while a core reset was sampled in the three
+       cycles before. No other assertion reaches across cycles.
+     - Bench run ``core_reset`` (resets 0 to 4 cycles after the last beat,
+       1 to 4 cycles long).
+     - passes: ``core_reset``
+   * - F4
+     - The status bundle was reset by ``rst_n`` while the register file could
+       be capturing it, so a register could read a status that the core never
+       held.
+     - minor
+     - The status bundle has no reset and loads only at a launch, and
+       ``pclk`` must run at 8 MHz or faster (specification 6.1, 6.3).
+     - Unit bench ``trk_sequencer_tb`` (bundle held from each launch until
+       the register file's acknowledge, with ``rst_n`` asserted 1 to 6
+       cycles after a launch).
+     - passes: ``trk_sequencer_tb``
+   * - F5
+     - The metal-only fix of revision 1.2 put the counters' eight registers
+       on spare flip-flops without scan, and the scan check left every
+       spare flip-flop out, so it passed a database that was not full scan.
+     - serious
+     - The counters are in the RTL on scan flip-flops. The scan check counts
+       a spare flip-flop that drives a load as a flip-flop without scan.
+     - ``scripts/check_floorplan.py`` on a copy of run R29's placed database
+       with one spare flip-flop joined to a gate (fails), and on R29's
+       databases.
+     - passes: R29's placed database (8,648 scan flip-flops)
+
+4. Surviving Mutants
 ====================
 
 The sign-off's mutant runs kill every mutant but two of the control group

@@ -178,15 +178,29 @@ skew and the fourth round of R17 closed.
   antenna diodes in padded sites (``runs/release_r5.rst``). Release 1.1
   legalizes as step 4 of section 2 describes instead.
 
-5. Revision 1.2: Metal-Only ECO
-===============================
+5. Metal-Only ECO of Revision 1.2
+=================================
 
-Revision 1.2 is made on the kit-update ECO's ``final.odb`` as it would be
-on the wafer. ``flow/metal_eco.tcl`` (``make metal``) writes
-``build/lbp_tracker_metal`` in four steps:
+Revision 1.2 made the four counts of section 15 of the specification
+saturate as a metal-only fix on release 1.1's kit-update ECO database, with
+no instance added, removed, moved or resized. Its metal database signed off
+(run M19, commit e8f8041). Release 1.2 carries the counts in its RTL and a
+new layout instead, because its RTL faults change the netlist, so the
+stage is not part of ``make`` or CI. Its scripts (``flow/metal_eco.tcl``,
+``flow/metal_route.tcl``, ``flow/metal_antennas.tcl``,
+``scripts/metal_fix.py``, ``scripts/metal_wires.py``), the patch
+``eco/rev12.patch``, the mutant patches and
+``signoff/lbp_tracker_metal.toml`` stay in the tree and run at commit
+9ccebb4, where ``make metal`` builds it from ``make eco``'s database. The
+fix puts each count's two registers on spare flip-flops, which have no scan,
+so its database holds eight flip-flops off the chains and is not full scan.
+``scripts/check_floorplan.py`` counts a spare flip-flop that drives a load
+as a flip-flop without scan and fails such a database.
+
+The stage writes ``build/lbp_tracker_metal`` in four steps:
 
 1. ``scripts/metal_fix.py`` traces the counters, plans the gates of
-   section 15 of the specification on unused spares, cuts their inputs
+   section 5.1 on unused spares, cuts their inputs
    from the tie nets, joins them to the traced nets and moves the enables'
    loads to the gated nets. A wire over 250 um between two gates gets a
    spare buffer where one stands between them; a 2-input NAND or NOR,
@@ -271,3 +285,105 @@ free) or reach farther; the spare flip-flops on ``clk`` near the counters
 are the scarcest kind (M19's drop count took one 733 um from the
 farthest driver of its pins).
 
+5.1 Gates
+---------
+
+The fix of each count takes two spare flip-flops for the registers, one
+``mux`` on the enable (``S`` and ``A0`` on the full register's ``Q_N``,
+``A1`` on the enable), a tree of 13 merges over ``q[15:2]`` into the high
+register, and three gates after it: ``nand(high, q[1])``,
+``nor(q[0], d[0])`` and the ``nor`` of the two into the full register
+(or a ``nor``, an OR and an AND where bit 1 is read from an inverter).
+The clusters hold gates of two inputs (``nand``, ``nor``, ``mux`` wired as
+an AND or OR of two signals, ``andor`` wired as an OR), so that is 19
+spares a count at the least. Every used spare has all of its inputs
+joined to logic, none left on a tie net.
+
+``scripts/metal_fix.py`` finds the count registers by name and the rest by
+tracing the netlist. For each count it takes, in order:
+
+1. the ``mux`` on the enable, since it is in the increment's path; the
+   four counts' multiplexers are chosen together before any tree, among
+   each count's six nearest to its enable's driver and loads, by the
+   shortest longest span and then the shortest sum (in run M16 another
+   count's tree took the refusal count's nearest one, which then stood
+   356 um from its driver, and setup missed by 0.717 ns at slow on the
+   refusal count's bit 15),
+2. the spare flip-flop nearest the driver of ``d[0]`` and bit 0 whose
+   clock comes from the count's own clock root (``clk`` through buffers
+   only, since the spare flip-flops of some clusters sit behind the
+   patch units' clock gates),
+3. the OR of ``q[0]`` and ``d[0]``, by the driver of ``d[0]``; where
+   that gate stands more than 150 um from the driver, a spare ``buf``
+   beside the driver takes ``d[0]`` to it, so that bit 0's path gains one
+   pin and no long wire; and the last merge, between that gate and the
+   full register, before the trees take the spares there, since ``d[0]``
+   ends the refusal count's path from the register file through the
+   crossing's one-cycle bound (placement estimate: -0.342 ns at slow on
+   that register with the last merge chosen after the trees, 500 um off,
+   and +0.311 ns so),
+4. the second flip-flop, on the same clock root, nearest the middle of
+   bits 15 to 2 and the first, and a balanced tree over ``q[15:2]`` into
+   it, each bit read from its register or from an inverter that the
+   netlist already holds on it, whichever keeps the fix off nets routed
+   above Metal3,
+5. the merge of the high register and ``q[1]``, by the full register.
+
+Each register's reset pin joins the one of the count's reset nets with
+the fewest loads, counting the loads that the plan adds, since the kit's
+fanout limit of 8 holds there too.
+
+Every gate is the nearest unused spare of its kind within 700 um of each
+of its inputs. Where a detector input would run more than 250 um, a spare
+``buf`` near the middle drives it, since a gate of drive 1 on such a wire
+took 1.2 to 1.7 ns at slow in run M4. Where no buffer stands between, a
+2-input NAND or NOR, which has no output stage, takes the free ``buf``
+nearest it (within 250 um) to drive the wire: in run M17 two NOR gates
+377 and 532 um from their loads, routed round held wires on about
+1,000 um each, reached 2.79 and 2.59 ns at slow against the limit of
+2.51 ns. The script tries the four counts in every order and keeps
+the order that fits the most counts with the least wire, checks each
+detector and each gated next state against the conditions above by
+simulating the cells' Liberty functions, and requires the full
+register's next state to be set exactly where the patched count goes to
+0xFFFF, from sampled states with every pattern of the count's inputs (a
+detector that reads the traced enable fails it on the refusal count), and writes the plan to
+``metal_plan.txt`` with each spare's master, cluster and distance to its
+inputs. The tree builder adds an inverter wherever the two signals left at
+one level differ in polarity, so a count can take more than the least.
+
+A diode is a new cell, so the fix's wires mend antennas by layer
+jumpers alone, and a spare whose input still breaks the antenna rule on
+the spliced database is left out of a new plan (run M18 left
+``spare_101_nor`` at a ratio of 209.98 against 200 on Metal2; run M19
+left it out and ended with no violation). Every pin of the metal
+database must be within its Liberty limits at slow in the flow's
+extraction before its GDS is written.
+
+In the netlist the fix reads ``q[0] | d[0]``, ``d[0]`` being bit 0's
+next value: it is ``q[0]`` XOR the gated step, so ``q[0] | d[0]`` equals
+``q[0] | count`` in every state and for every set of events.
+The netlist's count of refusals steps on three inputs (the decision, the
+refusal and a third term of synthesis), and the single enable net that
+the script traces and gates holds the count whenever it is low but is
+not the whole step: a detector that read it set ``full`` at 0xFFFE on a
+cycle in which another input held the count (run M14's ``equiv`` failed
+on that count's 16 bits). ``d[0]`` ends bit 0's path, so it reaches the
+fix through a spare buffer beside its driver where the gate is far off.
+
+Three other forms were tried and rejected on timing:
+
+- The detector of all 16 terms into ``full`` in one cycle
+  (``q[15:1]`` and ``q[0] | d[0]``, ``d[0]`` being bit 0's next value)
+  missed setup at slow by 0.563 ns in run M4's sign-off and by 0.304 ns
+  in run M9's routed database, both on the abandon count: five spare
+  gates of drive 1 in series on wires of up to 650 um.
+- A detector of ``q == 0xFFFF`` gating the enable in the same cycle (placement
+  estimate of run M1's database) puts
+  four levels of spare gates in series with the 16-bit ripple increment
+  (14 gates, 5.1 ns at slow). It missed setup by 2.85 ns with spares
+  within 450 um and by 3.35 ns without a limit.
+- Gating the input of the skip and abandon event registers with a
+  detector of the next count met setup for ``FRAMES_SKIPPED``, but the
+  gate cost 0.58 ns on the abandon decode, which had 0.16 ns to spare,
+  and ``RESULTS_DROPPED`` and ``CONFIG_REFUSED`` have no such register.

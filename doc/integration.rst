@@ -144,7 +144,9 @@ shift    40.0 ns         40.0 ns         1            1
 =======  ==============  ==============  ===========  ===============
 
 ``clk`` and ``pclk`` are asynchronous, and every crossing between them is
-synchronized inside. The chip need not balance them. Setup uncertainty is
+synchronized inside. The chip need not balance them. ``pclk`` may run slower
+than in the table, down to 8 MHz, the lowest frequency at which the crossings
+hold (specification section 6.1). Setup uncertainty is
 0.22 ns and hold uncertainty 0.05 ns, with derates of 5%, at the slow
 (1.08 V, 125 C) and fast (1.32 V, -40 C) corners. ``rst_n`` and ``presetn``
 are asserted asynchronously and released through two-stage synchronizers in
@@ -340,15 +342,14 @@ last to the reset net of the registers beside it. The base layers, the
 spares' places and every other cell stay as they are. The kit-update ECO
 leaves every spare as it is, which ``scripts/eco_changes.py`` checks.
 
-12. Revision 1.2
-================
+12. Release 1.2
+===============
 
-Revision 1.2 makes four event counters of the core saturate. It is made as a
-metal-only ECO on the kit-update ECO database of release 1.1, with the
-spares of section 11. Spare inputs are cut from their tie nets and joined to
-the counters' logic, and loads are moved to the spares' outputs, by new
-wires and vias alone. No instance is added, removed, moved or resized, fill
-included. The layers that the change uses are given in the run record.
+Release 1.2 is a new layout of the block, made by the scripts of release 1.1
+from RTL that differs in the counters of section 12.1 and in the register
+file's and the core's handling of the cases of section 12.2. The frozen
+database and the kit-update ECO database are built and signed off as for
+release 1.1.
 
 12.1 Registers
 --------------
@@ -357,7 +358,7 @@ The following table gives the counters of the register map and their
 behaviour at 0xFFFF in each release.
 
 ======  ================  ============================  ============================
-Offset  Register          Release 1.1                   Revision 1.2
+Offset  Register          Release 1.1                   Release 1.2
 ======  ================  ============================  ============================
 0x01C   FRAMES_TRACKED    wraps to 0                    wraps to 0
 0x020   FRAMES_SKIPPED    wraps to 0                    holds 0xFFFF
@@ -368,35 +369,38 @@ Offset  Register          Release 1.1                   Revision 1.2
 
 A saturated counter ignores further events until a core reset (``rst_n``)
 clears it. ``FRAMES_TRACKED`` keeps wrapping, because software takes
-differences of it. Below 0xFFFF every counter counts as before, and the
-register file shows each one as last transferred from the core, as in
-release 1.1. Offsets, access, reset values and every other register and
-field are unchanged.
+differences of it. Below 0xFFFF every counter counts as before. Offsets,
+access, reset values and every other register and field are unchanged.
 
-12.2 Ports and Layout
+12.2 Behaviour at the Ports
+---------------------------
+
+The following table gives the cases in which release 1.2 behaves
+differently from release 1.1 at the ports.
+
+==========================================  ==========================================================
+Case                                        Release 1.2
+==========================================  ==========================================================
+Write that meets a wait state               Takes effect once, in the access cycle with ``pready`` 1,
+                                            so a write of ACQUIRE after ``presetn`` inverts the
+                                            toggle once.
+Write of ENABLE 1 after ``presetn`` alone   The first transfer after the reset carries the reset
+                                            values, so the core applies ENABLE 0 first and the write
+                                            starts an acquisition whatever acquire bit it last
+                                            applied.
+Register read around a core reset           The status registers hold a status that the core sent,
+                                            because the status bundle has no reset and holds through
+                                            the reset.
+Lowest ``pclk`` frequency                   8 MHz (section 5).
+==========================================  ==========================================================
+
+12.3 Ports and Layout
 ---------------------
 
-The revision changes nothing that the chip sees apart from the four
-counters. The ports, pin shapes and places, outline, supply straps and
-keep-outs of sections 2, 3 and 8 are those of release 1.1, as are the
-modes, clocks and port budgets of sections 5 and 6, the through bus of
-section 7 and the scan chains of section 9. Every cell, the clock tree
-included, stays where the kit-update ECO placed it, and the sign-off
-configuration of the revision holds the layout to that database on every
-other layer. The spares that the fix uses are listed in
-``build/lbp_tracker_metal/reports/spares_used.txt``. The remaining clusters
-stay tied and open for a later fix, and the coverage that they leave is
-given in the run record.
-
-12.3 Views
-----------
-
-The revision's views are written by the same scripts as those of section
-10, from ``build/lbp_tracker_metal/final.odb``. ``make metal`` writes the
-database and ``final.gds`` into ``build/lbp_tracker_metal``, and ``make
-metal-views`` writes the views of the table in section 10 into
-``build/lbp_tracker_metal/views``. Like the kit-update ECO's, they are
-written with the updated kit's Liberty and extraction rules and must be
-used with the updated kit's cell views. The figures of the revision's
-timing models and their difference from those of release 1.1 are given in
-the run record.
+The ports, pin shapes and places, outline, supply straps and keep-outs of
+sections 2, 3 and 8 are those of release 1.1, as are the modes, clocks and
+port budgets of sections 5 and 6 and the through bus of section 7, since
+the floorplan scripts are unchanged. Every cell is placed anew, so the
+figures of sections 10 and 11 are those of the release 1.2 databases. The
+scan chains of section 9 hold the counters' new registers like every
+other register.

@@ -44,9 +44,11 @@ starts a line whether or not ``pix_line_start`` is also 1. A line of width W
 carries ceil(W / 4) beats. Beats may come on consecutive cycles or with gaps,
 and lines and frames may follow each other with any blanking.
 
-While the core is in reset no beat is taken. A frame that started before the
-reset ended is not tracked, since its frame-start beat was not seen. The first
-beat after the release of the synchronized reset is taken normally.
+While the core is in reset no beat is taken. Beats in the first two ``clk``
+cycles after ``rst_n`` rises are not taken, because the synchronized reset is
+released two edges later. A frame that started before the reset ended is not
+tracked, since its frame-start beat was not seen. The first beat after the
+release of the synchronized reset is taken normally.
 
 The stream has no back-pressure, so no beat is ever refused. Whether a frame
 is tracked, skipped, abandoned or ignored is decided at its first beat, as
@@ -81,16 +83,19 @@ edge.
 
 The register file is an APB slave on ``pclk``. A transfer has a setup cycle
 (``psel`` 1, ``penable`` 0) and an access cycle (``psel`` 1, ``penable`` 1).
-Outside reset ``pready`` is 1 in every cycle, so every access ends in its
-first access cycle. ``prdata`` is valid in the access cycle of a read and 0
-otherwise. ``pslverr`` is 1 in the access cycle of a transfer to an address
-that is not in the map, and of a write to a read-only register. Such a write
-changes nothing. Bits [1:0] of ``paddr`` are ignored, and unused bits of a
-register read 0.
+Apart from the reset window below, ``pready`` is 1 in every cycle, so every
+access ends in its first access cycle. A write takes effect in the access
+cycle that completes it. ``prdata`` is valid in the access cycle of a read
+and 0 otherwise. A read returns the register as it stood before the ``pclk``
+edge that begins its last access cycle. ``pslverr`` is 1 in the access cycle
+of a transfer to an address that is not in the map, and of a write to a
+read-only register. Such a write changes nothing. Bits [1:0] of ``paddr``
+are ignored, and unused bits of a register read 0.
 
 While the register file is in reset, and up to the first ``pclk`` edge after
 the release of its synchronized reset, ``pready`` is 0 and no transfer
-completes. Every access cycle after that edge completes normally. ``pready``
+completes. A transfer whose setup cycle falls in that window meets wait
+states, and every access cycle after that edge completes normally. ``pready``
 is driven by a register, so that in test mode no path leads from ``presetn``
 to ``pready`` without one.
 
@@ -130,21 +135,26 @@ The fields are defined below.
 - STATUS.TRACKING is the core's applied enable, and STATUS.REFUSED is 1 when
   the last bundle that the core decided on was refused.
 - POSITION, SAD and the counters are the core's status, as last transferred.
-  The counters are 16 bits wide and behave as given in section 5.1.
+  The counters are 16 bits wide and behave as given in section 5.1. A change
+  of the core's status reaches these registers after at most two status
+  transfers, one to finish a transfer already open and one for the change,
+  about 8 ``pclk`` and 5 ``clk`` cycles. After ``presetn`` alone, they and
+  STATUS.TRACKING and STATUS.REFUSED can read their reset values until the
+  core's status next changes.
 
 5.1 Counters
 ------------
 
 Each counter register counts one kind of event of section 2.7 of the
-specification. In revision 1.1 every counter wraps from 0xFFFF to 0. From
-revision 1.2 on, FRAMES_TRACKED still wraps, because software takes
+specification. In release 1.1 every counter wraps from 0xFFFF to 0. From
+release 1.2 on, FRAMES_TRACKED still wraps, because software takes
 differences of it, and the other four counters stop at 0xFFFF and hold there
-until a core reset. The ID register reads the same value in both revisions.
-The following table gives each counter's behaviour in both revisions.
+until a core reset. The ID register reads the same value in both releases.
+The following table gives each counter's behaviour in both releases.
 
 ================  ==================================  ============  ============  ==========  =============
 Register          Event                               At 0xFFFF in  At 0xFFFF in  After a     First event
-                                                      revision 1.1  revision 1.2  core reset  after a reset
+                                                      release 1.1   release 1.2   core reset  after a reset
 ================  ==================================  ============  ============  ==========  =============
 FRAMES_TRACKED    Update completed                    Wraps to 0    Wraps to 0    Reads 0     Reads 1
 FRAMES_SKIPPED    Frame start during an update        Wraps to 0    Holds 0xFFFF  Reads 0     Reads 1
@@ -192,22 +202,24 @@ Two acquire writes before the bundle is applied     When both go out in one tran
                                                     file and the through bus keep running.
 ``presetn`` alone                                   The registers return to reset values (ENABLE 0) and are
                                                     resent; the core applies the disabled bundle at its next idle
-                                                    frame start and stops tracking. The core and the through bus
-                                                    keep running. The reset request bit can differ from the core's
-                                                    acknowledge, so before the resent bundle arrives the core may
-                                                    decide the bundle held from the last transfer once more: it is
-                                                    then applied again, or refused and counted again.
-ACQUIRE written shortly before ``rst_n``           The reset itself ends tracking, and the resent registers
+                                                    frame start and stops tracking. Registers written before the
+                                                    resend leaves go out in the transfer after it, so a write of
+                                                    ENABLE 1 then starts an acquisition. The core and the through
+                                                    bus keep running. The reset request bit can differ from the
+                                                    core's acknowledge, so before the resent bundle arrives the
+                                                    core may decide the bundle held from the last transfer once
+                                                    more: it is then applied again, or refused and counted again.
+ACQUIRE written shortly before ``rst_n``            The reset itself ends tracking, and the resent registers
                                                     start an acquisition. When the bundle carrying the ACQUIRE
                                                     write had not been applied before the reset, the core may
                                                     first apply the bundle held from the earlier transfer and
                                                     then the resent one, so one or two acquisitions follow.
 Bundle in flight when ``presetn`` is asserted       The core may apply the bundle already under way and track
                                                     one more frame before the disabled bundle arrives.
-Access in the first ``pclk`` cycle after            Completes normally.
-``presetn`` is released
-Beat in the first ``clk`` cycle after ``rst_n``     Taken and decided on as any other beat. The core is disabled
-is released                                         until the registers have been resent, so a frame starting
+Access in the first ``pclk`` cycle after            Meets wait states until ``pready`` rises, then completes
+``presetn`` is released                             normally. A write takes effect once, at its completion.
+Beat in the first ``clk`` cycle after the           Taken and decided on as any other beat. The core is disabled
+synchronized ``rst_n`` is released                  until the registers have been resent, so a frame starting
                                                     there is ignored, and the next frame after the resend is
                                                     tracked.
 ==================================================  ===============================================================

@@ -75,7 +75,8 @@ The position is held in the range 4 <= wx <= W - 36 and 4 <= wy <= H - 36,
 where W and H are the applied frame width and height. Clamping replaces a
 value below the range with the lower bound and a value above it with the upper
 bound. A bundle with W or H below 40 is never applied while enabled, so the
-range is never empty.
+range is never empty. An applied bundle with W or H below 40 leaves the
+position unchanged.
 
 2.2 LBP code
 ------------
@@ -139,9 +140,10 @@ the new position with the winner's SAD.
 Acquisition sets the position to the initial position from the registers,
 clamped, and marks the next tracked frame as the first. The first frame's
 update builds all candidate histograms, skips the SAD, takes the centre as the
-winner with SAD 0, and so returns the initial position. Every update ends with
-adoption: each processor takes its winning candidate's histogram as the
-reference for the next frame.
+winner with SAD 0, and so returns the initial position. The mark stays until
+an update completes, so when the first frame's capture is abandoned, the next
+tracked frame is the first. Every update ends with adoption: each processor
+takes its winning candidate's histogram as the reference for the next frame.
 
 2.7 Frame control
 -----------------
@@ -354,6 +356,12 @@ clocks run at 40 ns. Setup uncertainty is 0.22 ns and hold uncertainty
 0.05 ns, with 5% derates early and late. Timing is signed off at slow
 (1.08 V, 125 C) and fast (1.32 V, -40 C).
 
+``pclk`` must run at 8 MHz or faster. The register file must sample the
+core's ready level during its low pulse of at least 75 ``clk`` cycles, which
+needs 4 MHz, and must capture a status bundle whose request a core reset has
+changed, up to four ``pclk`` periods later, before the core's next status
+launch at the end of that pulse, which needs 8 MHz.
+
 Unit clock gates (``trk_clock_gate`` on ``sg13g2_slgcp_1``) stop the array,
 the code bus and each patch processor outside their phases. The enable drives
 ``GATE`` and ``scan_en`` drives ``SCE``. Every clear runs with the processors'
@@ -370,6 +378,7 @@ has no reset.
 
 After a core reset the sequencer clears all ten slots of every processor and
 holds its ready level low until the clear has finished, at least 75 cycles.
+A core reset sets the window position to (0, 0).
 No pixel beat is accepted and no result is presented while the core is in
 reset. While the register file is in reset, and up to the first ``pclk`` edge
 after the release of its synchronized reset, ``pready`` is 0.
@@ -382,9 +391,14 @@ register file loads the bundle register from the registers and inverts its
 request bit. The request is open while the request bit differs from the
 synchronized acknowledge. The bundle register is held while a request is open
 and has no reset, so a register-file reset cannot change it while the core
-samples it. A write to CTRL, INIT_POS or FRAME_SIZE marks the registers as
-changed, and changed registers go out in the next transfer once no request is
-open.
+samples it. A write to CTRL, INIT_POS or FRAME_SIZE takes effect in the
+access cycle that completes it, with ``pready`` 1, and marks the registers as
+changed. Changed registers go out in the next transfer once no request is open
+and the synchronized ready level is 1. A rise of the ready level marks the
+registers even when a transfer leaves on the same edge, so one more transfer
+follows. The first transfer after a register-file reset carries the reset
+values, so the core applies ENABLE 0 before any later write reaches it.
+Registers written before that transfer leaves go out in the next one.
 
 The core sees a request when the synchronized request bit differs from its
 acknowledge bit. It applies or refuses the bundle at the next frame start that
@@ -406,12 +420,17 @@ The core's ready level crosses back through a synchronizer. The register file
 marks its registers as changed whenever the ready level rises, so after a
 reset of either domain alone the core ends up holding exactly the registers'
 contents. The ready level stays low for the whole post-reset clear, over
-550 ns, so ``pclk`` always samples the low level.
+550 ns, so ``pclk`` at 4 MHz or faster samples the low level.
 
 The status bundle crosses from clk to pclk in the same way. The core launches
 a transfer whenever its status differs from the last one sent and no transfer
 is open, and once after every core reset. The register file captures the
-bundle when it sees the request and acknowledges it.
+bundle when it sees the request and acknowledges it. The status bundle
+register has no reset and loads only at a launch, which waits for the ready
+level. A core reset can change the request bit while the register file
+samples the bundle, and the bundle then still holds the last status sent.
+When the reset returns the request bit to a value that the register file has
+already acknowledged, the register file captures the held bundle once more.
 
 The bundles are ``qualified`` crossings behind ``synchroniser`` request bits,
 and the resets are ``reset`` crossings. No scan chain ends on a synchronizer's
@@ -943,14 +962,15 @@ fix takes over is cut from its old driver. Base layers, the spares' places
 and every other cell stay as they are.
 
 
-15. Revision 1.2
-================
+15. Saturating Counters
+=======================
 
-Revision 1.2 makes four event counts saturate at 0xFFFF
+From release 1.2 four event counts saturate at 0xFFFF
 (``FRAMES_SKIPPED``, ``FRAMES_ABANDONED``, ``RESULTS_DROPPED`` and
-``CONFIG_REFUSED``), as a metal-only fix on the kit-update ECO database.
-``FRAMES_TRACKED`` keeps wrapping. The RTL and benches of the revision are
-``eco/rev12.patch`` applied to a copy of the sources.
+``CONFIG_REFUSED``), and ``FRAMES_TRACKED`` keeps wrapping. The form below
+was first built as a metal-only fix on spare cells of release 1.1
+(ECO notes, section 5) and is now part of the RTL, so its registers are
+scan flip-flops on the chains like every other register.
 
 15.1 Saturation Condition
 -------------------------
@@ -992,106 +1012,3 @@ against bits 15 to 1), and a mutant whose ``high`` reads bits 15 to 3 is
 killed by that check. The 14-bit AND has a whole cycle into ``high``,
 the rest of the detector a whole cycle into ``full``, and neither is in
 the increment's path: the enable gains one gate and one pin.
-
-In the netlist the fix reads ``q[0] | d[0]``, ``d[0]`` being bit 0's
-next value: it is ``q[0]`` XOR the gated step, so ``q[0] | d[0]`` equals
-``q[0] | count`` in every state and for every set of events.
-The netlist's count of refusals steps on three inputs (the decision, the
-refusal and a third term of synthesis), and the single enable net that
-the script traces and gates holds the count whenever it is low but is
-not the whole step: a detector that read it set ``full`` at 0xFFFE on a
-cycle in which another input held the count (run M14's ``equiv`` failed
-on that count's 16 bits). ``d[0]`` ends bit 0's path, so it reaches the
-fix through a spare buffer beside its driver where the gate is far off.
-
-Three other forms were tried and rejected on timing:
-
-- The detector of all 16 terms into ``full`` in one cycle
-  (``q[15:1]`` and ``q[0] | d[0]``, ``d[0]`` being bit 0's next value)
-  missed setup at slow by 0.563 ns in run M4's sign-off and by 0.304 ns
-  in run M9's routed database, both on the abandon count: five spare
-  gates of drive 1 in series on wires of up to 650 um.
-- A detector of ``q == 0xFFFF`` gating the enable in the same cycle (placement
-  estimate of run M1's database) puts
-  four levels of spare gates in series with the 16-bit ripple increment
-  (14 gates, 5.1 ns at slow). It missed setup by 2.85 ns with spares
-  within 450 um and by 3.35 ns without a limit.
-- Gating the input of the skip and abandon event registers with a
-  detector of the next count met setup for ``FRAMES_SKIPPED``, but the
-  gate cost 0.58 ns on the abandon decode, which had 0.16 ns to spare,
-  and ``RESULTS_DROPPED`` and ``CONFIG_REFUSED`` have no such register.
-
-15.2 Gates
-----------
-
-The fix of each count takes two spare flip-flops for the registers, one
-``mux`` on the enable (``S`` and ``A0`` on the full register's ``Q_N``,
-``A1`` on the enable), a tree of 13 merges over ``q[15:2]`` into the high
-register, and three gates after it: ``nand(high, q[1])``,
-``nor(q[0], d[0])`` and the ``nor`` of the two into the full register
-(or a ``nor``, an OR and an AND where bit 1 is read from an inverter).
-The clusters hold gates of two inputs (``nand``, ``nor``, ``mux`` wired as
-an AND or OR of two signals, ``andor`` wired as an OR), so that is 19
-spares a count at the least. Every used spare has all of its inputs
-joined to logic, none left on a tie net.
-
-``scripts/metal_fix.py`` finds the count registers by name and the rest by
-tracing the netlist. For each count it takes, in order:
-
-1. the ``mux`` on the enable, since it is in the increment's path; the
-   four counts' multiplexers are chosen together before any tree, among
-   each count's six nearest to its enable's driver and loads, by the
-   shortest longest span and then the shortest sum (in run M16 another
-   count's tree took the refusal count's nearest one, which then stood
-   356 um from its driver, and setup missed by 0.717 ns at slow on the
-   refusal count's bit 15),
-2. the spare flip-flop nearest the driver of ``d[0]`` and bit 0 whose
-   clock comes from the count's own clock root (``clk`` through buffers
-   only, since the spare flip-flops of some clusters sit behind the
-   patch units' clock gates),
-3. the OR of ``q[0]`` and ``d[0]``, by the driver of ``d[0]``; where
-   that gate stands more than 150 um from the driver, a spare ``buf``
-   beside the driver takes ``d[0]`` to it, so that bit 0's path gains one
-   pin and no long wire; and the last merge, between that gate and the
-   full register, before the trees take the spares there, since ``d[0]``
-   ends the refusal count's path from the register file through the
-   crossing's one-cycle bound (placement estimate: -0.342 ns at slow on
-   that register with the last merge chosen after the trees, 500 um off,
-   and +0.311 ns so),
-4. the second flip-flop, on the same clock root, nearest the middle of
-   bits 15 to 2 and the first, and a balanced tree over ``q[15:2]`` into
-   it, each bit read from its register or from an inverter that the
-   netlist already holds on it, whichever keeps the fix off nets routed
-   above Metal3,
-5. the merge of the high register and ``q[1]``, by the full register.
-
-Each register's reset pin joins the one of the count's reset nets with
-the fewest loads, counting the loads that the plan adds, since the kit's
-fanout limit of 8 holds there too.
-
-Every gate is the nearest unused spare of its kind within 700 um of each
-of its inputs. Where a detector input would run more than 250 um, a spare
-``buf`` near the middle drives it, since a gate of drive 1 on such a wire
-took 1.2 to 1.7 ns at slow in run M4. Where no buffer stands between, a
-2-input NAND or NOR, which has no output stage, takes the free ``buf``
-nearest it (within 250 um) to drive the wire: in run M17 two NOR gates
-377 and 532 um from their loads, routed round held wires on about
-1,000 um each, reached 2.79 and 2.59 ns at slow against the limit of
-2.51 ns. The script tries the four counts in every order and keeps
-the order that fits the most counts with the least wire, checks each
-detector and each gated next state against the conditions above by
-simulating the cells' Liberty functions, and requires the full
-register's next state to be set exactly where the patched count goes to
-0xFFFF, from sampled states with every pattern of the count's inputs (a
-detector that reads the traced enable fails it on the refusal count), and writes the plan to
-``metal_plan.txt`` with each spare's master, cluster and distance to its
-inputs. The tree builder adds an inverter wherever the two signals left at
-one level differ in polarity, so a count can take more than the least.
-
-A diode is a new cell, so the fix's wires mend antennas by layer
-jumpers alone, and a spare whose input still breaks the antenna rule on
-the spliced database is left out of a new plan (run M18 left
-``spare_101_nor`` at a ratio of 209.98 against 200 on Metal2; run M19
-left it out and ended with no violation). Every pin of the metal
-database must be within its Liberty limits at slow in the flow's
-extraction before its GDS is written.
