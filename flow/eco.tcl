@@ -341,18 +341,58 @@ if {$dry_run} {
 # without guides. route_globally fails if a changed net gets no route.
 # The antenna rules are mended after each detailed routing. Returns the
 # nets routed again.
-proc route_changes {before nets_before route_args} {
+proc route_changes {before nets_before route_args {marked {}}} {
     global reports threads
-    set nets [changed_nets $before $nets_before]
+    set nets [dict merge [changed_nets $before $nets_before] $marked]
     route_globally $nets $reports/6_eco_congestion.rpt
     puts "Rerouted: [dict size $nets] nets"
     route_and_mend_antennas $route_args $reports/6_eco_antennas.txt
     return $nets
 }
 
+# Signal nets that the routing stage left with a router marker lose their
+# wires and are routed again with the changes. In run R29 the routed
+# repair's last antenna round ended on four shorts of three nets against
+# the Metal5 supply straps between the capture banks.
+proc marked_nets {report} {
+    set block [ord::get_db_block]
+    set nets  [dict create]
+    if {![file exists $report]} {
+        return $nets
+    }
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set name [string range $source 4 end]
+            set net  [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "router marker on net $name, which the database lacks"
+            }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                dict set nets $name $net
+            }
+        }
+    }
+    close $handle
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $nets
+}
+
 set route_args [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
 legalize_near $before
-set nets [route_changes $before $nets_before $route_args]
+set marked [marked_nets $reports/6_route_drc.rpt]
+puts "Nets with router markers from routing: [dict size $marked] [dict keys $marked]"
+set nets [route_changes $before $nets_before $route_args $marked]
 elapsed "routed"
 
 # The resizer judges a resized cell's nets by estimates, which the
