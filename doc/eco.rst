@@ -93,7 +93,7 @@ runs in this order:
 The spare cells (specification section 14) are ``dont_touch`` and stay
 locked in every legalization, so the ECO neither moves, resizes nor
 reconnects them, and ``scripts/eco_changes.py`` fails if it did. The
-105 clusters lie over every row of the standard-cell area, each with a
+clusters (104 in release 1.2, 105 in release 1.1) lie over every row of the standard-cell area, each with a
 2-input NAND and NOR, an XOR, a 2:1 multiplexer, an AND-OR, an inverter,
 a buffer, a resettable flip-flop and two tie cells; the chip
 integration notes, section 11, say how a metal-only fix takes them.
@@ -157,6 +157,15 @@ skew and the fourth round of R17 closed.
 4. Open Items
 =============
 
+- Release 1.2 (``runs/release_r29.rst``): the ECO of run R29 read
+  -0.374 ns at slow after its first routed round, on the status
+  transfer's launch path, and closed at +0.016 ns only with 28 skew
+  buffers (step 7) on 69 status bundle registers. Its routed rounds
+  moved 22 kept cells more than 20 um (88.80 um at most), which
+  ``scripts/eco_changes.py`` fails, since their legalization bounds no
+  distance. Its database fails sign-off on one clock pin's transition,
+  as the frozen one does, and on net ``_17927_``, which extracts in two
+  parts. 928 instances changed (2.10%).
 - Release 1.1 (``runs/release_r28.rst``): run R28 of commit af8499c
   gave SIGNOFF PASS on both databases. The ECO read +0.164 ns in
   ``func`` at slow after one routed round, with 478 instances changed

@@ -218,7 +218,8 @@ Port                Dir  Function
 ``scan_out[8]``     out  chain 8, on ``pclk``
 ==================  ===  ====================================================
 
-Chains 0 to 7 hold 1,048 flops each and chain 8 holds 252. Each chain runs
+In release 1.2 chains 0 to 7 hold 1,049 or 1,050 flops and chain 8 holds
+254, 8,648 in all (run R29). Each chain runs
 from its ``scan_in`` pin on the south edge up and down columns about 30 um
 wide of its own strip of the core and back to its ``scan_out`` pin, and none
 ends on a synchronizer's first stage. Data passes without inversion.
@@ -318,16 +319,16 @@ Leakage, uW                     31.6            13.8            63.2
 11. Spare Cells
 ===============
 
-The block holds 105 clusters of spare cells for a functional fix on the
-metal layers alone (specification section 14). Each cluster holds a 2-input
+The block holds 104 clusters of spare cells in release 1.2 (105 in release
+1.1) for a functional fix on the metal layers alone (specification section 14). Each cluster holds a 2-input
 NAND and NOR, an XOR, a 2:1 multiplexer, an AND-OR (``sg13g2_a21o_1``), an
 inverter, a buffer and a resettable flip-flop, with two tie cells of its
 own. The clusters cover every row of the standard-cell area, the centre
 column, the channels beside the processor SRAMs, the through-bus band and
-the strips at the die's edges, so that every point of a row has a cluster
-centre within 142 um and every logic cell a whole cluster within 150 um.
-The spares take 15,050.4 um2, 1.65% of the cell area of release 1.1's
-frozen database and 1.62% of its ECO database's (run R28). They are listed by centre in
+the strips at the die's edges, so that every logic cell has a whole cluster
+within 150 um (144.7 um at worst in release 1.2's frozen database, run
+R29). The spares take 14,907.1 um2, 1.63% of the cell area of that
+database. They are listed by centre in
 ``build/lbp_tracker/spare_sites.txt``, and each instance is named
 ``spare_K_ROLE``.
 

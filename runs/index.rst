@@ -89,6 +89,9 @@ M18    44b87a3  12       metal   +0.147  0.000   +0.026  n/a       0      930,29
 M19    e8f8041  12       metal   +0.125  0.000   +0.025  n/a       0      930,295     ``metal_m19.rst``
 C22    d202f8b  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 C23    85d5a59  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
+C24    b694bc3  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
+R29    53c3de4  12       route   +0.164  0.000   +0.032  0         0      915,305     ``release_r29.rst``
+R29E   53c3de4  12       eco     +0.016  0.000   +0.018  0         0      935,762     ``release_r29.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -186,4 +189,9 @@ sign-off's own figures from their ``make signoff``; M17 failed only
 ``electrical`` (four pins over the slew limit at slow) and M18 only
 ``antenna`` (one pin). M19 carries the figures of its ``signoff run
 --record`` on the metal database alone.
-
+C24 is the CI script on a clean clone of b694bc3, the first commit with
+the counters in the RTL and the new tests: twelve steps passed in 898 s.
+R29 and R29E carry the sign-off's own figures from ``make signoff`` in
+a clean clone of 9f1559e, brought to 53c3de4 during the run
+(``release_r29.rst``); both failed sign-off, on a clock pin's transition
+and, on the ECO database, on a net that extracts in two parts.

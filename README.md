@@ -9,16 +9,76 @@ write stream of the neighbouring blocks crosses it in exactly two cycles. The
 block holds about 32,000 logic cells and ten SRAMs, with an APB register file
 on its own 50 MHz clock.
 
-![Floorplan of the frozen database of release run R28 (release 1.1): SRAMs named, cells coloured by unit, through-bus band, spare clusters in orange](runs/layout.png)
+![Floorplan of the frozen database of run R29 (release 1.2): SRAMs named, cells coloured by unit, through-bus band, spare clusters in orange](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review of the plan is in [doc/design_review.rst](doc/design_review.rst). The
 chip integration notes are in [doc/integration.rst](doc/integration.rst),
-and the kit-update ECO and the metal-only ECO of revision 1.2 are described
-in [doc/eco.rst](doc/eco.rst).
+and the kit-update ECO, with the metal-only fix of revision 1.2 that the
+new layout replaces, is described in [doc/eco.rst](doc/eco.rst).
 
 ## Status
+
+**Release 1.2 is not signed off.** It is a new layout of the block, made
+by the scripts of release 1.1 from RTL with four mends and the saturating
+event counters (specification sections 6.3 and 15, design review rows F1
+to F5). Run R29 was `make -j2 signoff` in a clean clone of 9f1559e
+placed beside the lock. During the run the clone was brought forward to
+b694bc3 (tests, benches and documents) and then to 53c3de4, whose frozen
+ECO stage routes again the nets that the routing stage left with router
+markers (four shorts against the Metal5 supply straps), and `make -j2
+signoff` was started once more from that stage. Both databases failed
+sign-off with 28 checks passed (`runs/release_r29.rst`):
+
+- `clocks` on both: the synchronizer stage
+  `u_regfile.u_ready_sync.q_reg` hangs on a branch net of the `pclk`
+  tree about 200 um from its driver, and its clock pin reads 182.94 ps
+  (frozen) and 206.13 ps (ECO) at typ against 150 ps.
+- `parasitics` on the kit ECO database: net `_17927_` extracts in two
+  parts, one load apart from its driver, though DRC and LVS passed.
+- The kit ECO's own change count fails on moves: its routed rounds moved
+  22 kept cells more than 20 um (88.80 um at most), and it gave 69 status
+  bundle registers 28 skew buffers. Both follow from the status
+  transfer's launch path, a 116-bit compare into the load enable of all
+  116 bundle registers in one cycle, which missed setup by 0.374 ns under
+  the updated kit.
+
+Every other check passed: setup at slow +0.164 ns (frozen) and +0.016 ns
+(ECO) in `func`, hold at fast +0.032 and +0.018 ns, DRC, LVS, IR drop,
+equivalence, the bench and gate-level runs, and every own check but the
+move count. The misses stand in `signoff/pending`. `signoff run
+--release` was not run.
+
+Release 1.2 against release 1.1:
+
+- **RTL mends.** A write takes effect only in the access cycle that
+  completes it, so a write of ACQUIRE that meets the wait states after
+  `presetn` inverts the toggle once. The register file's first transfer
+  after `presetn` carries the reset values, so a later write of ENABLE 1
+  acquires whatever acquire bit the core last applied. The status bundle
+  has no reset and holds through a core reset while the register file
+  captures it, so `pclk` must run at 8 MHz or faster (specification
+  6.1). The capture assertion no longer fails on a core reset just after
+  a region's last beat. Each mend has a test that fails on the RTL of
+  9ccebb4 or on a copy with the mend taken out (`runs/release_r29.rst`,
+  section 2).
+- **Saturating counters on scan.** `FRAMES_SKIPPED`, `FRAMES_ABANDONED`,
+  `RESULTS_DROPPED` and `CONFIG_REFUSED` stop at 0xFFFF until a core
+  reset (interface section 5.1). They are in the RTL, so their full and
+  high registers are scan flip-flops: R29's databases hold 8,648 scan
+  flip-flops in nine chains and none without scan. The floorplan and
+  scan check counts a spare flip-flop that drives a load as a flip-flop
+  without scan.
+- **Revision 1.2's metal-only fix is not released.** Its metal database
+  (run M19, commit e8f8041) signed off, but it put the counters' eight
+  registers on spare flip-flops without scan (`spare_88_flop`,
+  `spare_82_flop`, `spare_89_flop`, `spare_90_flop`, `spare_54_flop`,
+  `spare_65_flop`, `spare_55_flop`, `spare_45_flop`), so it was not full
+  scan, and it could not carry the RTL mends, which change the netlist.
+  Its stage, patch and sign-off configuration stay in the tree, out of
+  `make` and CI, and run at commit 9ccebb4 (`doc/eco.rst`, section 5;
+  `runs/metal_m19.rst`).
 
 **Release 1.1 is commit af8499c (release run R28).** `make -j2 signoff` in
 one command from a clean clone of af8499c, placed beside the lock, ended
@@ -31,36 +91,6 @@ SIGNOFF PASS (30 and 31 checks, `record` among them) in about 17 minutes
 side by side. The kit ECO's first legalization no longer pushes a chain of
 cells into one it did not see, which had stopped run R27
 (`runs/release_r28.rst`).
-
-**Revision 1.2's metal database is signed off (run M19, commit
-e8f8041); release 1.2 is not yet made.** The revision makes four event
-counters of the status registers stop at 0xFFFF (`FRAMES_TRACKED` keeps
-wrapping), as a metal-only ECO on release 1.1's kit-update ECO database:
-each count gets a full register and a late register of its upper bits on
-spare flip-flops of its clock, a detector on spare gates and a spare
-multiplexer on its enable, with no instance added, removed, moved or
-resized (specification section 15, `doc/eco.rst` section 5). The
-revision's function passes its checks (`eco/rev12.patch`, unit bench,
-top-level saturation run, five mutants killed, sign-off `lock`, `design`,
-`bench`). Run M19 took 96 spares in 26 clusters and changed five masks,
-Metal1 to Metal3, Via1 and Via2; `signoff run` on its metal database gave
-SIGNOFF PASS (30 checks; setup +0.125 ns in `func` and +0.202 ns in
-`shift` at slow, hold +0.025 ns at fast), with `[frozen]` holding `base_layers`, the clock tree and
-every layer from Via3 up, and every own check passed on it (those on
-the revision's RTL in M18's `make signoff`). `signoff run --release` in
-M19's clone passed on all three configurations: 30 checks on the frozen database, 31 on the kit ECO's and 31 on the
-metal database, `record` among them; the frozen and kit-ECO figures equal
-R28's. The release 1.1 databases of these runs were
-built from the files of 9e50371 by a clean clone and taken on by copy,
-and M19's stage ran in a new clone of e8f8041 on a copy of run M18's
-build folder, so no single `make signoff` from a clean clone of one
-commit has built all three; that run is still to be made
-(`runs/metal_m19.rst`). Runs M17 and M18 failed sign-off on one check
-each, the maximum transition of two NOR wires of about 1,000 um and an
-antenna at a spare NOR's input; the stage now buffers such wires and
-leaves out a spare whose input breaks the antenna rule.
-
-![Metal database of run M19 (revision 1.2): the clusters whose spares the fix uses in white, the others in orange](runs/layout_metal.png)
 
 **Release 1.0** is commit 914dbea (release run R17). Run R18 built it again
 with `make -j2 signoff` in one command from a clean clone of 914dbea,
@@ -119,32 +149,28 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 
 Open items and weaknesses, each with its cause in the records:
 
-- Release 1.2 is not made: the one-command `make signoff` from a clean
-  clone of the release commit, which the release needs, has not run on
-  the files of e8f8041 (`runs/metal_m19.rst`, section 6).
-- The metal triage still routes a held wire that blocks the fix again on
-  Metal1 to Metal3 when it reaches no higher than Metal4, which would take
-  its Via3 and Metal4 pieces off; M19 did not, and the sign-off's
-  `[frozen] layers` now hold Via3 and Metal4, so such a run fails
-  `frozen` rather than change seven masks. Keeping such a wire's Metal4
-  pieces, as the taps do for changed nets, is not written.
-- The metal stage's plan takes the two registers of each count from
-  eight spare flip-flops on `clk`; near the counters there are six, so
-  some stand far off: M19's drop count took a full register 733 um from
-  the farthest driver of its pins. A triage that
-  leaves a flip-flop out can leave a count without one (runs M10 and
-  M12).
-- The metal stage's router mends antennas by jumpers on the global route
-  only; a spare input that keeps a violation is left out and the plan
-  made again (one extra round in M19), which can move the fix far from
-  the counters if repeated. In M19 the drop count's `nor(q[0], d[0])`
-  wire (255 um) had no spare buffer in reach; its transition met the
-  limit.
-- The metal stage's first round did not repeat: M18 and M19 made the
-  same first plan with the same plan and routing scripts, at the same
-  thread counts, but their first rounds ended with 33 and 31 real
-  markers and routed 15 and 14 held nets again. The cause was not
-  traced; M19 ran beside other sign-off runs.
+- The status transfer decides its launch in one `clk` cycle, from a
+  116-bit compare of the core's status with the bundle to the load enable
+  of the bundle's 116 registers. In R29 it was the frozen design's worst
+  path, and under the updated kit it missed setup by 0.374 ns and then
+  0.532 ns in the kit ECO's routed rounds, so the ECO's last resort gave
+  69 of the bundle's registers their clock through 28 skew buffers
+  (`runs/release_r29.rst`, section 4). Registering the compare would
+  remove the cause; it changes the netlist and needs a new layout.
+- The routed repair of R29 ended its last antenna round on four shorts
+  against the Metal5 supply straps between the capture banks, after 64
+  router iterations; the frozen ECO stage now routes such nets again.
+- `pclk` must run at 8 MHz or faster (specification 6.1): below that a
+  status capture that a core reset opens can still be under way at the
+  core's next status launch.
+- A write taken twice in the wait state after `presetn` is not visible
+  at the ports alone, because the first transfer then carries the reset
+  values; only the register file's unit bench catches that fault alone.
+- The metal-only stage of revision 1.2 is not built since release 1.2.
+  Its weaknesses (held Metal4 wires, few spare flip-flops on `clk` near
+  the counters, antennas mended by jumpers alone, a first round that did
+  not repeat) are given in `runs/metal_m19.rst`, and its database was not
+  full scan (`doc/eco.rst`, section 5).
 
 - The tree builder leaves 22 more flip-flops 150 to 436 um from their
   tree buffer with no other buffer within 80 um, 14 of them spare
@@ -168,29 +194,30 @@ Open items and weaknesses, each with its cause in the records:
   timer (trials T10 and T11); the cause inside the router was not traced.
 - The resizer crashed in repairs on routed databases without a fresh
   global route (trial T12), so the routed rounds resize and swap pins only.
-- RTL equivalence in sign-off: 6 of 29,016 compare points rest on 20,000
-  random cycles, not a proof, as the command notes.
+- RTL equivalence in sign-off: 6 of 29,052 compare points rest on 20,000
+  random cycles in R29, not a proof, as the command notes.
 
 Runs are recorded in [runs/index.rst](runs/index.rst). Sign-off figures come
 from the command's own extraction, with each mode and corner in a session of
 its own; flow figures from the flow's own extraction are marked as such.
 The following table gives the targets against the measured results.
 
-| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Revision 1.2 metal ECO, run M19 (e8f8041) |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func +0.125 ns, shift +0.202 ns, TNS 0 |
-| Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns | +0.025 ns |
-| Clock transition at typ | sign-off: 150 ps | met | met | met | met | met |
-| Hold-fix cells | under 8% | 1.22% | 1.62% | 1.01% | 1.17% | 1.17% |
-| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.3%, input 67.3% | output 31.8%, input 71.5% | output 31.8%, input 71.5% |
-| Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged | not judged |
-| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% | 96 used in 26 clusters; 79 whole clusters left, worst coverage 594.4 um (not judged) |
-| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um | no instance changed (`base_layers` passed); Via3 and up unchanged (`[frozen] layers`) |
-| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | none | none |
-| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Release 1.2 frozen, run R29 (53c3de4) | Release 1.2 ECO, run R29 (53c3de4) |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 28 passed, `clocks` failed | SIGNOFF FAIL, 28 passed, `clocks` and `parasitics` failed |
+| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func +0.164 ns, shift +1.478 ns, TNS 0 | func +0.016 ns, shift +1.458 ns, TNS 0 |
+| Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns | +0.032 ns | +0.018 ns |
+| Clock transition at typ | sign-off: 150 ps | met | met | met | met | 182.94 ps at one pin, fails | 206.13 ps at one pin, fails |
+| Hold-fix cells | under 8% | 1.22% | 1.62% | 1.01% | 1.17% | 1.10% | 1.62% |
+| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.3%, input 67.3% | output 31.8%, input 71.5% | output 25.4%, input 72.3% | output 27.2%, input 69.4% |
+| Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged | 67.4% | 84.2%, not judged |
+| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% | 104 clusters, 1.63%, 144.7 um | 1,040 spares unchanged, 1.59% |
+| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um | 8,099 banned | 928 changed (2.10%), largest move 88.80 um, fails |
+| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | none | n/a | 28, fails |
+| Full scan | every flip-flop on a chain | not recorded | not recorded | 8,638 flops in 9 chains | 8,638 flops in 9 chains | 8,648 flops in 9 chains, none without scan | 8,648 flops in 9 chains, none without scan |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run | not run |
 
-The die and core are those of the freeze in every column. The M19 column is the sign-off's own run with `--record` on the metal database of run M19, in a new clone of e8f8041 whose build folder took run M18's release 1.1 stages, kit dry run and revision synthesis by copy, and its `--release` run in the same clone (`runs/metal_m19.rst`); the revision changes the masks Metal1 to Metal3, Via1 and Via2.
+The die and core are those of the freeze in every column. The R29 columns are the sign-off's own runs with `--record` in `make signoff` of run R29, in a clean clone of 9f1559e brought to 53c3de4 during the run (`runs/release_r29.rst`). Revision 1.2's metal database of run M19 (commit e8f8041) signed off with 30 checks but is not released (`runs/metal_m19.rst`).
 
 ### RTL freeze
 
@@ -226,7 +253,7 @@ which the unit bench checks.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | tools: content stamps, unit table, floorplan and scan check, hold-fix share, feed points, test suite |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `eco/` | revision 1.2 as a patch of the RTL, model and benches |
+| `eco/` | the metal-only fix of revision 1.2 as a patch of the RTL, model and benches, which runs at commit 9ccebb4 |
 | `runs/` | table of runs and records of the runs that decided something |
 | `doc/` | specification, interface, design review, integration notes |
 
@@ -244,18 +271,15 @@ the port budgets, as the command requires.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command: model tests, unit benches, four-state reset check, update bound, kit-update check on good and bad builds, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement, the floorplan, density and scan check, the scan shift simulation and the early sign-off run |
+| `make test` | the test command: model tests, unit benches, four-state reset check, update bound, kit-update check on good and bad builds, sign-off function checks (lock, design, bench, mutants, coverage), the counter-limit mutants, the flow through placement, the floorplan, density and scan check, the scan shift simulation and the early sign-off run |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages into `build/lbp_tracker/` |
 | `make cts`, `make route`, `make finish`, `make gds` | clock tree, routing with the routed repair, the ECO stage, fill and GDS |
 | `make views` | hand-off views of the frozen database (LEF, Liberty per mode and corner, SPEF per extraction corner, SDC per mode, netlists) into `build/lbp_tracker/views/`, with the models checked against full timing |
 | `make kit` | the late kit update, built from the installed kit into `build/kit/` and checked |
 | `make kit-dry-run` | the frozen database timed and checked under the updated kit |
 | `make eco`, `make eco-views` | the kit-update ECO on the frozen routed database into `build/lbp_tracker_eco/`, and its views |
-| `make revision` | revision 1.2's sources: a copy with `eco/rev12.patch` applied in `build/lbp_tracker_metal/rev/`, and its synthesis into `build/lbp_tracker_metal/1_synth.v` |
-| `make metal`, `make metal-views` | the metal-only ECO of revision 1.2 on the kit ECO's database into `build/lbp_tracker_metal/`, its GDS once every pin is within its Liberty limit at slow, and its views |
-| `make picture-metal` | `runs/layout_metal.png`: the floorplan picture of the metal database with the clusters whose spares the fix uses marked in white |
-| `make signoff` | the three databases with GDS and views, the dry run, the revision's sources, the three whole sign-off runs with `--record`, and the project's own checks of each: scan shift simulation, hold-fix share, spare check (with the used spares named on the metal ECO), SRAM pin limits, floorplan and scan check, change count, moves and spares of the kit ECO, four-state check and update bound on both RTL revisions (the views' check against full timing runs with the views) |
-| `tests/eco/saturation_mutants.sh` | revision 1.2's unit bench and top-level saturation run on the revision and on four mutants, each of which takes one counter's saturation out and must fail |
+| `make signoff` | both databases with GDS and views, the dry run, both whole sign-off runs with `--record`, and the project's own checks of each: scan shift simulation, hold-fix share, spare check, SRAM pin limits, floorplan and scan check, change count, moves and spares of the kit ECO, four-state check and update bound (the views' check against full timing runs with the views) |
+| `tests/eco/saturation_mutants.sh` | the sequencer's unit bench and the top-level saturation run on the RTL and on five mutants, each of which takes one counter's saturation out or shortens its late detector and must fail |
 | `tests/scan/run.sh [--break] [NETLIST]` | scan shift simulation through the nine chains; `--break` breaks one chain to show the check failing |
 | `tests/eco/run.sh DIR` | the ECO change count on scratch copies of the frozen database, seen to fail on moved cells, a banned cell left, a moved macro and a moved pin |
 | `make cases` | regenerate `tests/cases/` from the model |
