@@ -229,7 +229,7 @@ netlist.
 10. Views
 =========
 
-Both databases of release 1.1 have hand-off views, written by ``flow/views.tcl``:
+Both databases of a release have hand-off views, written by ``flow/views.tcl``:
 ``make views`` writes those of the frozen database into
 ``build/lbp_tracker/views``, and ``make eco-views`` those of the ECO database
 into ``build/lbp_tracker_eco/views``, with the updated kit's Liberty and
@@ -349,8 +349,9 @@ leaves every spare as it is, which ``scripts/eco_changes.py`` checks.
 Release 1.2 is a new layout of the block, made by the scripts of release 1.1
 from RTL that differs in the counters of section 12.1 and in the register
 file's and the core's handling of the cases of section 12.2. The frozen
-database and the kit-update ECO database are built and signed off as for
-release 1.1.
+database and the kit-update ECO database are built by the same stages as
+for release 1.1. Neither signs off yet: in run R29 both fail on one clock
+pin's transition, and the ECO database on one net's extraction as well.
 
 12.1 Registers
 --------------
