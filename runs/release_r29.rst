@@ -206,8 +206,13 @@ leaf buffers that the net also drives stand about 70 um from it. The
 flow's extraction of the kit ECO database shows ``_17927_`` in two parts
 as well: the driver ``_51604_`` (``sg13g2_inv_2``, a replacement of an
 ``sg13g2_inv_1``) reaches three loads, and ``_52030_/A2`` hangs on a piece
-of its own. DRC and LVS passed on that database. Neither cause was mended
-in this run; both stand in ``signoff/pending``.
+of its own. DRC and LVS passed on that database. The wire reaches
+``_52030_/A2`` through Metal2, Via2, Metal3 and Via2 again, and none of
+its paths starts at a junction. A trial in a scratch session removed the
+net's wire and routed it again (no marker): the router drew the same
+route, and the flow's extraction gave the same two parts, so whether the
+route or its extraction is at fault was not traced. Neither cause was
+mended in this run; both stand in ``signoff/pending``.
 
 The function checks passed on both: ``bench`` (ten runs, the new cases of
 ``apb_reset`` and ``core_reset`` among them, on b694bc3's bench),
