@@ -209,9 +209,9 @@ as well: the driver ``_51604_`` (``sg13g2_inv_2``, a replacement of an
 of its own. DRC and LVS passed on that database. The wire reaches
 ``_52030_/A2`` through Metal2, Via2, Metal3 and Via2 again, and none of
 its paths starts at a junction. A trial in a scratch session removed the
-net's wire and routed it again (no marker): the router drew the same
-route, and the flow's extraction gave the same two parts, so whether the
-route or its extraction is at fault was not traced. Neither cause was
+net's wire and routed it again (no marker), and the flow's extraction of
+the net came out as before, in the same two parts, so whether the route
+or its extraction is at fault was not traced. Neither cause was
 mended in this run; both stand in ``signoff/pending``.
 
 The function checks passed on both: ``bench`` (ten runs, the new cases of
