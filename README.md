@@ -39,10 +39,10 @@ sign-off with 28 checks passed (`runs/release_r29.rst`):
   parts, one load apart from its driver, though DRC and LVS passed.
 - The kit ECO's own change count fails on moves: its routed rounds moved
   22 kept cells more than 20 um (88.80 um at most), and it gave 69 status
-  bundle registers 28 skew buffers. Both follow from the status
+  bundle registers 28 skew buffers. Those rounds ran because the status
   transfer's launch path, a 116-bit compare into the load enable of all
-  116 bundle registers in one cycle, which missed setup by 0.374 ns under
-  the updated kit.
+  116 bundle registers in one cycle, missed setup by 0.374 ns under the
+  updated kit.
 
 Every other check passed: setup at slow +0.164 ns (frozen) and +0.016 ns
 (ECO) in `func`, hold at fast +0.032 and +0.018 ns, DRC, LVS, IR drop,
