@@ -90,6 +90,7 @@ M19    e8f8041  12       metal   +0.125  0.000   +0.025  n/a       0      930,29
 C22    d202f8b  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 C23    85d5a59  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 C24    b694bc3  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
+C25    0d4e79c  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 R29    53c3de4  12       route   +0.164  0.000   +0.032  0         0      915,305     ``release_r29.rst``
 R29E   53c3de4  12       eco     +0.016  0.000   +0.018  0         0      935,762     ``release_r29.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
@@ -191,6 +192,8 @@ sign-off's own figures from their ``make signoff``; M17 failed only
 --record`` on the metal database alone.
 C24 is the CI script on a clean clone of b694bc3, the first commit with
 the counters in the RTL and the new tests: twelve steps passed in 898 s.
+C25 is the same on 0d4e79c, R29's records: twelve steps passed in
+1,561 s, beside a sign-off run and a routing trial.
 R29 and R29E carry the sign-off's own figures from ``make signoff`` in
 a clean clone of 9f1559e, brought to 53c3de4 during the run
 (``release_r29.rst``); both failed sign-off, on a clock pin's transition
