@@ -288,7 +288,8 @@ anew.
      - ``scripts/check_floorplan.py`` on a copy of run R29's placed database
        with one spare flip-flop joined to a gate (fails), and on R29's
        databases.
-     - passes: R29's placed database (8,648 scan flip-flops)
+     - passes: R29's placed, frozen and ECO databases (8,648 scan
+       flip-flops, none without scan)
 
 4. Surviving Mutants
 ====================
