@@ -203,6 +203,13 @@ The synchronizer's second stage ``u_regfile.u_ready_sync.q_reg`` takes
 its clock from ``clknet_3_2_0_pclk``, a branch net of the ``pclk`` tree,
 about 200 um from the net's driver ``clkbuf_3_2_0_pclk``, while the four
 leaf buffers that the net also drives stand about 70 um from it. The
+clock tree stage's step for far sinks had listed it and left it where it
+was::
+
+    Far sink u_regfile.u_ready_sync.q_reg                  400.8 um from clkbuf_3_2_0_pclk, no tree buffer within reach
+
+The same step left ``u_sequencer.status_bundle[44]_reg`` and
+``[70]_reg`` 549.3 and 571.5 um from their drivers. The
 flow's extraction of the kit ECO database shows ``_17927_`` in two parts
 as well: the driver ``_51604_`` (``sg13g2_inv_2``, a replacement of an
 ``sg13g2_inv_1``) reaches three loads, and ``_52030_/A2`` hangs on a piece
