@@ -203,8 +203,8 @@ The synchronizer's second stage ``u_regfile.u_ready_sync.q_reg`` takes
 its clock from ``clknet_3_2_0_pclk``, a branch net of the ``pclk`` tree,
 about 200 um from the net's driver ``clkbuf_3_2_0_pclk``, while the four
 leaf buffers that the net also drives stand about 70 um from it. The
-clock tree stage's step for far sinks had listed it and left it where it
-was::
+clock tree stage's step for far sinks had listed it, with a distance of
+its own measure, and found no tree buffer within its 80 um reach::
 
     Far sink u_regfile.u_ready_sync.q_reg                  400.8 um from clkbuf_3_2_0_pclk, no tree buffer within reach
 
