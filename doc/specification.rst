@@ -424,7 +424,9 @@ contents. The ready level stays low for the whole post-reset clear, over
 
 The status bundle crosses from clk to pclk in the same way. The core launches
 a transfer whenever its status differs from the last one sent and no transfer
-is open, and once after every core reset. The register file captures the
+is open, and once after every core reset. The comparison with the last status
+sent is registered, so a transfer leaves one cycle after the status changes.
+The register file captures the
 bundle when it sees the request and acknowledges it. The status bundle
 register has no reset and loads only at a launch, which waits for the ready
 level. A core reset can change the request bit while the register file

@@ -117,12 +117,18 @@ estimate_parasitics -placement
 # 20 um from it and drove two registers. A flip-flop more than 150 um
 # from its driver moves onto the output of the nearest tree buffer on its
 # net within 80 um that drives fewer than eight pins, one level lower,
-# as its neighbours are. Returns the count moved.
+# as its neighbours are. Where no such buffer stands, a new leaf buffer
+# of the master of the net's nearest tree buffer goes beside the flip-flop
+# and drives it alone: in run R29 u_regfile.u_ready_sync.q_reg sat 400.8 um
+# from clkbuf_3_2_0_pclk, every leaf buffer near it drove eight pins, and
+# its clock transition read 182.94 ps at typ. Returns the count moved and
+# the count of new buffers.
 proc rehang_far_sinks {reach near} {
     global block dbu
     set reach [expr {round($reach * $dbu)}]
     set near  [expr {round($near * $dbu)}]
     set moved 0
+    set added 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
@@ -164,8 +170,10 @@ proc rehang_far_sinks {reach near} {
                 }
             }
             if {$best eq ""} {
-                puts [format "Far sink %-44s %6.1f um from %s, no tree buffer within reach" \
-                          [$inst getName] [microns $far] [$driver getName]]
+                set buffer [far_sink_buffer $iterm $buffers]
+                incr added
+                puts [format "Far sink %-44s %6.1f um from %s, no tree buffer within reach, now on new %s" \
+                          [$inst getName] [microns $far] [$driver getName] [$buffer getName]]
                 continue
             }
             lassign $best distance buffer output
@@ -176,9 +184,50 @@ proc rehang_far_sinks {reach near} {
                       [$inst getName] [microns $far] [$driver getName] [$buffer getName] [microns $distance]]
         }
     }
-    return $moved
+    return [list $moved $added]
 }
-puts "Far sinks moved one level down: [rehang_far_sinks 150.0 80.0]"
+
+# New leaf buffer for a far sink, of the master of the nearest tree buffer
+# on the sink's net, with its input on that net and its output driving the
+# sink alone. It stands on the sink's location, named as a tree buffer, and
+# the detailed placement after the tree takes it to the nearest free sites.
+proc far_sink_buffer {iterm buffers} {
+    global block
+    set inst [$iterm getInst]
+    set net  [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach buffer $buffers {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [$buffer getMaster]]
+        }
+    }
+    set master [lindex $best 1]
+    set index 0
+    while {[$block findInst clkbuf_far_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_far_$index]
+    set output [odb::dbNet_create $block clknet_far_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm X] connect $output
+    $buffer setOrient [$inst getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+lassign [rehang_far_sinks 150.0 80.0] far_moved far_added
+puts "Far sinks moved one level down: $far_moved, on new leaf buffers: $far_added"
+if {$far_added} {
+    connect_supplies
+    detailed_placement
+}
 estimate_parasitics -placement
 source [file join $flow_dir spares.tcl]
 spares::hold_flops

@@ -441,7 +441,9 @@ elapsed "routed"
 # resized and new cells are legalized as in the frozen ECO stage, with
 # the cells beside them free to shift (legalize_near): with every other
 # cell locked, trial K1 moved them far and three rounds left -0.137,
-# -0.176 ns and misses at the end.
+# -0.176 ns and misses at the end. Only cells that stand where the frozen
+# database has them are freed, and the legalizer's search is bounded, so
+# that no freed cell moves more than 20 um from its frozen place.
 for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     write_db $build/6_kit_extract.odb
@@ -485,7 +487,7 @@ for {set round 1} {$round <= 4} {incr round} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 0.04 -max_utilization 70
     port_hold_buffers $port_hold_margin
-    legalize_near $routed_state
+    legalize_near $routed_state 0 $frozen_state
     set repair_nets [changed_nets $routed_state $routed_nets]
     route_globally $repair_nets $reports/6_kit_congestion.rpt
     puts "Routed repair round $round: [dict size $repair_nets] nets rerouted"

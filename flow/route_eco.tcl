@@ -249,7 +249,13 @@ proc route_and_mend_antennas {route_args antenna_report} {
 # are first set on the nearest free sites outside the room of the
 # overlapping replacements (settle_new_cells), and they and every
 # replacement that overlaps nothing stay locked while the legalizer runs.
-proc legalize_near {before {crowded 0}} {
+# With origin, the placement state that an ECO's moves count from, a cell
+# that has moved from it stays locked, and the legalizer searches at most
+# 12 um across and 8 um, two rows, up or down, so that a freed cell moves
+# less than the ECO's limit of 20 um in all. In the kit ECO of run R29 the
+# routed rounds, freeing neighbours without a bound, moved kept cells up
+# to 88.80 um, and 22 of them more than 20 um.
+proc legalize_near {before {crowded 0} {origin {}}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set window_x [expr {round(15.0 * $dbu)}]
@@ -439,6 +445,11 @@ proc legalize_near {before {crowded 0}} {
     }
     set may_move [dict create]
     foreach inst $movable {
+        set name [$inst getName]
+        if {[dict size $origin] && (![dict exists $origin $name]
+                || [lrange [dict get $origin $name] 1 2] ne [$inst getLocation])} {
+            continue
+        }
         dict set may_move $inst 1
     }
     foreach inst $kept {
@@ -459,6 +470,11 @@ proc legalize_near {before {crowded 0}} {
     if {$crowded} {
         if {[catch {detailed_placement -max_displacement {18 8}} message]} {
             puts "Legalization within 18 um failed ($message); legalizing without the limit"
+            detailed_placement
+        }
+    } elseif {[dict size $origin]} {
+        if {[catch {detailed_placement -max_displacement {12 8}} message]} {
+            puts "Legalization within 12 um failed ($message); legalizing without the limit"
             detailed_placement
         }
     } else {

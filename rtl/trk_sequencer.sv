@@ -451,22 +451,33 @@ module trk_sequencer (
     // Transfers wait for the ready level, by which time the acknowledge
     // synchronizer has settled after the reset. The first one after a
     // reset is sent even though the status still equals the reset value.
+    // The 116-bit comparison with the last status sent has a register of
+    // its own, so that the launch, which loads all 116 bundle registers,
+    // starts at registers. A launch therefore comes one cycle after the
+    // status changes. The comparison is a cycle late only in the cycle
+    // after a launch, when the request is open, and a request stays open
+    // for at least the two cycles of the acknowledge synchronizer.
     logic [115:0] status_now;
     logic         status_fresh;
+    logic         status_differs;
     logic         status_launch;
 
     assign status_now = {refused, enabled, config_refused, results_dropped, frames_abandoned,
                          frames_skipped, frames_tracked, sad, position_y, position_x};
     assign status_launch = core_ready && status_request == status_acknowledge_sync &&
-                           (status_fresh || status_now != status_bundle);
+                           (status_fresh || status_differs);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             status_request <= 1'b0;
             status_fresh <= 1'b1;
-        end else if (status_launch) begin
-            status_request <= !status_request;
-            status_fresh <= 1'b0;
+            status_differs <= 1'b0;
+        end else begin
+            status_differs <= status_now != status_bundle;
+            if (status_launch) begin
+                status_request <= !status_request;
+                status_fresh <= 1'b0;
+            end
         end
     end
 
@@ -503,5 +514,12 @@ module trk_sequencer (
         move_high_x == width - MARGIN && move_high_y == height - MARGIN &&
         move_size_ok == (width >= SMALLEST && height >= SMALLEST))
         else $error("move limits %0d, %0d for applied sizes %0d, %0d", move_high_x, move_high_y, width, height);
+
+    // The comparison is a cycle late after a launch, and the request then
+    // open holds off the next launch, so a launch on the comparison always
+    // compares the status with the bundle that it replaces.
+    launch_on_current_compare : assert property (@(posedge clk) disable iff (!rst_n)
+        !status_launch || status_fresh || !$past(status_launch))
+        else $error("status launch in the cycle after a launch");
 
 endmodule
