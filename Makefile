@@ -104,7 +104,7 @@ $(BUILD)/stamp/eco: FORCE
 	    $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(BUILD)/stamp/finish: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/wire_order.py scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
 
 $(BUILD)/stamp/gds: FORCE
 	@scripts/stamp.sh $@ flow/gds.py
@@ -194,7 +194,7 @@ $(ECO_BUILD)/stamp/kit_eco: FORCE
 	    flow/extract.tcl $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(ECO_BUILD)/stamp/finish: FORCE
-	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
+	@scripts/stamp.sh $@ flow/config.tcl flow/common.tcl flow/finish.tcl scripts/wire_order.py scripts/clock_report.tcl flow/sta_report.tcl $(SDC)
 
 $(ECO_BUILD)/stamp/gds: FORCE
 	@scripts/stamp.sh $@ flow/gds.py
