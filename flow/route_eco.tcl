@@ -157,7 +157,13 @@ proc repair_routed_timing {odb spef corners route_args} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 0.05 -max_utilization 70
     place_hold_delays $corners ""
-    detailed_placement
+
+    # The new and resized cells are legalized near their places, with the
+    # tree buffers, spares and shared tie cells locked. A free legalization
+    # in run R30 moved 85 tie cells by up to 24 um, and the rerouted tie
+    # nets of the SRAMs' bottom pins kept 815 router markers against the
+    # macros and their Metal4 blockages.
+    legalize_near $before 0 $before
 
     # Every net on a new, resized or moved instance, or with changed pins,
     # loses its wires and is routed afresh. An incremental global route
