@@ -190,9 +190,19 @@ proc repair_routed_timing {odb spef corners route_args} {
 # Detailed routing of a change on the routed database. It can stop in pin
 # access with DRT-1231 on a pin whose net the change did not touch (run
 # R2, an SRAM tie pin far from the one new cell). That net then loses its
-# wires and the router runs again, at most five times.
+# wires and the router runs again, at most five times. The stopped run
+# has already written wires for some of the nets it was to route, and the
+# next run keeps those as they are: in run R30 the 78 markers that stood
+# when it stopped stayed through 64 iterations. So every net that had no
+# wire before the first run loses its wires again too.
 proc detailed_route_changes {route_args} {
     set block [ord::get_db_block]
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+            lappend unrouted $net
+        }
+    }
     for {set attempt 1} {1} {incr attempt} {
         utl::redirectStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
@@ -212,7 +222,15 @@ proc detailed_route_changes {route_args} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "Pin access failed on $inst_name/$pin_name: [$net getName] is routed again"
+        set cleared 0
+        foreach other $unrouted {
+            if {[$other getWire] ne "NULL"} {
+                odb::dbWire_destroy [$other getWire]
+                incr cleared
+            }
+        }
+        puts "Pin access failed on $inst_name/$pin_name: [$net getName] is routed again,\
+            with $cleared nets that the stopped run had routed"
     }
 }
 
