@@ -418,7 +418,14 @@ dict for {name old} $swapped {
 # same legalized layout routed to -0.207 ns at slow in trial T10,
 # against -0.130 ns with them held in run R16.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-route_globally $nets $reports/6_kit_congestion.rpt
+
+# The whole design is routed globally, though only the changed nets lose
+# their wires, so an overflow in that estimate is partly made of nets
+# that stay as routed. In run R30 the port hold buffers of the through
+# bus and the west-edge input buffers overflowed 268 regions by one to
+# three tracks beside the west pins (GRT-0116), and the detailed router
+# settles the changed nets there against the real wires.
+route_globally $nets $reports/6_kit_congestion.rpt 1
 puts "Kit ECO: [dict size $nets] nets rerouted"
 elapsed "global route"
 
@@ -479,7 +486,7 @@ for {set round 1} {$round <= 4} {incr round} {
             read_spef -corner $corner $build/6_kit_routed_$corner.spef
         }
     }
-    route_globally [dict create] $reports/6_kit_congestion_round.rpt
+    route_globally [dict create] $reports/6_kit_congestion_round.rpt 1
     repair_design -slew_margin 30 -cap_margin 15
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $setup_margin -max_utilization 70 \
@@ -489,7 +496,7 @@ for {set round 1} {$round <= 4} {incr round} {
     port_hold_buffers $port_hold_margin
     legalize_near $routed_state 0 $frozen_state
     set repair_nets [changed_nets $routed_state $routed_nets]
-    route_globally $repair_nets $reports/6_kit_congestion.rpt
+    route_globally $repair_nets $reports/6_kit_congestion.rpt 1
     puts "Routed repair round $round: [dict size $repair_nets] nets rerouted"
     if {[dict size $repair_nets]} {
         route_changes $repair_nets $route_args

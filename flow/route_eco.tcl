@@ -60,12 +60,19 @@ proc changed_nets {place_before nets_before} {
 # The changed nets are routed globally with the routing stage's settings,
 # the whole design at once, and each of them must get a route. The
 # detailed router then keeps the wires that are left.
-proc route_globally {nets congestion_report} {
+proc route_globally {nets congestion_report {allow_congestion 0}} {
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-    global_route -congestion_iterations 50 -congestion_report_file $congestion_report
+    set extra [expr {$allow_congestion ? "-allow_congestion" : ""}]
+    global_route -congestion_iterations 50 -congestion_report_file $congestion_report {*}$extra
     set ::global_routes 1
+    if {$allow_congestion && [file exists $congestion_report]} {
+        set handle [open $congestion_report]
+        set overflowed [regexp -all {violation type} [read $handle]]
+        close $handle
+        puts "Global route: $overflowed congested regions ($congestion_report)"
+    }
     set unguided {}
     dict for {name net} $nets {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
