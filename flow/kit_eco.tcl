@@ -380,10 +380,25 @@ check_placement -verbose
 # ------------------------------------------------------------------
 
 # Detailed routing of the changed nets, antenna repair, and the check
-# that every one of them is routed
+# that every one of them is routed. The antenna repair routes its diodes'
+# nets globally without allowing congestion, and the detailed router
+# then refuses guides marked as congested (DRT-0352 in run R30, after
+# 310 diodes beside the west pins). So the design is routed globally
+# again, congestion allowed, before each detailed routing of the diodes.
 proc route_changes {nets route_args} {
     global threads reports
-    route_and_mend_antennas $route_args $reports/6_kit_antennas.txt
+    set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+    set_thread_count $route_threads
+    detailed_route_changes $route_args
+    set rounds 0
+    while {[check_antennas -report_file $reports/6_kit_antennas.txt] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        connect_supplies
+        route_globally [dict create] $reports/6_kit_congestion_antennas.rpt 1
+        detailed_route_changes $route_args
+        incr rounds
+    }
+    set_thread_count $threads
     set unrouted {}
     dict for {name net} $nets {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
