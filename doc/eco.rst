@@ -78,7 +78,11 @@ runs in this order:
    database stopped with RSZ-0074 in the second round of run R10, on a
    net whose global route reached one of its two pins. A round's resized
    and new cells are legalized with the cells within 15 um and two rows of
-   them free to shift, as in the frozen ECO stage.
+   them free to shift, as in the frozen ECO stage, but only cells that
+   still stand where the frozen database has them are freed, and the
+   legalizer searches at most 12 um across and 8 um up or down, so that
+   no freed cell moves more than 20 um in all. Without that bound the
+   routed rounds of run R29 moved 22 kept cells more than 20 um.
 7. As a last resort, in each round before the repair, a register whose
    data pin still misses setup in ``func`` at slow takes its clock
    through one more ``sg13g2_buf_2``, shared by the chosen registers of

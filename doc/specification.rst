@@ -753,10 +753,13 @@ block's TopMetal1 straps.
 
 The clk tree has its root at the north pin and a trunk down the centre column,
 with branches west and east to the processor channels. Leaf clusters hold at
-most 8 sinks, the kit's fanout limit. The SRAM clock pins are taken from a
-higher level of the tree, so that they are clocked about 0.8 ns (at slow)
-ahead of the registers that feed them. The registers at the ports are clocked
-near the mean arrival.
+most 8 sinks, the kit's fanout limit. A register more than 150 um from the
+buffer that drives its clock net takes its clock from a leaf buffer within 80
+um, or from a new leaf buffer beside it where none has room, because the
+transition on such a branch net broke the 150 ps limit at typ. The SRAM clock
+pins are taken from a higher level of the tree, so that they are clocked about
+0.8 ns (at slow) ahead of the registers that feed them. The registers at the
+ports are clocked near the mean arrival.
 
 11. Scan
 ========
