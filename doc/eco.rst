@@ -161,15 +161,16 @@ skew and the fourth round of R17 closed.
 4. Open Items
 =============
 
-- Release 1.2 (``runs/release_r29.rst``): the ECO of run R29 read
-  -0.374 ns at slow after its first routed round, on the status
-  transfer's launch path, and closed at +0.016 ns only with 28 skew
-  buffers (step 7) on 69 status bundle registers. Its routed rounds
-  moved 22 kept cells more than 20 um (88.80 um at most), which
-  ``scripts/eco_changes.py`` fails, since their legalization bounds no
-  distance. Its database fails sign-off on one clock pin's transition,
-  as the frozen one does, and on net ``_17927_``, which extracts in two
-  parts. 928 instances changed (2.10%).
+- Release 1.2 (``runs/release_r30.rst``): the ECO of run R30 signed off
+  (+0.153 ns in ``func`` at slow, 1,203 instances changed, 2.72%) but
+  misses the move bound of specification section 13.2 and the target of
+  no skew buffers. Its first routed round's
+  bounded legalization failed and fell back to no bound, which moved nine
+  kept flip-flops more than 20 um (47.64 um at most), and its second
+  round gave ``u_through.stage1_data[82]_reg`` one skew buffer (step 7).
+  Its global routes overflow beside the west pins and are allowed to.
+  The ECO of run R29 had read -0.374 ns on the status transfer's launch,
+  which the registered comparison removed.
 - Release 1.1 (``runs/release_r28.rst``): run R28 of commit af8499c
   gave SIGNOFF PASS on both databases. The ECO read +0.164 ns in
   ``func`` at slow after one routed round, with 478 instances changed

@@ -219,7 +219,7 @@ Port                Dir  Function
 ==================  ===  ====================================================
 
 In release 1.2 chains 0 to 7 hold 1,049 or 1,050 flops and chain 8 holds
-254, 8,648 in all (run R29). Each chain runs
+254, 8,649 in all (run R30). Each chain runs
 from its ``scan_in`` pin on the south edge up and down columns about 30 um
 wide of its own strip of the core and back to its ``scan_out`` pin, and none
 ends on a synchronizer's first stage. Data passes without inversion.
@@ -319,15 +319,15 @@ Leakage, uW                     31.6            13.8            63.2
 11. Spare Cells
 ===============
 
-The block holds 104 clusters of spare cells in release 1.2 (105 in release
+The block holds 103 clusters of spare cells in release 1.2 (105 in release
 1.1) for a functional fix on the metal layers alone (specification section 14). Each cluster holds a 2-input
 NAND and NOR, an XOR, a 2:1 multiplexer, an AND-OR (``sg13g2_a21o_1``), an
 inverter, a buffer and a resettable flip-flop, with two tie cells of its
 own. The clusters cover every row of the standard-cell area, the centre
 column, the channels beside the processor SRAMs, the through-bus band and
 the strips at the die's edges, so that every logic cell has a whole cluster
-within 150 um (144.7 um at worst in release 1.2's frozen database, run
-R29). The spares take 14,907.1 um2, 1.63% of the cell area of that
+within 150 um (142.9 um at worst in release 1.2's frozen database, run
+R30). The spares take 14,763.8 um2, 1.61% of the cell area of that
 database. They are listed by centre in
 ``build/lbp_tracker/spare_sites.txt``, and each instance is named
 ``spare_K_ROLE``.
@@ -350,8 +350,9 @@ Release 1.2 is a new layout of the block, made by the scripts of release 1.1
 from RTL that differs in the counters of section 12.1 and in the register
 file's and the core's handling of the cases of section 12.2. The frozen
 database and the kit-update ECO database are built by the same stages as
-for release 1.1. Neither signs off yet: in run R29 both fail on one clock
-pin's transition, and the ECO database on one net's extraction as well.
+for release 1.1. In run R30 both databases signed off, and the ECO
+database misses the move bound of specification section 13.2 and the
+target of no skew buffers, so release 1.2 is not made.
 
 12.1 Registers
 --------------

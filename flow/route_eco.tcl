@@ -197,11 +197,12 @@ proc repair_routed_timing {odb spef corners route_args} {
 # Detailed routing of a change on the routed database. It can stop in pin
 # access with DRT-1231 on a pin whose net the change did not touch (run
 # R2, an SRAM tie pin far from the one new cell). That net then loses its
-# wires and the router runs again, at most five times. The stopped run
-# has already written wires for some of the nets it was to route, and the
-# next run keeps those as they are: in run R30 the 78 markers that stood
-# when it stopped stayed through 64 iterations. So every net that had no
-# wire before the first run loses its wires again too.
+# wires and the router runs again, at most five times, with every net
+# that had no wire before the first run cleared again. In run R30 the
+# stopped run had written no wire (none was cleared), and yet the next
+# run kept the 78 markers that stood at the stop through 64 iterations.
+# The frozen ECO stage routes the nets of such markers again in a session
+# of its own.
 proc detailed_route_changes {route_args} {
     set block [ord::get_db_block]
     set unrouted {}

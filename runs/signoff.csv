@@ -1,34 +1,34 @@
 name,figure,value
 lbp_tracker,bench_saturate_cycles,67191
 lbp_tracker,bench_update_cycles,1883
-lbp_tracker,cell_area_um2,915305
+lbp_tracker,cell_area_um2,916624
 lbp_tracker,core_area_um2,3.03722e+06
 lbp_tracker,die_area_um2,3.06709e+06
 lbp_tracker,excepted_endpoints,832
 lbp_tracker,exceptions,12
-lbp_tracker,hold_slack_ns,0.031731
+lbp_tracker,hold_slack_ns,0.036176
 lbp_tracker,max_delays_ns,27.407
 lbp_tracker,period_ns,7.407
-lbp_tracker,power_mw,59.1544
-lbp_tracker,setup_slack_ns,0.16371
-lbp_tracker,synth_cells,42451
-lbp_tracker,timed_endpoints,38766
-lbp_tracker,wire_length_um,2.91908e+06
+lbp_tracker,power_mw,58.9953
+lbp_tracker,setup_slack_ns,0.450205
+lbp_tracker,synth_cells,42341
+lbp_tracker,timed_endpoints,38772
+lbp_tracker,wire_length_um,2.87853e+06
 lbp_tracker_eco,bench_saturate_cycles,67191
 lbp_tracker_eco,bench_update_cycles,1883
-lbp_tracker_eco,cell_area_um2,935762
+lbp_tracker_eco,cell_area_um2,940679
 lbp_tracker_eco,core_area_um2,3.03722e+06
 lbp_tracker_eco,die_area_um2,3.06709e+06
 lbp_tracker_eco,excepted_endpoints,832
 lbp_tracker_eco,exceptions,12
-lbp_tracker_eco,hold_slack_ns,0.017883
+lbp_tracker_eco,hold_slack_ns,0.02916
 lbp_tracker_eco,max_delays_ns,27.407
 lbp_tracker_eco,period_ns,7.407
-lbp_tracker_eco,power_mw,60.5691
-lbp_tracker_eco,setup_slack_ns,0.015715
-lbp_tracker_eco,synth_cells,42451
-lbp_tracker_eco,timed_endpoints,38766
-lbp_tracker_eco,wire_length_um,2.95416e+06
+lbp_tracker_eco,power_mw,61.4969
+lbp_tracker_eco,setup_slack_ns,0.152563
+lbp_tracker_eco,synth_cells,42341
+lbp_tracker_eco,timed_endpoints,38772
+lbp_tracker_eco,wire_length_um,3.08281e+06
 lbp_tracker_metal,bench_saturate_cycles,67191
 lbp_tracker_metal,bench_update_cycles,1883
 lbp_tracker_metal,cell_area_um2,930295

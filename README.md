@@ -9,7 +9,7 @@ write stream of the neighbouring blocks crosses it in exactly two cycles. The
 block holds about 32,000 logic cells and ten SRAMs, with an APB register file
 on its own 50 MHz clock.
 
-![Floorplan of the frozen database of run R29 (release 1.2): SRAMs named, cells coloured by unit, through-bus band, spare clusters in orange](runs/layout.png)
+![Floorplan of the frozen database of run R30 (release 1.2): SRAMs named, cells coloured by unit, through-bus band, spare clusters in orange](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -20,35 +20,54 @@ new layout replaces, is described in [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
-**Release 1.2 is not signed off.** It is a new layout of the block, made
-by the scripts of release 1.1 from RTL with four mends and the saturating
-event counters (specification sections 6.3 and 15, design review rows F1
-to F5). Run R29 was `make -j2 signoff` in a clean clone of 9f1559e
-placed beside the lock. During the run the clone was brought forward to
-b694bc3 (tests, benches and documents) and then to 53c3de4, whose frozen
-ECO stage routes again the nets that the routing stage left with router
-markers (four shorts against the Metal5 supply straps), and `make -j2
-signoff` was started once more from that stage. Both databases failed
-sign-off with 28 checks passed (`runs/release_r29.rst`):
+**Release 1.2: both databases are signed off; the kit ECO misses the move
+bound and the target of no skew buffers.** It is a new layout of the
+block, made by the scripts of release 1.1 from RTL with four mends, the
+saturating event counters (specification sections 6.3 and 15, design
+review rows F1 to F5) and a registered status comparison. Run R30 was
+`make -j2 signoff` in a clean clone of dddf5d7 placed beside the lock,
+brought forward during the run to 72e8a82, ccdc8f4, 7f4cd0a, 6d10443,
+6e1ddbc and 06f69a7 as each stage's fault was found
+(`runs/release_r30.rst`); each restart kept the stages whose inputs had
+not changed. Make was stopped while it wrote the kit ECO's views, and both
+whole sign-off runs were started by hand with its arguments (`--record`),
+with the own checks run by hand with its commands. The frozen database
+gave SIGNOFF PASS with 29 checks: setup at slow +0.450 ns in `func` and
++0.762 ns in `shift`, hold at fast +0.036 ns, worst clock-pin transition
+at typ 93.91 ps, power 59.00 mW. The kit ECO database gave SIGNOFF PASS
+with 30 checks, the `[frozen]` table among them: setup at slow +0.153 ns
+in `func`, hold at fast +0.029 ns, worst clock-pin transition 100.75 ps,
+power 61.50 mW. DRC and LVS are clean on both. Every own check passed on
+both but the kit ECO's change count: 9 kept flip-flops moved more than 20
+um (47.64 um at most), because the first routed round's bounded
+legalization failed and the legalizer ran without the bound. The ECO also
+placed one skew buffer, against the target of none. Both stand in
+`signoff/pending` as the project's own rows, so `signoff run --release`
+was not run and release 1.2 is not made; release 1.1 (below) stays the
+released block.
 
-- `clocks` on both: the synchronizer stage
-  `u_regfile.u_ready_sync.q_reg` hangs on a branch net of the `pclk`
-  tree about 200 um from its driver, and its clock pin reads 182.94 ps
-  (frozen) and 206.13 ps (ECO) at typ against 150 ps.
-- `parasitics` on the kit ECO database: net `_17927_` extracts in two
-  parts, one load apart from its driver, though DRC and LVS passed.
-- The kit ECO's own change count fails on moves: its routed rounds moved
-  22 kept cells more than 20 um (88.80 um at most), and it gave 69 status
-  bundle registers 28 skew buffers. Those rounds ran because the status
-  transfer's launch path, a 116-bit compare into the load enable of all
-  116 bundle registers in one cycle, missed setup by 0.374 ns under the
-  updated kit.
+Release 1.2 against run R29, the first layout of the same RTL mends:
 
-Every other check passed: setup at slow +0.164 ns (frozen) and +0.016 ns
-(ECO) in `func`, hold at fast +0.032 and +0.018 ns, DRC, LVS, IR drop,
-equivalence, the bench and gate-level runs, and every own check but the
-move count. The misses stand in `signoff/pending`. `signoff run
---release` was not run.
+- **Status launch from registers.** The comparison of the core's status
+  with the last status sent is a register, so the launch that loads the
+  116 bundle registers starts at registers and leaves one cycle after the
+  status changes (specification 6.3). In R29 that path was the frozen
+  design's worst and missed setup by 0.532 ns in the kit ECO's routed
+  rounds, which then placed 28 skew buffers.
+- **Far clock sinks.** A flip-flop more than 150 um from the buffer that
+  drives its clock net, with no leaf buffer within 80 um that has room,
+  gets a new leaf buffer beside it. R30 placed 24 (17 of them for spare
+  flip-flops), and the worst clock-pin transition at typ fell from
+  182.94 ps to 93.91 ps on the frozen database.
+- **Wire order.** The finishing stage stores again, in a walk from its
+  driver, a wire whose stored path order makes OpenROAD's extraction
+  split it, with the same shapes. That was the cause of `_17927_` in
+  R29's kit ECO database; R30's databases had none (`wire order: 0
+  split`).
+- **Bounded ECO moves.** The kit ECO's routed rounds free only cells at
+  their frozen places and bound the legalizer, and the frozen flow's
+  routed repair legalizes its cells near their places with tie cells,
+  spares and tree buffers locked.
 
 Release 1.2 against release 1.1:
 
@@ -66,8 +85,8 @@ Release 1.2 against release 1.1:
 - **Saturating counters on scan.** `FRAMES_SKIPPED`, `FRAMES_ABANDONED`,
   `RESULTS_DROPPED` and `CONFIG_REFUSED` stop at 0xFFFF until a core
   reset (interface section 5.1). They are in the RTL, so their full and
-  high registers are scan flip-flops: R29's databases hold 8,648 scan
-  flip-flops in nine chains and none without scan. The floorplan and
+  high registers are scan flip-flops: R30's frozen database holds 8,649
+  scan flip-flops in nine chains and none without scan. The floorplan and
   scan check counts a spare flip-flop that drives a load as a flip-flop
   without scan.
 - **Revision 1.2's metal-only fix is not released.** Its metal database
@@ -149,17 +168,18 @@ Release 1.1 against release 1.0 (specification sections 8, 13.2 and 14;
 
 Open items and weaknesses, each with its cause in the records:
 
-- The status transfer decides its launch in one `clk` cycle, from a
-  116-bit compare of the core's status with the bundle to the load enable
-  of the bundle's 116 registers. In R29 it was the frozen design's worst
-  path, and under the updated kit it missed setup by 0.374 ns and then
-  0.532 ns in the kit ECO's routed rounds, so the ECO's last resort gave
-  69 of the bundle's registers their clock through 28 skew buffers
-  (`runs/release_r29.rst`, section 4). Registering the compare would
-  remove the cause; it changes the netlist and needs a new layout.
-- The routed repair of R29 ended its last antenna round on four shorts
-  against the Metal5 supply straps between the capture banks, after 64
-  router iterations; the frozen ECO stage now routes such nets again.
+- The frozen flow's routed repair can stop with DRT-1231 on an SRAM tie
+  pin, and the router's next run in the same session then keeps the
+  markers that stood at the stop (78 in run R30), though the stopped run
+  wrote no wire. The frozen ECO stage routes those nets again in a
+  session of its own (96 nets in R30, no marker left); the cause inside
+  the router was not traced.
+- The kit ECO's global routes of the whole design overflow beside the
+  west pins (268 regions by one to three tracks in R30) and are allowed
+  to; the detailed router and the marker count judge the changed nets.
+- In R30 the routed repair's bounded legalization failed on 65 of its
+  cells, and the legalizer ran without the bound (181.4 um at most,
+  new cells included).
 - `pclk` must run at 8 MHz or faster (specification 6.1): below that a
   status capture that a core reset opens can still be under way at the
   core's next status launch.
@@ -171,14 +191,14 @@ Open items and weaknesses, each with its cause in the records:
   the counters, antennas mended by jumpers alone, a first round that did
   not repeat) are given in `runs/metal_m19.rst`, and its database was not
   full scan (`doc/eco.rst`, section 5).
-
-- The tree builder leaves 22 more flip-flops 150 to 436 um from their
-  tree buffer with no other buffer within 80 um, 14 of them spare
-  flip-flops in the edge strips; their clock transitions met the limit in
-  R25 and R28 (`runs/release_r24.rst`, section 5).
+- The tree builder hangs some flip-flops far from their buffer. The clock
+  tree stage moves each one more than 150 um away onto a leaf buffer
+  within 80 um or gives it a new leaf buffer (24 in R30, 17 of them for
+  spare flip-flops), which adds a buffer's delay to that register's
+  clock.
 - The kit ECO's hold repair adds cells that its first legalization sets
   on the nearest free site, up to 224.8 um from where the resizer put
-  them in R28; as new cells they are outside the move check, and their
+  them in R28 (223.8 um in R30); as new cells they are outside the move check, and their
   paths met timing (`runs/release_r28.rst`, section 7).
 - The match change removed the skew buffers on its registers (R25), and
   the kit ECO's one skew buffer in R25 sat on a path from
@@ -194,30 +214,30 @@ Open items and weaknesses, each with its cause in the records:
   timer (trials T10 and T11); the cause inside the router was not traced.
 - The resizer crashed in repairs on routed databases without a fresh
   global route (trial T12), so the routed rounds resize and swap pins only.
-- RTL equivalence in sign-off: 6 of 29,052 compare points rest on 20,000
-  random cycles in R29, not a proof, as the command notes.
+- RTL equivalence in sign-off: 6 of 29,055 compare points rest on 20,000
+  random cycles in R30, not a proof, as the command notes.
 
 Runs are recorded in [runs/index.rst](runs/index.rst). Sign-off figures come
 from the command's own extraction, with each mode and corner in a session of
 its own; flow figures from the flow's own extraction are marked as such.
 The following table gives the targets against the measured results.
 
-| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Release 1.2 frozen, run R29 (53c3de4) | Release 1.2 ECO, run R29 (53c3de4) |
+| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Release 1.2 frozen, run R30 (6e1ddbc) | Release 1.2 ECO, run R30 (6e1ddbc) |
 |---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 28 passed, `clocks` failed | SIGNOFF FAIL, 28 passed, `clocks` and `parasitics` failed |
-| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func +0.164 ns, shift +1.478 ns, TNS 0 | func +0.016 ns, shift +1.458 ns, TNS 0 |
-| Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns | +0.032 ns | +0.018 ns |
-| Clock transition at typ | sign-off: 150 ps | met | met | met | met | 182.94 ps at one pin, fails | 206.13 ps at one pin, fails |
-| Hold-fix cells | under 8% | 1.22% | 1.62% | 1.01% | 1.17% | 1.10% | 1.62% |
-| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.3%, input 67.3% | output 31.8%, input 71.5% | output 25.4%, input 72.3% | output 27.2%, input 69.4% |
-| Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged | 67.4% | 84.2%, not judged |
-| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% | 104 clusters, 1.63%, 144.7 um | 1,040 spares unchanged, 1.59% |
-| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um | 8,099 banned | 928 changed (2.10%), largest move 88.80 um, fails |
-| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | none | n/a | 28, fails |
-| Full scan | every flip-flop on a chain | not recorded | not recorded | 8,638 flops in 9 chains | 8,638 flops in 9 chains | 8,648 flops in 9 chains, none without scan | 8,648 flops in 9 chains, none without scan |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func +0.450 ns, shift +0.762 ns, TNS 0 | func +0.153 ns, shift +0.438 ns, TNS 0 |
+| Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns | +0.036 ns | +0.029 ns |
+| Clock transition at typ | sign-off: 150 ps | met | met | met | met | 93.91 ps | 100.75 ps |
+| Hold-fix cells | under 8% | 1.22% | 1.62% | 1.01% | 1.17% | 1.17% | 1.91% |
+| SRAM pins at slow | own: 80% | output 25.3%, input 73.7% | output 27.2%, input 78.1% | output 29.3%, input 67.3% | output 31.8%, input 71.5% | output 22.8%, input 73.5% | output 27.3%, input 68.7% |
+| Centre tile density | own: under 70% after placement | 68.4% (1.0 measure) | not judged | 68.5% | 85.0%, not judged | 67.9% | 86.0%, not judged |
+| Spare cells | clusters within 150 um, at most 2% | none | none | 105 clusters, 1.65%, 141.3 um | 1,050 spares unchanged, 1.62% | 103 clusters, 1.61%, 142.9 um | 1,030 spares unchanged, 1.57% |
+| Kit update | no banned cell, at most 4% changed, no move over 20 um | 8,048 banned | 841 changed (1.96%); moves not checked in 1.0 | 7,835 banned | 478 changed (1.08%), largest move 18.96 um | 8,071 banned | 1,203 changed (2.72%), largest move 47.64 um, fails |
+| Skew buffers in the ECO | none | n/a | 5 (R17) | n/a | none | n/a | 1, fails |
+| Full scan | every flip-flop on a chain | not recorded | not recorded | 8,638 flops in 9 chains | 8,638 flops in 9 chains | 8,649 flops in 9 chains, none without scan | 8,649 flops in 9 chains, none without scan |
 | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run | not run |
 
-The die and core are those of the freeze in every column. The R29 columns are the sign-off's own runs with `--record` in `make signoff` of run R29, in a clean clone of 9f1559e brought to 53c3de4 during the run (`runs/release_r29.rst`). Revision 1.2's metal database of run M19 (commit e8f8041) signed off with 30 checks but is not released (`runs/metal_m19.rst`).
+The die and core are those of the freeze in every column. The R30 columns are the sign-off's own runs with `--record`, started by hand with the arguments of `make signoff` in run R30's clean clone at 06f69a7, whose stage inputs are those of 6e1ddbc, and the own checks run by hand with the commands of `make signoff` (`runs/release_r30.rst`); the kit ECO's views were not built. Run R29 (53c3de4), the first layout of release 1.2, failed sign-off on both databases (`runs/release_r29.rst`). Revision 1.2's metal database of run M19 (commit e8f8041) signed off with 30 checks but is not released (`runs/metal_m19.rst`).
 
 ### RTL freeze
 
