@@ -109,10 +109,13 @@ legalizer ran without the bound (181.4 um at most, new cells included).
 The detailed router then stopped with DRT-1231 on
 ``u_patch[0].u_sram.u_macro/A_BIST_BM[16]`` at 30% of its first iteration,
 with 78 markers, and its next run in the same session kept exactly those
-78 markers through 64 iterations, though the stopped run had written no
-wire (commit 7f4cd0a cleared the nets that were unrouted before the stop,
-and found none). The frozen ECO stage, in a session of its own, took the
-96 nets of those markers, routed them again and ended with none::
+78 markers through 64 iterations. Commit 7f4cd0a clears, before such a
+retry, the wires of the nets that were unrouted before the stop; in the
+rebuild after 6d10443 (below), which carried it, the same stop came and
+it found no wire to clear, so the stopped run writes none and the cause
+lies inside the router. The frozen ECO stage, in a session of its own,
+took the 96 nets of those markers, routed them again and ended with
+none::
 
     Nets with router markers from routing: 96 ...
     ECO: 46 cells added, 0 removed, 0 resized, 315 nets rerouted
