@@ -96,6 +96,7 @@ R29E   53c3de4  12       eco     +0.016  0.000   +0.018  0         0      935,76
 C26    6d10443  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 R30    6e1ddbc  12       route   +0.450  0.000   +0.036  0         0      916,624     ``release_r30.rst``
 R30E   6e1ddbc  12       eco     +0.153  0.000   +0.029  0         0      940,679     ``release_r30.rst``
+C27    a9de6a1  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -203,7 +204,8 @@ a clean clone of 9f1559e, brought to 53c3de4 during the run
 and, on the ECO database, on a net that extracts in two parts.
 C26 is the CI script on a clean clone of 6d10443, with the registered
 status comparison: twelve steps passed in 1,094 s (mutants 29 of 30,
-control 18 of 20, lines 100%, branches 99.5%).
+control 18 of 20, lines 100%, branches 99.5%). C27 is the same on
+a9de6a1, R30's records: twelve steps passed in 919 s.
 R30 and R30E carry the sign-off's own figures, from whole runs started
 by hand with the arguments of ``make signoff`` in a clean clone of
 dddf5d7 brought to 06f69a7 during the run (``release_r30.rst``): SIGNOFF
