@@ -66,7 +66,8 @@
       "+test=config",
       "+test=backpressure",
       "+test=registers",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/specification.rst",

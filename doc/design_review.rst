@@ -221,9 +221,10 @@ They were settled in the specification before the RTL was written.
 3. Faults Found After Release 1.1
 =================================
 
-Probes of release 1.1 at its ports and in its files found the faults below.
-Release 1.2 mends each of them in the RTL or the checks, and is laid out
-anew.
+Probes of release 1.1 at its ports and in its files found faults F1 to F5,
+and a probe of release 1.2's RTL found F6. Release 1.2 mends each of them in
+the RTL or the checks. It is laid out anew for F1 to F5, and the mend of F6,
+confined to an assertion, leaves its netlist unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +264,7 @@ anew.
        4 cycles after a region's last beat.
      - minor
      - The assertion is disabled while a core reset was sampled in the three
-       cycles before. No other assertion reaches across cycles.
+       cycles before.
      - Bench run ``core_reset`` (resets 0 to 4 cycles after the last beat,
        1 to 4 cycles long).
      - passes: ``core_reset``
@@ -290,6 +291,20 @@ anew.
        databases.
      - passes: R29's placed, frozen and ECO databases (8,648 scan
        flip-flops, none without scan)
+   * - F6
+     - The assertion on successive status launches failed on ``presetn``
+       asserted in the ``clk`` cycle after a change of the core's status
+       with the request bit at 1. The reset returns the acknowledge to 0, so
+       a launch on that edge closes its request at once and the registered
+       comparison launches again in the next cycle. The function was right.
+     - minor
+     - The assertion admits a launch in the cycle after a launch only when
+       the synchronized acknowledge moved on that launch's edge
+       (specification 6.3).
+     - Bench run ``status_reset`` (``presetn`` after published results and
+       counted frame starts, both values of the request bit);
+       ``trk_sequencer_tb``.
+     - passes: ``status_reset``, ``trk_sequencer_tb``
 
 4. Surviving Mutants
 ====================

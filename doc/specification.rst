@@ -426,13 +426,23 @@ The status bundle crosses from clk to pclk in the same way. The core launches
 a transfer whenever its status differs from the last one sent and no transfer
 is open, and once after every core reset. The comparison with the last status
 sent is registered, so a transfer leaves one cycle after the status changes.
-The register file captures the
-bundle when it sees the request and acknowledges it. The status bundle
-register has no reset and loads only at a launch, which waits for the ready
-level. A core reset can change the request bit while the register file
+The register file captures the bundle when it sees the request and
+acknowledges it. The status bundle register has no reset and loads only at a
+launch, which waits for the ready level. A core reset can change the request bit while the register file
 samples the bundle, and the bundle then still holds the last status sent.
 When the reset returns the request bit to a value that the register file has
 already acknowledged, the register file captures the held bundle once more.
+
+A register-file reset returns the acknowledge bit to 0 at any time, so the
+synchronized acknowledge can move without a transfer. With the request bit at
+0, an open request then closes without a capture. With the request bit at 1,
+the register file captures the held bundle after its reset. A launch on the edge
+where the synchronized acknowledge falls closes its request at once, and the
+registered comparison, still made against the bundle that this launch
+replaced, launches again in the next cycle. Both launches come within three
+``clk`` cycles of the fall of ``presetn``, and the register file samples a
+bundle no earlier than the fifth ``pclk`` edge after ``presetn`` rises, 80 ns
+later at 50 MHz.
 
 The bundles are ``qualified`` crossings behind ``synchroniser`` request bits,
 and the resets are ``reset`` crossings. No scan chain ends on a synchronizer's

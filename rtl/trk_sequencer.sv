@@ -454,9 +454,15 @@ module trk_sequencer (
     // The 116-bit comparison with the last status sent has a register of
     // its own, so that the launch, which loads all 116 bundle registers,
     // starts at registers. A launch therefore comes one cycle after the
-    // status changes. The comparison is a cycle late only in the cycle
-    // after a launch, when the request is open, and a request stays open
-    // for at least the two cycles of the acknowledge synchronizer.
+    // status changes, and in the cycle after a launch the comparison is
+    // still made against the bundle that the launch replaced.
+    //
+    // A register-file reset returns the acknowledge to 0 at any time. With
+    // the request bit at 1, a launch on the edge where the synchronized
+    // acknowledge falls closes its request at once, and the late comparison
+    // launches again in the next cycle. Both launches come within three clk
+    // edges of the fall of presetn, and the register file samples a bundle
+    // no earlier than the fifth pclk edge after presetn rises.
     logic [115:0] status_now;
     logic         status_fresh;
     logic         status_differs;
@@ -515,11 +521,12 @@ module trk_sequencer (
         move_size_ok == (width >= SMALLEST && height >= SMALLEST))
         else $error("move limits %0d, %0d for applied sizes %0d, %0d", move_high_x, move_high_y, width, height);
 
-    // The comparison is a cycle late after a launch, and the request then
-    // open holds off the next launch, so a launch on the comparison always
-    // compares the status with the bundle that it replaces.
-    launch_on_current_compare : assert property (@(posedge clk) disable iff (!rst_n)
-        !status_launch || status_fresh || !$past(status_launch))
-        else $error("status launch in the cycle after a launch");
+    // A transfer moves the synchronized acknowledge only while its request
+    // is open, at least two cycles after the launch, so the late comparison
+    // can launch in the cycle after a launch only when a register-file
+    // reset moved the acknowledge on that launch's edge.
+    launch_after_launch : assert property (@(posedge clk) disable iff (!rst_n)
+        !(status_launch && $past(status_launch)) || status_acknowledge_sync != $past(status_acknowledge_sync))
+        else $error("status launch in the cycle after a launch, with the acknowledge unmoved");
 
 endmodule

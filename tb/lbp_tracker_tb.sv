@@ -811,12 +811,16 @@ module lbp_tracker_tb;
     check_register(ADDR_FRAMES_TRACKED, segment_frames[segment], {what, ", frames after the reset"});
   endtask
 
-  // The first access starts in the first pclk cycle after the release
-  task automatic pulse_apb_reset(input logic [11:0] address, input logic [31:0] data, input string what);
-    @(posedge pclk);
-    #3;
-    presetn = 1'b0;
-    repeat (4) @(posedge pclk);
+  // The first access starts in the first pclk cycle after the release. A caller that has already
+  // asserted presetn at a point of its own passes asserted.
+  task automatic pulse_apb_reset(input logic [11:0] address, input logic [31:0] data, input string what,
+                                 input bit asserted = 0, input int length = 4);
+    if (!asserted) begin
+      @(posedge pclk);
+      #3;
+      presetn = 1'b0;
+    end
+    repeat (length) @(posedge pclk);
     @(negedge pclk);
     #0.5;
     presetn = 1'b1;
@@ -1037,7 +1041,7 @@ module lbp_tracker_tb;
   // A negative x skips POSITION, which a disabled bundle with size 0 leaves undefined.
   task automatic check_held_status(input int x, input int y, input int sad, input int tracked,
                                    input bit tracking, input bit refused, input int refused_count,
-                                   input string what);
+                                   input string what, input int skipped = 0, input int abandoned = 0);
     logic [31:0] frames;
     read_register(ADDR_FRAMES_TRACKED, frames);
     if (frames == 0) begin
@@ -1050,7 +1054,7 @@ module lbp_tracker_tb;
       $display("%s: status registers hold the core's status", what);
       if (x >= 0) check_register(ADDR_POSITION, pair_word(x, y), {what, ", held POSITION"});
       check_register(ADDR_SAD, sad, {what, ", held SAD"});
-      check_counters(tracked, 0, 0, 0, refused_count, {what, ", held counters"});
+      check_counters(tracked, skipped, abandoned, 0, refused_count, {what, ", held counters"});
       register_access(1'b0, ADDR_STATUS, {28'h0, refused, tracking, 2'b0}, 32'hC, {what, ", held STATUS"});
     end
   endtask
@@ -1731,6 +1735,141 @@ module lbp_tracker_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: status_reset
+  // ------------------------------------------------------------------
+  localparam int STATUS_EPISODES = 24;
+
+  localparam int EVENT_PUBLISH = 0;
+  localparam int EVENT_SKIP    = 1;
+  localparam int EVENT_ABANDON = 2;
+
+  // presetn falls phase percent of a clk period after the offset-th rising edge of clk from now
+  task automatic assert_apb_reset_at(input int offset, input int phase, input string what);
+    repeat (offset) @(posedge clk);
+    #(clk_period_ns * phase / 100.0);
+    presetn = 1'b0;
+    $display("%s: presetn falls at %0t, cycle %0d", what, $realtime, cycle);
+  endtask
+
+  // Offsets count from the edge that ends the frame decision, one after the edge that takes the
+  // frame-start beat. A skip or abandon count moves one cycle later.
+  task automatic apb_reset_after_frame_start(input int segment, input int offset, input int phase,
+                                             input int length, input string what);
+    @(posedge clk iff (pix_valid === 1'b1 && pix_frame_start === 1'b1));
+    @(posedge clk);
+    assert_apb_reset_at(offset, phase, what);
+    pulse_apb_reset(ADDR_INIT_POS, pair_word(segment_x[segment], segment_y[segment]), what, 1'b1, length);
+  endtask
+
+  // Status registers equal to the core's status, with its last result in POSITION and SAD
+  task automatic check_core_status(input logic [33:0] result, input int tracked, input int skipped,
+                                   input int abandoned, input logic [31:0] status, input string what);
+    check_position(result, 1, what);
+    check_counters(tracked, skipped, abandoned, 0, 0, what);
+    check_register(ADDR_STATUS, status, {what, ", STATUS"});
+  endtask
+
+  task automatic run_status_reset();
+    int first;
+    int count;
+    int segment;
+    int tracked   = 0;
+    int skipped   = 0;
+    int abandoned = 0;
+    int lead;
+    int victim;
+    int kind;
+    int offset;
+    int phase;
+    int length;
+    int wx;
+    int wy;
+    logic [33:0] last;
+    string kind_name [3] = '{"result published", "frame skipped", "capture abandoned"};
+    string what;
+    load_case(RESET_CASE, first, count);
+    segment = first;
+    if (segment_frames[segment] < 3) fatal("status_reset needs a segment of at least 3 frames");
+    watchdog_cycles = cycle + STATUS_EPISODES * case_cycles(segment, 1) + 50_000;
+    configure_segment(segment);
+
+    for (int episode = 0; episode < STATUS_EPISODES; episode++) begin
+      kind   = episode % 3;
+      offset = (episode / 3) % 4;
+      phase  = 5 + next_random() % 90;
+      length = 1 + next_random() % 6;
+      lead   = 1 + next_random() % 2;
+      victim = lead;
+      last   = expected_result(segment, victim);
+      what   = $sformatf("status_reset episode %0d, %s, offset %0d, phase %0d%%, %0d pclk cycle(s)", episode,
+                         kind_name[kind], offset, phase, length);
+
+      // tracking with the status registers settled
+      play_frames(segment, 0, lead - 1);
+      tracked += lead;
+      check_core_status(expected_result(segment, lead - 1), tracked, skipped, abandoned, 32'h5,
+                        $sformatf("status_reset episode %0d, before presetn", episode));
+
+      // presetn in the cycles after the status change
+      window_before(segment, victim, wx, wy);
+      case (kind)
+        EVENT_PUBLISH: begin
+          fork
+            stream_frame(segment, victim, wx, wy);
+            begin
+              @(posedge res_valid);
+              assert_apb_reset_at(offset, phase, what);
+              pulse_apb_reset(ADDR_INIT_POS, pair_word(segment_x[segment], segment_y[segment]), what, 1'b1,
+                              length);
+            end
+          join
+        end
+        EVENT_SKIP: begin
+          stream_frame(segment, victim, wx, wy, wy + 36);
+          wait_until_cycle(region_end_cycle + 20 + next_random() % 200);
+          if (result_queue.size() != 0) fail({what, ": the update had ended before the frame start"});
+          fork
+            pulse_frame_start();
+            apb_reset_after_frame_start(segment, offset, phase, length, what);
+          join
+          skipped++;
+        end
+        default: begin
+          stream_frame(segment, victim, -1, -1, wy - 4 + 20);
+          idle_cycles(40);
+          fork
+            stream_frame(segment, victim, wx, wy);
+            apb_reset_after_frame_start(segment, offset, phase, length, what);
+          join
+          abandoned++;
+        end
+      endcase
+      expect_result(segment, victim, what);
+      tracked++;
+      idle_cycles(vblank_cycles);
+
+      // After a publish the core stays quiet, so the registers may still read their reset values.
+      // A skip or abandon leaves an update whose result comes after presetn and must reach them.
+      if (kind == EVENT_PUBLISH)
+        check_held_status(last[10:0], last[21:11], last[33:22], tracked, 1'b1, 1'b0, 0, what, skipped, abandoned);
+      else
+        check_core_status(last, tracked, skipped, abandoned, 32'h7, {what, ", after the result"});
+
+      // The resent registers disable the core. The size-0 bundle leaves the position where it was.
+      drain_configuration(what);
+      check_core_status(last, tracked, skipped, abandoned, 32'h1, {what, ", disabled"});
+      configure_segment(segment);
+    end
+
+    play_frames(segment, 0, segment_frames[segment] - 1);
+    tracked += segment_frames[segment];
+    check_core_status(expected_result(segment, segment_frames[segment] - 1), tracked, skipped, abandoned, 32'h5,
+                      "status_reset, end");
+    $display("status_reset: %0d episodes, %0d frames tracked, %0d skipped, %0d abandoned", STATUS_EPISODES,
+             tracked, skipped, abandoned);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
   initial begin
@@ -1747,6 +1886,7 @@ module lbp_tracker_tb;
       "backpressure": run_backpressure();
       "registers":    run_registers();
       "saturate":     run_saturate();
+      "status_reset": run_status_reset();
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

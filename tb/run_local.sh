@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 out=${TB_OUT:-build/tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-all="workload flat edges core_reset apb_reset frames config backpressure registers saturate"
+all="workload flat edges core_reset apb_reset frames config backpressure registers saturate status_reset"
 tests=(${@:-$all})
 mkdir -p $out
 

@@ -773,6 +773,14 @@ module trk_sequencer_tb;
     logic         status_reset_seen = 1'b0;
     int           status_launches = 0;
     int           status_captures = 0;
+    longint       status_launch_cycle = -10;
+    int           status_doubles = 0;
+
+    function automatic logic [115:0] regfile_status();
+        return {u_regfile.refused, u_regfile.tracking, u_regfile.config_refused, u_regfile.results_dropped,
+                u_regfile.frames_abandoned, u_regfile.frames_skipped, u_regfile.frames_tracked, u_regfile.sad,
+                u_regfile.position_y, u_regfile.position_x};
+    endfunction
 
     always @(negedge clk) begin
         if (status_open) begin
@@ -784,6 +792,10 @@ module trk_sequencer_tb;
             status_reset_seen = 1'b1;
         end else if (status_request != status_request_last) begin
             status_launches++;
+            if (cycle == status_launch_cycle + 1) begin
+                status_doubles++;
+            end
+            status_launch_cycle = cycle;
             status_open = 1'b1;
             status_sent = status_bundle;
             status_held = status_bundle;
@@ -804,9 +816,7 @@ module trk_sequencer_tb;
     always @(negedge pclk) begin
         if (apb_rst_n && status_acknowledge != status_acknowledge_last) begin
             status_captures++;
-            status_captured = {u_regfile.refused, u_regfile.tracking, u_regfile.config_refused,
-                               u_regfile.results_dropped, u_regfile.frames_abandoned, u_regfile.frames_skipped,
-                               u_regfile.frames_tracked, u_regfile.sad, u_regfile.position_y, u_regfile.position_x};
+            status_captured = regfile_status();
             check(status_captured === status_sent,
                   $sformatf("register file captured status %h, sent %h", status_captured, status_sent));
         end
@@ -1117,6 +1127,105 @@ module trk_sequencer_tb;
         frame(5, 300);
         wait_result();
         check_status_registers("after the core resets in status requests");
+
+        // presetn in the cycle after a status change. With the request bit
+        // at 1 the reset drops the acknowledge under the launch that the
+        // change causes, so the core launches again in the next cycle.
+        begin
+            int cases [2] = '{0, 0};
+            int doubles [2] = '{0, 0};
+            int kept = 0;
+
+            for (int n = 0; n < 48; n++) begin
+                logic        level;
+                int          length;
+                bit          by_frame;
+                int          steps;
+                string       change;
+                logic        request;
+                int          doubles_before;
+                int          captures_before;
+                logic [31:0] value;
+                string       where;
+
+                level = 1'(n % 2);
+                length = 1 + (n / 2) % 6;
+                by_frame = (n / 12) % 2 == 1;
+                steps = (7 * n) % 48;
+
+                // Request bit set by counted frame starts, one launch each
+                if (by_frame) begin
+                    change = "counted frame start";
+                    frame(5, 100000);
+                    repeat (100) @(negedge clk);
+                    while (status_request != level) begin
+                        frame(5, 100000);
+                        repeat (100) @(negedge clk);
+                    end
+                    frame(5, 100000);
+                end else begin
+                    change = "published result";
+                    frame(5, 300);
+                    wait (array_busy);
+                    repeat (100) @(negedge clk);
+                    while (status_request != level) begin
+                        frame(5, 300);
+                        repeat (100) @(negedge clk);
+                    end
+                    wait (publish);
+                end
+                @(posedge clk);
+                #0.3;
+                repeat (steps) #0.14;
+
+                // Reset before the comparison registers the change
+                request = status_request;
+                where = $sformatf("presetn of %0d pclk cycles %.2f ns after a %s, request %b", length,
+                                  0.3 + 0.14 * steps, change, request);
+                if (!status_open && request == dut.status_acknowledge_sync && !dut.status_differs &&
+                        dut.status_now != dut.status_bundle) begin
+                    cases[request]++;
+                end
+                doubles_before = status_doubles;
+                captures_before = status_captures;
+                presetn_pin = 1'b0;
+                repeat (length) #20;
+                presetn_pin = 1'b1;
+                wait (apb_rst_n);
+                wait (!status_open);
+                if (status_doubles > doubles_before) begin
+                    doubles[request]++;
+                end
+
+                // Status registers once the transfer has completed
+                if (request || status_captures > captures_before) begin
+                    check(status_captures > captures_before, $sformatf("%s: no status capture", where));
+                    check_status_registers(where);
+                end else begin
+                    check(regfile_status() == '0,
+                          $sformatf("%s: status registers %h without a capture", where, regfile_status()));
+                    kept++;
+                end
+                apb(1'b0, 12'h010, 0, value);
+                check(value[1:0] == 2'b11, $sformatf("%s: STATUS %h before the resend", where, value));
+
+                // Resent registers, then tracking again
+                settle_configuration();
+                check(!enabled, $sformatf("%s: still tracking after the resend", where));
+                configure(64, 48, 8 + n % 16, 7, n % 3 == 0, 1'b1, 1'b0);
+                settle_configuration();
+                check(enabled && first_expected, $sformatf("%s: no acquisition", where));
+                frame(5, 300);
+                wait_result();
+                check_status_registers($sformatf("%s, next result", where));
+            end
+
+            $display("presetn after a status change: %0d and %0d cases at request 0 and 1", cases[0], cases[1]);
+            $display("presetn after a status change: %0d and %0d with launches in successive cycles, %0d left at reset",
+                     doubles[0], doubles[1], kept);
+            check(cases[0] >= 4 && cases[1] >= 4, "too few presetn cases after a status change");
+            check(doubles[1] > 0, "no successive launches after presetn at request 1");
+        end
 
         // presetn alone stops tracking
         presetn_pin = 1'b0;
