@@ -304,7 +304,8 @@ confined to an assertion, leaves its netlist unchanged.
      - Bench run ``status_reset`` (``presetn`` after published results and
        counted frame starts, both values of the request bit);
        ``trk_sequencer_tb``.
-     - passes: ``status_reset``, ``trk_sequencer_tb``
+     - passes: ``status_reset``, ``trk_sequencer_tb``; gate level on run
+       R30's databases (runs R30S, R30ES)
 
 4. Surviving Mutants
 ====================

@@ -2,9 +2,9 @@
 .. specification.rst    LBP tracker block specification
 .. ------------------------------------------------------------------
 
-=====================================
+=======================================
 LBP Target Tracker: Block Specification
-=====================================
+=======================================
 
 1. Design
 =========

@@ -97,6 +97,9 @@ C26    6d10443  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a   
 R30    6e1ddbc  12       route   +0.450  0.000   +0.036  0         0      916,624     ``release_r30.rst``
 R30E   6e1ddbc  12       eco     +0.153  0.000   +0.029  0         0      940,679     ``release_r30.rst``
 C27    a9de6a1  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
+C28    b04f69a  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
+R30S   b04f69a  12       route   +0.450  0.000   +0.036  0         0      916,624     ``release_r30s.rst``
+R30ES  b04f69a  12       eco     +0.153  0.000   +0.029  0         0      940,679     ``release_r30s.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -210,3 +213,10 @@ R30 and R30E carry the sign-off's own figures, from whole runs started
 by hand with the arguments of ``make signoff`` in a clean clone of
 dddf5d7 brought to 06f69a7 during the run (``release_r30.rst``): SIGNOFF
 PASS with 29 and 30 checks.
+C28 is the CI script on a clean clone of b04f69a, with the mended status
+assertion and the new bench run ``status_reset``: twelve steps passed in
+1,275 s (mutants 29 of 30, control 18 of 20, lines 100%, branches 99.5%).
+R30S and R30ES are whole sign-off runs without ``--record`` on R30's
+databases in a clean clone of b04f69a, whose netlist is byte-identical to
+R30's (``release_r30s.rst``): SIGNOFF PASS with 30 and 31 checks and
+R30's figures.

@@ -46,6 +46,15 @@ placed one skew buffer, against the target of none. Both stand in
 was not run and release 1.2 is not made; release 1.1 (below) stays the
 released block.
 
+Commit b04f69a mends the status transfer's assertion, which failed on
+`presetn` asserted in the `clk` cycle after a change of the core's
+status (design review row F6). The function was right, and the netlist
+is byte-identical to R30's, so R30's databases are the layout of
+b04f69a. Whole sign-off runs of both databases in a clean clone of
+b04f69a, with the new bench run `status_reset` at gate level, gave
+SIGNOFF PASS with 30 and 31 checks and R30's figures (runs R30S and
+R30ES, `runs/release_r30s.rst`).
+
 Release 1.2 against run R29, the first layout of the same RTL mends:
 
 - **Status launch from registers.** The comparison of the core's status
@@ -79,7 +88,9 @@ Release 1.2 against release 1.1:
   has no reset and holds through a core reset while the register file
   captures it, so `pclk` must run at 8 MHz or faster (specification
   6.1). The capture assertion no longer fails on a core reset just after
-  a region's last beat. Each mend has a test that fails on the RTL of
+  a region's last beat, and the status assertion admits the second
+  launch that `presetn` causes after a status change (specification
+  6.3). Each mend has a test that fails on the RTL of
   9ccebb4 or on a copy with the mend taken out (`runs/release_r29.rst`,
   section 2).
 - **Saturating counters on scan.** `FRAMES_SKIPPED`, `FRAMES_ABANDONED`,
@@ -180,6 +191,10 @@ Open items and weaknesses, each with its cause in the records:
 - In R30 the routed repair's bounded legalization failed on 65 of its
   cells, and the legalizer ran without the bound (181.4 um at most,
   new cells included).
+- Bench run `status_reset` meets the window of design review row F6 in
+  4 of its 24 episodes, at both values of the status request bit, a
+  count that only a probe copy of the bench gives, because the bench
+  cannot see the request bit (`runs/release_r30s.rst`, section 5).
 - `pclk` must run at 8 MHz or faster (specification 6.1): below that a
   status capture that a core reset opens can still be under way at the
   core's next status launch.
@@ -224,7 +239,7 @@ The following table gives the targets against the measured results.
 
 | Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Release 1.2 frozen, run R30 (6e1ddbc) | Release 1.2 ECO, run R30 (6e1ddbc) |
 |---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; 30 at b04f69a (R30S) | SIGNOFF PASS, 30 checks; 31 at b04f69a (R30ES) |
 | Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func +0.450 ns, shift +0.762 ns, TNS 0 | func +0.153 ns, shift +0.438 ns, TNS 0 |
 | Hold at fast | met | +0.024 ns | +0.024 ns | +0.018 ns | +0.026 ns | +0.036 ns | +0.029 ns |
 | Clock transition at typ | sign-off: 150 ps | met | met | met | met | 93.91 ps | 100.75 ps |
@@ -237,7 +252,7 @@ The following table gives the targets against the measured results.
 | Full scan | every flip-flop on a chain | not recorded | not recorded | 8,638 flops in 9 chains | 8,638 flops in 9 chains | 8,649 flops in 9 chains, none without scan | 8,649 flops in 9 chains, none without scan |
 | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run | not run |
 
-The die and core are those of the freeze in every column. The R30 columns are the sign-off's own runs with `--record`, started by hand with the arguments of `make signoff` in run R30's clean clone at 06f69a7, whose stage inputs are those of 6e1ddbc, and the own checks run by hand with the commands of `make signoff` (`runs/release_r30.rst`); the kit ECO's views were not built. Run R29 (53c3de4), the first layout of release 1.2, failed sign-off on both databases (`runs/release_r29.rst`). Revision 1.2's metal database of run M19 (commit e8f8041) signed off with 30 checks but is not released (`runs/metal_m19.rst`).
+The die and core are those of the freeze in every column. The R30 columns are the sign-off's own runs with `--record`, started by hand with the arguments of `make signoff` in run R30's clean clone at 06f69a7, whose stage inputs are those of 6e1ddbc, and the own checks run by hand with the commands of `make signoff` (`runs/release_r30.rst`); the kit ECO's views were not built. Runs R30S and R30ES judged the same databases at b04f69a, whose netlist is byte-identical, without `--record`, so `record` was among their checks, and gave the same figures (`runs/release_r30s.rst`). Run R29 (53c3de4), the first layout of release 1.2, failed sign-off on both databases (`runs/release_r29.rst`). Revision 1.2's metal database of run M19 (commit e8f8041) signed off with 30 checks but is not released (`runs/metal_m19.rst`).
 
 ### RTL freeze
 
