@@ -100,6 +100,7 @@ C27    a9de6a1  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a   
 C28    b04f69a  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 R30S   b04f69a  12       route   +0.450  0.000   +0.036  0         0      916,624     ``release_r30s.rst``
 R30ES  b04f69a  12       eco     +0.153  0.000   +0.029  0         0      940,679     ``release_r30s.rst``
+C29    2b686f2  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -219,4 +220,5 @@ assertion and the new bench run ``status_reset``: twelve steps passed in
 R30S and R30ES are whole sign-off runs without ``--record`` on R30's
 databases in a clean clone of b04f69a, whose netlist is byte-identical to
 R30's (``release_r30s.rst``): SIGNOFF PASS with 30 and 31 checks and
-R30's figures.
+R30's figures. C29 is the CI script on a clean clone of 2b686f2, their
+records: twelve steps passed in 1,235 s.
