@@ -203,7 +203,9 @@ Revision 1.2 was first made as a metal-only fix on spare cells of release
 e8f8041, ``runs/metal_m19.rst``) signed off, but it put the registers of
 the four saturating counts on spare flip-flops, which have no scan.
 Release 1.2 carries the counts in its RTL and a new layout instead, since
-its RTL mends change the netlist. The metal stage, its patch and its
-sign-off configuration are kept at commit e8f8041, where they run on the
-databases of commit 9ccebb4. This tree holds none of them, and ``make``
-builds and signs off the frozen and kit-update ECO databases only.
+its RTL mends change the netlist, and ``make`` builds and signs off the
+frozen and kit-update ECO databases only. The metal stage lies in the
+tree outside ``make`` and CI, with its patch and sign-off configuration in
+``eco/`` and its scripts in ``flow/metal_*.tcl``, ``scripts/metal_fix.py``
+and ``scripts/metal_wires.py``, and it runs at commit e8f8041 (``make
+metal``).

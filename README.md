@@ -90,8 +90,11 @@ Release 1.2 against release 1.1:
   without scan.
 - **Revision 1.2's metal-only fix is not released.** Its metal database
   (run M19, commit e8f8041) signed off but was not full scan and could not
-  carry the RTL mends. Its stage is kept at e8f8041 (`doc/eco.rst`,
-  section 5; `runs/metal_m19.rst`).
+  carry the RTL mends (`doc/eco.rst`, section 5; `runs/metal_m19.rst`).
+  The stage lies in the tree outside `make` and CI, with its patch and
+  sign-off configuration in `eco/` and its scripts in `flow/metal_*.tcl`,
+  `scripts/metal_fix.py` and `scripts/metal_wires.py`, and it runs at
+  commit e8f8041.
 
 **Release 1.1 is commit af8499c (release run R28).** `make -j2 signoff` in
 one command from a clean clone of af8499c, placed beside the lock, ended
@@ -268,6 +271,7 @@ which the unit bench checks.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | tools: content stamps, unit table, floorplan and scan check, hold-fix share, feed points, test suite |
 | `signoff/` | sign-off configurations, locked limits, open items |
+| `eco/` | revision 1.2's metal-only fix: RTL patch and sign-off configuration, outside `make` and CI |
 | `runs/` | table of runs and records of the runs that decided something |
 | `doc/` | specification, interface, design review, integration notes |
 
