@@ -39,18 +39,13 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Design loading
 # ------------------------------------------------------------------
 
-# Netlist and views, or a stage database
 # Every drive-1 buffer and inverter keeps one free site on its right,
-# where the kit update's ECO replaces it by the cell of drive 2, one site
-# wider. Without it the ECO legalized 761 replacements more than 10 um
-# away from their places, in rows that were full (run E1). The padding
-# holds from global placement through the clock tree and routing stages,
-# whose legalizations place the tree, port and repair cells. Held only to
-# placement, as in run R17, 946 of 7,300 such cells had lost that site by
-# the end of the clock tree stage, and the ECO moved replacements up to
-# 135 um. The routed repair and the frozen ECO stage run without it: in
-# run R6, which held it there too, cells that routed repair added in full
-# rows were legalized up to 188 um away.
+# where the kit update's ECO replaces it by the drive-2 cell, one site
+# wider, because a replacement in a full row is legalized far from its
+# place. The padding holds from global placement through the clock tree
+# and routing stages, whose legalizations place the tree, port and repair
+# cells. The routed repair and the frozen ECO stage run without it,
+# because with it the cells they add in full rows are legalized far away.
 set padded_masters {sg13g2_buf_1 sg13g2_inv_1}
 set eco_padding    0
 
@@ -59,9 +54,9 @@ proc keep_eco_sites {} {
     set ::eco_padding 1
 }
 
-# Legality is checked with the padding at zero: the padding keeps room for
-# the ECO and is no rule, and cells that other steps place without it,
-# such as antenna diodes, may take a padded site (run R5, DPL-0011).
+# Legality is checked with the padding at zero, because the padding only
+# keeps room for the ECO, and cells placed without it, such as antenna
+# diodes, may take a padded site (DPL-0011).
 proc check_legal_placement {} {
     set_placement_padding -masters $::padded_masters -right 0
     set failed [catch {check_placement -verbose} message]
@@ -73,6 +68,7 @@ proc check_legal_placement {} {
     }
 }
 
+# Netlist and views, or a stage database
 proc load_design {odb sdc_file} {
     global tech_lef cell_lef macro_lefs netlist design
 

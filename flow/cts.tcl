@@ -110,19 +110,13 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # The tree builder hangs some flip-flops on the nets between its levels,
-# far from the buffer that drives them: in run R25
-# u_capture.port_data[21]_reg sat 619 um from clkbuf_5_29_0_clk_regs,
-# with a 229 ps clock transition at typ against the sign-off's 150 ps,
-# while the leaf buffer clkbuf_leaf_98_clk_regs on the same net stood
-# 20 um from it and drove two registers. A flip-flop more than 150 um
-# from its driver moves onto the output of the nearest tree buffer on its
-# net within 80 um that drives fewer than eight pins, one level lower,
-# as its neighbours are. Where no such buffer stands, a new leaf buffer
-# of the master of the net's nearest tree buffer goes beside the flip-flop
-# and drives it alone: in run R29 u_regfile.u_ready_sync.q_reg sat 400.8 um
-# from clkbuf_3_2_0_pclk, every leaf buffer near it drove eight pins, and
-# its clock transition read 182.94 ps at typ. Returns the count moved and
-# the count of new buffers.
+# far from the buffer that drives them, where their clock transition can
+# exceed the sign-off's 150 ps. A flip-flop more than 150 um from its
+# driver moves onto the output of the nearest tree buffer on its net
+# within 80 um that drives fewer than eight pins, one level lower, as its
+# neighbours are. Where no such buffer stands, a new leaf buffer of the
+# master of the net's nearest tree buffer goes beside the flip-flop and
+# drives it alone. Returns the count moved and the count of new buffers.
 proc rehang_far_sinks {reach near} {
     global block dbu
     set reach [expr {round($reach * $dbu)}]
@@ -367,14 +361,12 @@ elapsed "SRAM clocks"
 # Clock port buffers
 # ------------------------------------------------------------------
 
-# The tree builder puts each root buffer at the mean of its sinks, and the
-# clock port drove the wire to it: in run R23 about 1 mm and 0.26 pF on
-# clk, 0.09 pF on pclk. A timing model gives that load as the pin's
-# capacitance, lumped at the driver, while the flat netlist sees it
-# through the wire's resistance, and the models' port timing read 48.9 ps
-# off the flat netlist at slow. A buffer beside each clock port drives
-# the wire instead, so that the chip sees one input pin there. It is
-# named as a tree buffer, so that the ECO legalization keeps it in place.
+# The tree builder puts each root buffer at the mean of its sinks, far
+# from the clock port. A buffer beside each clock port drives that wire,
+# so that the chip shows one input pin there, because a timing model lumps
+# the wire's load at the driver as the pin's capacitance while the flat
+# netlist sees it through the wire's resistance. It is named as a tree
+# buffer, so that the ECO legalization keeps it in place.
 set port_buffer_cell sg13g2_buf_16
 
 proc clock_port_buffer {port master_name} {

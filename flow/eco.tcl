@@ -25,16 +25,14 @@ proc elapsed {step} {
 }
 
 # The extraction is read with sign-off's capacitance scale at each
-# corner. The routed repair of run S4, which read it unscaled, left misses
-# of up to 5% on SRAM pin limits, and hold misses of 23 ps and 7 ps on
-# endpoints that read +27 ps and +32 ps here; the margins below stay.
+# corner, as the sign-off reads it, since unscaled it hides misses on the
+# SRAM pin limits and on hold. The margins below stay on top of that.
 set hold_margin     0.035
 # Port budgets count from the register nearest the mean clock arrival at
 # every loaded corner. The sign-off loads one corner a session and so
-# can pick another register: on the R10 layout it read hold at fast on
-# thru_in_addr[28] 64 ps worse than the flow, and removal on rst_n to a
-# reset synchronizer pin 45 ps short in shift. Paths from an input port
-# therefore keep a wider margin.
+# can pick another register, which reads hold and removal from an input
+# port up to about 65 ps worse. Paths from an input port therefore keep a
+# wider margin.
 set port_hold_margin 0.1
 set slew_share      0.85
 set load_share      0.85
@@ -111,12 +109,10 @@ proc beside_pin {iterm} {
 # (a crash in addDirtyNet through swapMaster) on the routed database.
 #
 # Setup repair on the routed layout can leave chains of small buffers in
-# series, each the only load of the one before: in run R10 six of them,
-# 4 um apart, cost u_sequencer.frames_abandoned[9]_reg/D about 0.6 ns, and
-# the path missed by 0.35 ns. A buffer on a failing path whose input is
-# driven by another buffer with no other load, and whose driver and load
-# both lie within 20 um, neither isolates a load nor repeats a long wire,
-# so it is removed before the resizing.
+# series, each the only load of the one before. A buffer on a failing path
+# whose input is driven by another buffer with no other load, and whose
+# driver and load both lie within 20 um, neither isolates a load nor
+# repeats a long wire, so it is removed before the resizing.
 
 # Distance in um between the locations of two instances
 proc distance {a b} {
@@ -175,9 +171,8 @@ proc idle_buffers {} {
     return [dict keys $names]
 }
 
-# The margin covers the estimates of the resized cells' nets: on the R10
-# layout, resizing to 0.05 ns left the worst path 0.27 ns short once
-# routed and extracted, and to 0.15 ns left it 0.04 ns short.
+# The margin covers the estimates of the resized cells' nets, which
+# routing and extraction make worse by up to about 0.3 ns.
 set setup_margin 0.15
 set setup_misses [timing_misses]
 set idle {}
@@ -234,12 +229,12 @@ foreach entry $hold_pins {
     }
     puts [format "  %-60s hold %.3f, setup %.3f: delay cell" $name $slack $setup]
     if {!$dry_run} {
-        # Incremental global routing left a new net without guides when
-        # the cell was legalized into its load's routing cell, so the
-        # cell starts two cells' width away. A macro's origin can lie far
-        # from its pin, and a delay cell placed there drove an SRAM address
-        # pin at 95% of its slew limit (run R2), so an SRAM pin gets its
-        # delay cell beside the pin.
+        # The cell starts two cells' width away from its load, because
+        # incremental global routing leaves a new net without guides when
+        # the cell is legalized into its load's routing cell. An SRAM pin
+        # gets its delay cell beside the pin, since a macro's origin can
+        # lie far from its pin and a delay cell there drives the pin close
+        # to its slew limit.
         set iterm [sta::sta_to_db_pin [get_pins $name]]
         if {[[[$iterm getInst] getMaster] isBlock]} {
             lassign [beside_pin $iterm] x y
@@ -248,17 +243,14 @@ foreach entry $hold_pins {
             set x [expr {$x + round(15.0 * $dbu)}]
         }
         set cell [insert_cell $delay_master [free_name eco_hold] [$iterm getNet] [list $iterm] $x $y]
-        # The repair constraints time rst_n and presetn from half a
-        # period, so that removal through the test bypass gets hold
-        # repair, and the reset synchronizer pins then miss setup by
-        # about 0.4 ns there. In run R11 the later setup rounds resized
-        # the delay cells in front of those pins to buffers, and the
-        # sign-off read removal in shift 26 ps short at fast. The
-        # sign-off bounds these paths in func by a max delay of one period
-        # from the port, met by over 5 ns. A reset pin's delay cell is
-        # therefore kept as it is. Taking the setup of those paths out of
-        # the repair instead left a counter path 72 ps short in a trial
-        # on the R11 database.
+        # A reset pin's delay cell is marked dont_touch, because the later
+        # setup rounds would resize it to a buffer and removal in shift
+        # would then miss at sign-off. Those rounds see the reset
+        # synchronizer pins miss setup only because the repair constraints
+        # time rst_n and presetn from half a period, for hold repair of
+        # removal through the test bypass, while the sign-off bounds these
+        # paths in func by a max delay of one period from the port, which
+        # they meet with a wide margin.
         if {$reset} {
             set_dont_touch [get_cells [$cell getName]]
         }
@@ -334,13 +326,13 @@ if {$dry_run} {
 # Placement and routing of the changes
 # ------------------------------------------------------------------
 
-# Every net on a new or moved instance loses its wires, and the design is
-# routed globally with the routing stage's settings. In runs R6 and R7 an
-# incremental global route opened in a fresh session ran for over 20
-# minutes in maze routing; in run R1 it left a net made before its start
-# without guides. route_globally fails if a changed net gets no route.
-# The antenna rules are mended after each detailed routing. Returns the
-# nets routed again.
+# Every net on a new or moved instance loses its wires, and the whole
+# design is routed globally with the routing stage's settings, because an
+# incremental global route opened in a fresh session can spend a very long
+# time in maze routing and leaves nets made before it opened without
+# guides. route_globally fails if a changed net gets no route, and the
+# antenna rules are mended after each detailed routing. Returns the nets
+# routed again.
 proc route_changes {before nets_before route_args {marked {}}} {
     global reports threads
     set nets [dict merge [changed_nets $before $nets_before] $marked]
@@ -351,9 +343,9 @@ proc route_changes {before nets_before route_args {marked {}}} {
 }
 
 # Signal nets that the routing stage left with a router marker lose their
-# wires and are routed again with the changes. In run R29 the routed
-# repair's last antenna round ended on four shorts of three nets against
-# the Metal5 supply straps between the capture banks.
+# wires and are routed again with the changes, since the routed repair's
+# last antenna round can end on shorts against the Metal5 supply straps
+# between the capture banks.
 proc marked_nets {report} {
     set block [ord::get_db_block]
     set nets  [dict create]
@@ -459,9 +451,9 @@ set_figure route_markers $markers
 elapsed "checked"
 
 # The dont_touch marks on the reset pins' delay cells served this stage's
-# resizing only. Left on, they kept global_connect off those cells' supply
-# pins, and the sign-off's grid check failed on run R15. The spares keep
-# theirs, with their supplies joined when they were made.
+# resizing only and are cleared, because global_connect skips the supply
+# pins of dont_touch cells and the sign-off's grid check then fails. The
+# spares keep theirs, with their supplies joined when they were made.
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 0

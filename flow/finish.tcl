@@ -11,11 +11,10 @@ set ::clock_tree_built 1
 # Wire order
 # ------------------------------------------------------------------
 
-# The extractor orders each wire from its stored paths, and where many
-# shapes meet at one point the router's order can leave a connected load
-# in a part of its own (run R29, kit ECO: _52030_/A2 on _17927_, with
-# DRC and LVS clean). Such wires are stored again in a walk from the
-# driver, with the same shapes, and a net still split stops the stage.
+# Where many shapes meet at one point, the router's stored order can leave
+# the extractor a connected load in a part of its own, though DRC and LVS
+# are clean. Such wires are stored again in a walk from the driver, with
+# the same shapes, and a net still split stops the stage.
 set ::env(ODB_IN)  $build/6_eco.odb
 set ::env(ODB_OUT) $build/6_wire_order.odb
 exec openroad -python -no_init -no_splash -exit [file join $flow_dir .. scripts wire_order.py] \

@@ -67,8 +67,8 @@ set margin_y     [expr {1 * $row_height}]
 
 # Height in whole rows from the 3:2 ratio, width in whole sites from the
 # area, so that the utilization comes out on target. The outline that this
-# gave for the netlist of the RTL freeze (run S2) is frozen: a later RTL
-# change, such as the registered counter events of release 1.1, keeps it.
+# gave for the netlist of the RTL freeze is frozen, so a later RTL change
+# keeps it.
 set core_target  [expr {($cell_area + $macro_area) / $utilization}]
 set rows         [expr {round(sqrt($core_target / $aspect) / $row_height)}]
 set sites        [expr {round($core_target / ($rows * $row_height) / $site_width)}]

@@ -168,14 +168,11 @@ column_keepout [expr {$east_x - $width_2}] $strip_ly $east_x $strip_uy
 # Capture bank band
 # ------------------------------------------------------------------
 
-# Both capture banks face the rows between them, where their pin
-# registers are set after global placement. Global placement had filled
-# those rows and the rows beside the banks as well, so that legalization
-# packed them to 83% and a 100 um tile beside them read 67.6 to 73% after
-# placement (runs R17 and T15). With no site left there the kit-update ECO
-# moved replacements up to 135 um. A partial blockage holds global
+# Both capture banks face the rows between them, where their pin registers
+# are set after global placement. A partial blockage holds global
 # placement to 60% of the sites across the centre column between the two
-# banks, and is removed once global placement is done.
+# banks, and is removed once global placement is done, so that
+# legalization and the kit-update ECO find free sites beside the banks.
 lassign [box_of [dict get $srams bank1]] - - - bank1_uy
 lassign [box_of [dict get $srams bank0]] - bank0_ly
 set capture_band [odb::dbBlockage_create $block [expr {round(($centre_lx + 20.0) * $dbu)}] \
@@ -190,9 +187,8 @@ puts [format "Capture band  %8.2f %8.2f to %8.2f %8.2f um, 60%% of sites" \
 # ------------------------------------------------------------------
 
 # The timing-driven mode works with the scan flops in place. It stops in
-# rebuffering (RSZ-2008) once region guides are set, and a guided run
-# without it ended 1.9 ns slower on a trial netlist, so the units are
-# left to the placer.
+# rebuffering (RSZ-2008) once region guides are set, and without it a
+# guided placement is far slower, so the units are left to the placer.
 global_placement -density 0.65 -timing_driven -routability_driven
 odb::dbBlockage_destroy $capture_band
 elapsed "global placement"

@@ -64,7 +64,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # The frozen ECO stage marks the delay cells in front of the reset
 # synchronizer pins dont_touch, to keep its own resizing off them, and the
 # mark stays in the database. Those cells are banned, so the mark is
-# cleared here; run R15 stopped on it (ODB-0368). The spares keep theirs.
+# cleared here to avoid ODB-0368 in the swap. The spares keep theirs.
 set untouched 0
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
@@ -80,15 +80,13 @@ read_sdc $sdc_repair
 set_propagated_clock [all_clocks]
 set_layers_and_rc
 
-# The repair constraints time rst_n and presetn from half a period, for
-# the removal checks of the reset bypass, and so their setup reads the
-# input delay on top of the functional max delay from the port, which the
-# sign-off's func mode gives no input delay. In run R15 this stage's
-# setup repair saw the core reset synchronizer pin 0.65 ns short and
-# worked on it in every round, while the sign-off met it by over 4 ns
-# and failed three sequencer counter paths. Here the ports' setup
-# arrival is taken from the clock edge, as in func; their hold and
-# removal keep the repair constraints' -min delay.
+# The repair constraints time rst_n and presetn from half a period for the
+# removal checks of the reset bypass, so their setup adds that input delay
+# to the functional max delay from the port, which the sign-off's func
+# mode does not. Their setup arrival is taken from the clock edge here, as
+# in func, so that setup repair does not chase reset paths that the
+# sign-off meets. Hold and removal keep the repair constraints' -min
+# delay.
 set_input_delay {*}$clk_outside  -max 0.0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside -max 0.0 [get_ports presetn]
 
@@ -163,19 +161,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Setup margin of every repair here. In run R15 a margin of 0.05 ns
-# before routing left counter paths that rerouting took 0.1 ns from
-# (functional TNS at slow -1.2 ns after repair, -2.4 ns once routed and
-# extracted), and the routed rounds' 0.1 ns did not win it back.
+# Setup margin of every repair here, above the routed rounds' 0.1 ns,
+# because rerouting takes about 0.1 ns from the counter paths and the
+# routed rounds do not win it back.
 set setup_margin 0.15
 
 # Input port nets are held while repair buffers or delays, so that each
-# input keeps its frozen first cell beside the pin and no new cell lengthens
-# the net that the timing models reduce to a pin capacitance. In run R31
-# the hold repair put its buffers on 216 of the 275 input nets, set up to
-# 185 um from their pins, and five of those nets were routed round the
-# west-edge congestion on 1.75 to 1.92 mm of wire: the models of the ECO
-# then read thru_in_addr[11] 147 ps late at slow against the full timing.
+# input keeps its frozen first cell beside the pin and no new cell
+# lengthens the net that the timing models reduce to a pin capacitance.
 # The mark is cleared at once, because odb refuses any connection to a
 # held net (ODB-0373), as diodes and port hold buffers need, and gate
 # cloning in setup repair connects its clones' inputs.
@@ -190,8 +183,8 @@ proc hold_input_nets {held} {
 }
 
 # Buffers of the frozen database stay, since each one removed counts as
-# a change. No incremental global route is open during repair. Open, it stopped
-# on nets whose pins the replacements had moved (GRT-0703).
+# a change. No incremental global route is open during repair, because it
+# stops on nets whose pins the replacements have moved (GRT-0703).
 hold_input_nets 1
 repair_design -slew_margin 30 -cap_margin 15
 hold_input_nets 0
@@ -205,20 +198,15 @@ elapsed "repaired"
 
 # Port paths. The sign-off times each port from the register nearest the
 # mean clock arrival of the one corner it loads, and this session loads
-# two, so port paths read up to 80 ps worse there: in run R15, 94 paths
-# from pix_data and scan inputs that repair had left at +0.04 ns read
-# -0.041 ns at sign-off, and removal from rst_n at the core reset
-# synchronizer -0.031 ns in shift. The frozen ECO stage keeps 0.1 ns on
-# them with delay cells, which the kit update bans and this stage has
-# replaced by buffers. Each endpoint of a port path that holds less than
-# the port margin at fast gets a chain of sg13g2_buf_2 in front of that
-# pin alone, one at a time until the margin holds, with at most eight in
-# a chain. A data pin must keep 0.5 ns of setup for each. A reset pin
-# gets one only where rst_n or presetn reaches it through buffers alone,
-# as at the reset synchronizers, which func bounds by a max delay from
-# the port that they meet by over 2 ns; the pins of the reset tree
-# behind the test bypass are left to repair. Returns the count of
-# buffers placed.
+# two, so port paths can read up to 80 ps worse there. Every endpoint of a
+# port path that holds less than the port margin at fast gets a chain of
+# sg13g2_buf_2 in front of that pin alone, at most eight and while a data
+# pin keeps 0.5 ns of setup, in place of the frozen ECO stage's delay
+# cells, which the kit update bans. A reset pin gets them only where rst_n
+# or presetn reaches it through buffers alone, as at the reset
+# synchronizers, which meet the func max delay from the port with room to
+# spare, and the reset tree behind the test bypass is left to repair.
+# Returns the count of buffers placed.
 set port_hold_margin 0.12
 proc port_hold_buffers {margin} {
     global block
@@ -270,20 +258,15 @@ proc port_hold_buffers {margin} {
 port_hold_buffers $port_hold_margin
 
 # Useful skew on the setup misses left after a routed round of resizing,
-# kept as the last resort. In
-# release 1.0 the misses left after routing sat on the sequencer's frame
-# counters, whose decode lay 3.6 to 4.5 mm of wire away, and resizing
-# alone did not win back what rerouting took (run R16: -0.130, -0.103
-# and -0.066 ns in three rounds). Release 1.1 registers the counter events
-# and keeps room in the rows of that decode, so this is expected to place
-# no buffer, and the log and README name any register it serves. Each
-# register whose data pin
-# misses setup in func at slow gets its clock through one sg13g2_buf_2
-# more, shared by the chosen registers of its clock net, if the paths it
-# launches keep 0.4 ns of setup at slow and its data pin 0.2 ns of hold
-# at fast, both with the test controls free; at most two such stages in
-# front of a register. The hold repair that follows mends the scan
-# inputs. Returns the count of buffers placed.
+# kept as the last resort. The sequencer registers its frame counter
+# events and the rows of their decode keep room, so this is expected to
+# place no buffer, and the log and README name any register it serves.
+# Each register whose data pin misses setup in func at slow gets its clock
+# through one more sg13g2_buf_2, shared by the chosen registers of its
+# clock net, if the paths it launches keep 0.4 ns of setup at slow and its
+# data pin 0.2 ns of hold at fast, both with the test controls free, and
+# with at most two such stages in front of a register. The hold repair
+# that follows mends the scan inputs. Returns the count of buffers placed.
 proc skew_capture_clocks {} {
     global block
     set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -361,13 +344,10 @@ set sram_sized [size_sram_drivers 0.75 0.5952 [concat $dont_use_cells [dict keys
 puts "SRAM input drivers resized: [llength $sram_sized]"
 
 # Replacements, new cells and resized cells are legalized in the crowded
-# way of legalize_near: new cells and overlapping replacements go to the
-# nearest free sites, and only a replacement without one within 19 um
-# gets room with its neighbours free. With every unchanged cell locked,
-# replacements in the full rows between the capture banks went up to
-# 135 um away (run R17); with new cells left to the legalizer beside the
-# replacements, replaced hold cells by the input ports went up to 98 um
-# away (run R21).
+# way of legalize_near, because the rows between the capture banks and by
+# the input ports are full. New cells and overlapping replacements go to
+# the nearest free sites, and only a replacement without one within 19 um
+# gets room with its neighbours free.
 proc legalize_changes {} {
     global locked frozen_state
     foreach inst $locked {
@@ -403,12 +383,12 @@ check_placement -verbose
 # Routing
 # ------------------------------------------------------------------
 
-# Detailed routing of the changed nets, antenna repair, and the check
-# that every one of them is routed. The antenna repair routes its diodes'
-# nets globally without allowing congestion, and the detailed router
-# then refuses guides marked as congested (DRT-0352 in run R30, after
-# 310 diodes beside the west pins). So the design is routed globally
-# again, congestion allowed, before each detailed routing of the diodes.
+# Detailed routing of the changed nets, antenna repair, and the check that
+# every one of them is routed. The design is routed globally again,
+# congestion allowed, before each detailed routing of the diodes, because
+# the antenna repair routes the diodes' nets without allowing congestion
+# and the detailed router then refuses guides marked as congested
+# (DRT-0352).
 proc route_changes {nets route_args} {
     global threads reports
     set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
@@ -452,18 +432,16 @@ dict for {name old} $swapped {
         }
     }
 }
-# The routing runs with the test controls held as in func, which the
-# first extraction round releases (timing_misses). With them free the
-# same legalized layout routed to -0.207 ns at slow in trial T10,
-# against -0.130 ns with them held in run R16.
+# The routing runs with the test controls held as in func, which the first
+# extraction round releases (timing_misses), because the layout routes to
+# worse functional setup with them free.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The whole design is routed globally, though only the changed nets lose
-# their wires, so an overflow in that estimate is partly made of nets
-# that stay as routed. In run R30 the port hold buffers of the through
-# bus and the west-edge input buffers overflowed 268 regions by one to
-# three tracks beside the west pins (GRT-0116), and the detailed router
-# settles the changed nets there against the real wires.
+# their wires, so part of any overflow is made of nets that stay as
+# routed. Overflow beside the west pins (GRT-0116) is therefore allowed,
+# and the detailed router settles the changed nets there against the real
+# wires.
 route_globally $nets $reports/6_kit_congestion.rpt 1
 puts "Kit ECO: [dict size $nets] nets rerouted"
 elapsed "global route"
@@ -476,20 +454,15 @@ elapsed "routed"
 # Routed repair
 # ------------------------------------------------------------------
 
-# Legalization moved replacements in full rows up to 234 um (run E1),
-# which the repair before it could not see: in one round the reset tree
-# lost 1.1 ns of recovery slack, and after a routed repair the moves of
-# its own cells still cost a counter path 0.2 ns. The routed layout is
-# therefore extracted and repaired again, with only the changed nets
-# routed again, until a round finds no setup miss in the functional mode
-# and no hold miss, at most four times. The two reset synchronizer pins
-# fed from rst_n do not count (timing_misses in route_eco.tcl). A round's
-# resized and new cells are legalized as in the frozen ECO stage, with
-# the cells beside them free to shift (legalize_near): with every other
-# cell locked, trial K1 moved them far and three rounds left -0.137,
-# -0.176 ns and misses at the end. Only cells that stand where the frozen
-# database has them are freed, and the legalizer's search is bounded, so
-# that no freed cell moves more than 20 um from its frozen place.
+# Legalization moves replacements in full rows, which the repair before it
+# cannot see, so the routed layout is extracted and repaired again, with
+# only the changed nets routed again, until a round finds no setup miss in
+# func and no hold miss, at most four times. The two reset synchronizer
+# pins fed from rst_n do not count (timing_misses in route_eco.tcl). A
+# round's resized and new cells are legalized with the cells beside them
+# free to shift (legalize_near), but only cells at their frozen place are
+# freed and the search is bounded, so that no freed cell moves more than
+# 20 um from its frozen place.
 for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     write_db $build/6_kit_extract.odb
@@ -508,17 +481,14 @@ for {set round 1} {$round <= 4} {incr round} {
 
     set routed_state [placement_state]
     set routed_nets  [net_state]
-    # The antenna diodes of the last round joined nets after its global
-    # route, and rebuffering then stopped with RSZ-0074 on a net whose
-    # route reached one of its two pins (run R10, round 2). The global
-    # routes are made afresh, and setup is repaired by resizing and pin
-    # swaps only, as in the frozen ECO stage.
-    # New clock buffers need estimates of their own before the extraction
-    # is read again: repair_design stopped with EST-0104 on them in trial
-    # T11, where they were placed after the global route. They serve only
-    # misses that a round of resizing has left: in trial K5 the first
-    # round put one on u_patch[3].a_address[6] (-0.043 ns at slow), whose
-    # path ran through an sg13g2_buf_2 driving 0.29 pF at a 0.77 ns slew.
+    # The global routes are made afresh, because the last round's antenna
+    # diodes joined nets after its global route, and rebuffering then
+    # stops with RSZ-0074 on a net whose route reaches one of its two
+    # pins. Setup is repaired by resizing and pin swaps only, as in the
+    # frozen ECO stage.
+    # Skew buffers serve only misses that a round of resizing has left.
+    # They need estimates of their own before the extraction is read
+    # again, or repair_design stops on them with EST-0104.
     if {$round > 1 && [skew_capture_clocks]} {
         estimate_parasitics -placement
         foreach corner $flow_corners {

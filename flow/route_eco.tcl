@@ -27,9 +27,9 @@ proc net_state {} {
 }
 
 # Every net on a new, replaced, resized or moved instance, and every net
-# whose pins repair changed, loses its wires. In run E1 a net that
-# removing a buffer had joined kept its wires, and the router stopped on
-# it (DRT-0206). Returns those nets.
+# whose pins repair changed, loses its wires, because the router stops
+# (DRT-0206) on a net that a removed buffer joined if it keeps them.
+# Returns those nets.
 proc changed_nets {place_before nets_before} {
     set block [ord::get_db_block]
     set nets  [dict create]
@@ -137,8 +137,7 @@ proc timing_misses {} {
 # free, on extracted parasitics, then reroutes what the repair touched.
 # The caller has loaded the repair constraints. Returns the number of
 # instances added or changed, 0 when no endpoint misses. The setup margin
-# of 0.1 ns covers what rerouting took back in the trial of commit
-# 0ea0972: 0.23 ns on one counter path after a margin of 0.05 ns.
+# of 0.1 ns covers what rerouting takes back on the counter paths.
 proc repair_routed_timing {odb spef corners route_args} {
     # The resizer needs estimates of its own before the SPEF replaces
     # them, or it stops with EST-0104. Taken from global routes, they
@@ -166,18 +165,16 @@ proc repair_routed_timing {odb spef corners route_args} {
     place_hold_delays $corners ""
 
     # The new and resized cells are legalized near their places, with the
-    # tree buffers, spares and shared tie cells locked. A free legalization
-    # in run R30 moved 85 tie cells by up to 24 um, and the rerouted tie
-    # nets of the SRAMs' bottom pins kept 815 router markers against the
-    # macros and their Metal4 blockages.
+    # tree buffers, spares and shared tie cells locked. Free tie cells
+    # move, and their rerouted nets at the SRAMs' bottom pins then collide
+    # with the macros and their Metal4 blockages.
     legalize_near $before 0 $before
 
     # Every net on a new, resized or moved instance, or with changed pins,
-    # loses its wires and is routed afresh. An incremental global route
-    # opened in this fresh session, without the routing stage's layer
-    # adjustments, ran for over 20 minutes in maze routing in runs R6 and
-    # R7; a global route of the whole design with them takes under a
-    # minute (17 s in the routing stage of R7).
+    # loses its wires and is routed afresh. The whole design is routed
+    # globally with the routing stage's layer adjustments, because an
+    # incremental global route opened in this fresh session without them
+    # can spend a very long time in maze routing.
     set changed 0
     dict for {name state} [placement_state] {
         if {![dict exists $before $name] || [dict get $before $name] ne $state} {
@@ -194,15 +191,12 @@ proc repair_routed_timing {odb spef corners route_args} {
     return $changed
 }
 
-# Detailed routing of a change on the routed database. It can stop in pin
-# access with DRT-1231 on a pin whose net the change did not touch (run
-# R2, an SRAM tie pin far from the one new cell). That net then loses its
-# wires and the router runs again, at most five times, with every net
-# that had no wire before the first run cleared again. In run R30 the
-# stopped run had written no wire (none was cleared), and yet the next
-# run kept the 78 markers that stood at the stop through 64 iterations.
-# The frozen ECO stage routes the nets of such markers again in a session
-# of its own.
+# Detailed routing of a change on the routed database. Pin access can stop
+# with DRT-1231 on a pin whose net the change did not touch, so that net
+# loses its wires and the router runs again, at most five times, with
+# every net that had no wire before the first attempt cleared again.
+# Markers left at such a stop can outlast the retries, and the frozen ECO
+# stage routes their nets again in a session of its own.
 proc detailed_route_changes {route_args} {
     set block [ord::get_db_block]
     set unrouted {}
@@ -260,33 +254,22 @@ proc route_and_mend_antennas {route_args antenna_report} {
     set_thread_count $threads
 }
 
-# Only the new and resized cells move, with the cells beside them. With
-# every other cell locked, a resized cell in a full row was legalized up
-# to 202 um away in a trial on the R10 layout, and its paths lost what
-# the resizing had gained. So the cells within 15 um to either side and
-# two rows up or down of a new or resized cell may shift to make room;
-# the rest stays locked, and so do the clock tree's buffers everywhere,
-# one of which moved 59 um in the trial that freed them too, the spare
-# cells, which a metal-only fix expects where they were placed, and the
-# shared tie cells, which a trial of the kit update's first pass on the
-# R21 layout moved 26 to 45 um when they were free.
-# With crowded set, as in the kit update's first pass, where thousands of
-# replacements grew by one site and most of them still fit, only a
-# resized cell that overlaps another gets room. Room for each of the 377
-# port hold buffers there freed 11,000 cells on the R17 layout (trial
-# K2), whose moves would count as changes; left to the legalizer beside
-# the replacements instead, the 551 port hold buffers of run R21, placed
-# on their pins by the through-bus and pixel input registers, pushed 85
-# replaced hold cells 20 to 98 um away along the same rows. So new cells
-# are first set on the nearest free sites outside the room of the
-# overlapping replacements (settle_new_cells), and they and every
-# replacement that overlaps nothing stay locked while the legalizer runs.
+# Only the new and resized cells move, with the cells within 15 um to
+# either side and two rows up or down free to make room, because a resized
+# cell legalized among locked cells in a full row lands far away and its
+# paths lose what the resizing gained. Clock tree buffers, spare cells
+# (which a metal-only fix expects where they were placed) and shared tie
+# cells stay locked everywhere.
+# With crowded set, only a replacement that overlaps another cell gets
+# room. New cells are first set on the nearest free sites outside that
+# room (settle_new_cells) and stay locked with every replacement that
+# overlaps nothing, because room for every port hold buffer would free
+# thousands of cells whose moves count as changes, and the legalizer would
+# push the replacements beside them far along the rows.
 # With origin, the placement state that an ECO's moves count from, a cell
 # that has moved from it stays locked, and the legalizer searches at most
-# 12 um across and 8 um, two rows, up or down, so that a freed cell moves
-# less than the ECO's limit of 20 um in all. In the kit ECO of run R29 the
-# routed rounds, freeing neighbours without a bound, moved kept cells up
-# to 88.80 um, and 22 of them more than 20 um.
+# 12 um across and 8 um (two rows) up or down, so that a freed cell moves
+# less than the ECO's limit of 20 um in all.
 proc legalize_near {before {crowded 0} {origin {}}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -344,9 +327,9 @@ proc legalize_near {before {crowded 0} {origin {}}} {
             continue
         }
         if {$crowded} {
-            # A replacement wider than its cell may reach past the end of
-            # its row, where it overlaps nothing yet stands off the rows:
-            # eight such cells stopped the placement check of run R24.
+            # A replacement wider than its cell can reach past the end of
+            # its row, where it overlaps nothing yet stands off the rows
+            # and fails the placement check, so it counts as overlapping.
             set overlap 1
             if {[dict exists $segments [$box yMin]]} {
                 foreach segment [dict get $segments [$box yMin]] {
@@ -383,9 +366,8 @@ proc legalize_near {before {crowded 0} {origin {}}} {
 
     # Neighbours that may shift: small cells outside the clock tree, the
     # spares and the shared tie cells. In the crowded way a wide neighbour,
-    # such as a flip-flop, stays: the legalizer found no place within its
-    # limit for four freed flip-flops between the capture banks of the R21
-    # layout.
+    # such as a flip-flop, stays, because between the capture banks the
+    # legalizer finds no place within its limit for a freed flip-flop.
     set wide [expr {round(4.8 * $dbu)}]
     set movable {}
     foreach inst $kept {
@@ -550,10 +532,9 @@ proc push_into_row {inst pushable ignore reach} {
                 || [$other getPlacementStatus] ni {PLACED LOCKED FIRM FIXED COVER}} {
                 continue
             }
-            # Every cell of the row segment counts: a chain of abutting
-            # cells, each pushed by less than reach, can run past any
-            # window, and a cell past it would be pushed into unseen (run
-            # R27: place8320 into u_regfile.config_bundle[32]_reg).
+            # Every cell of the row segment counts, because a chain of
+            # abutting cells, each pushed by less than reach, can run past
+            # any window into a cell beyond it.
             set other_box [$other getBBox]
             if {[$other_box yMin] > $y || [$other_box yMax] <= $y
                 || [$other_box xMax] <= $sx0 || [$other_box xMin] >= $sx1} {

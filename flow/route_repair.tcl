@@ -58,12 +58,10 @@ proc mend_antennas {route_args} {
 # longer than global routing assumed, so timing is repaired once more on
 # extracted parasitics, and the touched nets are routed again. This runs
 # in a fresh session: after detailed routing in the same session the
-# resizer stopped with EST-0104. A failed repair leaves the routing as
-# it was. Rerouting and the antenna diodes take some slack back: in the
-# trial of commit 0ea0972, which repaired twice and then mended the
-# antennas (152 diodes), one counter path ended 0.18 ns short at slow.
-# So each round extracts the layout as it stands, antennas mended, and
-# the loop ends when no endpoint misses, at most three rounds.
+# resizer stops with EST-0104. A failed repair leaves the routing as it
+# was. Rerouting and the antenna diodes take some slack back, so each
+# round extracts the layout as it stands, antennas mended, and the loop
+# ends when no endpoint misses, at most three rounds.
 set rerouted 0
 for {set round 1} {$round <= 3} {incr round} {
     if {[catch {

@@ -3,13 +3,11 @@
 # ------------------------------------------------------------------
 # Sourced after global placement, before scan stitching.
 
-# Cluster rows, left to right: cell, master, and for each input the tie
-# it takes (0 or 1, eight loads each) or the net it joins. The
-# flip-flop's reset is held low by a tie of its cluster. On the reset net of
-# the nearest register, a cluster that covers a row far from logic put a
-# 300 um branch on that net, which repair could not buffer past the
-# dont_touch flop, and the kit ECO stopped on it (RSZ-3006, runs R22 and
-# R23).
+# Cluster rows, left to right: cell, master, and for each input the tie it
+# takes (0 or 1, eight loads each) or the net it joins. The flip-flop's
+# reset is held low by a tie of its cluster, because a branch to the reset
+# net of the nearest register can run for hundreds of um, and repair
+# cannot buffer it past the dont_touch flop (RSZ-3006).
 namespace eval spares {
     variable lower {
         flop    sg13g2_dfrbp_1 {D 1 CLK clock RESET_B 0}
@@ -93,9 +91,9 @@ proc spares::nearest {registers x y} {
 
 # Clusters at the centres that scripts/spare_sites.py chose on the
 # globally placed database, on legal sites. They are FIRM, so that
-# legalization moves the logic around them: placed, a cluster in the
-# crowded rows between the capture banks spread over 67 um and its
-# centre moved 35 um in a trial. Returns the count of clusters.
+# legalization moves the logic around them and a cluster in the crowded
+# rows between the capture banks is not spread. Returns the count of
+# clusters.
 proc spares::insert {odb} {
     global flow_dir build
     variable lower

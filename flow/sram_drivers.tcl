@@ -39,14 +39,12 @@ proc sram_inputs {} {
     return $found
 }
 
-# The project holds every SRAM input slew at sign-off under 80% of its
-# limit. In run R15 the enable of u_capture.u_bank0, driven by a
-# sg13g2_nand2b_1 62 um from the pin, read 0.478 ns (80.3%) at sign-off,
-# while the frozen ECO stage places a pin buffer only above 85% of the
-# limit in the flow's extraction. So the driver of each input whose slew
-# at slow exceeds the share of its limit takes the next drive, up to
-# three times while the slew stays above. Delay cells keep their size, since their delay
-# holds a hold margin. Returns the names of the resized instances.
+# Every SRAM input slew must stay under 80% of its limit at sign-off, and
+# the frozen ECO stage buffers a pin only above 85% in the flow's
+# extraction. The driver of each input whose slew at slow exceeds the
+# given share of its limit therefore takes the next drive, up to three
+# times. Delay cells keep their size, since their delay holds a hold
+# margin. Returns the names of the resized instances.
 proc size_sram_drivers {share limit dont_use} {
     set resized {}
     foreach entry [sram_inputs] {

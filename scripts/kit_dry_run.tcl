@@ -108,8 +108,8 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # The frozen ECO stage marks the delay cells in front of the reset
-# synchronizer pins dont_touch, and the mark stays in the database. The
-# swap clears it, as the ECO does; run R15 stopped on it (ODB-0368).
+# synchronizer pins dont_touch, and the mark stays in the database. It is
+# cleared before the swap, as in the ECO, to avoid ODB-0368.
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
         $inst setDoNotTouch 0
@@ -251,10 +251,9 @@ proc checked {step command} {
 # The resizer needs estimates of its own before the SPEF replaces them,
 # or it stops with EST-0104.
 if {$mode eq "eco"} {
-    # The ECO removes the fill before it estimates and repairs
-    # (flow/kit_eco.tcl), and so does this estimate. With the fill in
-    # place, the resizer's rebuffering crashed in
-    # GlobalRouter::getPinGridPositions on the layout of run R10.
+    # The fill is removed before the estimate, as in the ECO
+    # (flow/kit_eco.tcl), because the resizer's rebuffering can crash in
+    # GlobalRouter::getPinGridPositions with the fill in place.
     remove_fillers
     source [need_file $kit/setRC.tcl]
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
@@ -355,14 +354,12 @@ if {$mode eq "eco"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_design
     elapsed "repair_design"
-    # Rebuffering and buffer removal in setup repair crashed in the
-    # router's pin lookup on the layout of run R10
-    # (GlobalRouter::getPinGridPositions), with or without the fill, and
-    # stopped with RSZ-0074 on a net whose global route reached one of
-    # its two pins. The
-    # estimate therefore resizes and swaps pins only, as the ECO's later
-    # rounds do, and may count fewer inserted buffers than the ECO's
-    # first round adds.
+    # Setup repair resizes and swaps pins only, as the ECO's later rounds
+    # do, because rebuffering and buffer removal can crash in the router's
+    # pin lookup (GlobalRouter::getPinGridPositions) with or without the
+    # fill, or stop with RSZ-0074 on a net whose global route reaches one
+    # of its two pins. The estimate may therefore count fewer inserted
+    # buffers than the ECO's first round adds.
     repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     elapsed "repair_timing -setup"
     unset_case_analysis [get_ports {scan_en test_mode}]

@@ -190,10 +190,9 @@ def main():
     height = rows[1][0] - rows[0][0]
     density = local_density(block, um, rows, height)
 
-    # Sample points on every row, every 8 um. Repair puts repeaters where
-    # global placement put no logic, such as the strips between the SRAMs
-    # at the die's edges: one in run R22 lay 295 um from a cluster when
-    # only the rows near logic were covered.
+    # Sample points on every row, every 8 um. Rows far from logic are
+    # sampled too, because repair puts repeaters where global placement
+    # put none, such as the strips between the SRAMs at the die's edges.
     samples = []
     for index in range(0, len(rows), SAMPLE_ROWS):
         y, spans = rows[index]
@@ -238,9 +237,9 @@ def main():
         covers.append(found)
     # Crowded rows and density tiles that halos cut down are left to the
     # last, since a cluster there moves the most cells and takes over 2%
-    # of the tile that the floorplan check judges.
-    # Density tiles already holding a cluster are left to the last as well,
-    # since two clusters took a tile of the array to 69.7% in trial T17.
+    # of the tile that the floorplan check judges. Tiles already holding a
+    # cluster are left to the last as well, because two clusters can take
+    # a tile of the array close to the check's 70% limit.
     tiles, partial = density_tiles(block, um)
     footprints = [tiles(x - CLUSTER_HALF_UM, y - height, x + CLUSTER_HALF_UM, y + height)
                   for x, y in candidates]

@@ -62,9 +62,7 @@ Release 1.2 against run R29, the first layout of the same RTL mends:
 - **Input nets held in the kit ECO.** The kit ECO's repair leaves the
   nets of the input ports alone, so each input keeps its frozen first
   cell beside the pin and the timing models stay within 1.1 ps of the
-  full timing. Before, its hold repair put new buffers on 216 input nets,
-  five of which ran over 1 mm round the west-edge congestion, and the
-  models of `thru_in_addr[11]` read 147 ps off at slow.
+  full timing.
 
 Release 1.2 against release 1.1:
 
