@@ -245,10 +245,12 @@ test:
 # Sign-off
 # ------------------------------------------------------------------
 
-# Both whole sign-off runs go side by side, each on its own share of the
-# cores, while the project's own checks of what the command does not
-# measure run. Every step runs. As with the command, a failed own check
-# that signoff/pending lists is open, and the target fails on any other.
+# The two whole sign-off runs go one after the other, each with
+# SIGNOFF_CORES jobs, because side by side their DRC and timing jobs need
+# more than 23.5 GiB. The project's own checks of what the command does
+# not measure run beside the first. Every step runs. As with the command,
+# a failed own check that signoff/pending lists is open, and the target
+# fails on any other.
 
 SIGNOFF_CORES ?= 5
 
@@ -256,11 +258,10 @@ signoff: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/final.gds 
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN) \
 	    > $(BUILD)/logs/signoff.log 2>&1 & frozen=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN)_eco \
-	    > $(ECO_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
 	PYTHON=$(PYTHON) scripts/own_checks.sh $(BUILD) $(ECO_BUILD) $(KIT) || status=1; \
 	wait $$frozen || status=1; \
 	tail -1 $(BUILD)/logs/signoff.log; \
-	wait $$eco || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN)_eco \
+	    > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -1 $(ECO_BUILD)/logs/signoff.log; \
 	exit $$status

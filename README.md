@@ -294,7 +294,7 @@ the port budgets, as the command requires.
 | `make kit` | the late kit update, built from the installed kit into `build/kit/` and checked |
 | `make kit-dry-run` | the frozen database timed and checked under the updated kit |
 | `make eco`, `make eco-views` | the kit-update ECO on the frozen routed database into `build/lbp_tracker_eco/`, and its views |
-| `make signoff` | both databases with GDS and views, the dry run, both whole sign-off runs with `--record`, and the project's own checks (`scripts/own_checks.sh`): scan shift simulation, hold-fix share, spare check and SRAM pin limits of each database, floorplan and scan check, change count, moves and spares of the kit ECO, skew buffers of the kit ECO, four-state check and update bound (the views' check against full timing runs with the views). A failed own check that `signoff/pending` lists is open, as in the sign-off command; the target fails on any other |
+| `make signoff` | both databases with GDS and views, the dry run, both whole sign-off runs with `--record` one after the other, and beside the first the project's own checks (`scripts/own_checks.sh`): scan shift simulation, hold-fix share, spare check and SRAM pin limits of each database, floorplan and scan check, change count, moves and spares of the kit ECO, skew buffers of the kit ECO, four-state check and update bound (the views' check against full timing runs with the views). A failed own check that `signoff/pending` lists is open, as in the sign-off command; the target fails on any other |
 | `tests/eco/saturation_mutants.sh` | the sequencer's unit bench and the top-level saturation run on the RTL and on five mutants, each of which takes one counter's saturation out or shortens its late detector and must fail |
 | `tests/scan/run.sh [--break] [NETLIST]` | scan shift simulation through the nine chains; `--break` breaks one chain to show the check failing |
 | `tests/eco/run.sh DIR` | the ECO change count on scratch copies of the frozen database, seen to fail on moved cells, a banned cell left, a moved macro and a moved pin |
