@@ -246,10 +246,10 @@ test:
 # ------------------------------------------------------------------
 
 # The two whole sign-off runs go one after the other, each with
-# SIGNOFF_CORES jobs, because side by side their DRC and timing jobs need
-# more than 23.5 GiB. The project's own checks of what the command does
-# not measure run beside the first. Every step runs. As with the command,
-# a failed own check that signoff/pending lists is open, and the target
+# SIGNOFF_CORES jobs, because side by side their DRC and timing jobs hold
+# over 23 GiB. The project's own checks of what the command does not
+# measure run beside the first. Every step runs. As with the command, a
+# failed own check that signoff/pending lists is open, and the target
 # fails on any other.
 
 SIGNOFF_CORES ?= 5

@@ -107,6 +107,10 @@ C30    6299b48  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a   
 R32    2428a11  12       route   +0.450  0.000   +0.036  0         0      916,624     ``release_r31.rst``
 R32E   2428a11  12       eco     +0.409  0.000   +0.023  0         0      936,532     ``release_r31.rst``
 C31    3cffaa5  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
+R33    d61aa6c  12       route   n/a     n/a     n/a     n/a       n/a    n/a         ``release_r33.rst``
+C32    32c09f3  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
+R34    32c09f3  12       route   +0.450  0.000   +0.036  0         0      916,624     ``release_r33.rst``
+R34E   32c09f3  12       eco     +0.409  0.000   +0.023  0         0      936,532     ``release_r33.rst``
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -240,3 +244,12 @@ from a clean clone of 2428a11 (``release_r31.rst``): exit 0 in 99
 minutes, SIGNOFF PASS with 29 and 30 checks, every own check passing,
 and R31's figures. C31 is the CI script on a clean clone of 3cffaa5, their
 records: twelve steps passed in 829 s.
+R33 is the sign-off recipe of d61aa6c, both whole sign-off runs side by
+side, on R31's build in a memory cgroup limited to 23.5 GiB on eight
+CPUs: it held 23.43 GiB resident and was stopped after 2,845 s
+(``release_r33.rst``). C32 is the CI script on a clean clone of 32c09f3,
+on seven CPUs beside R34: twelve steps passed in 1,017 s. R34 and R34E
+are ``make -j2 signoff`` of 32c09f3, whose sign-off runs go one after the
+other, in one command from a clean clone under the same limit: exit 0 in
+9,600 s at a peak of 12.92 GiB resident, SIGNOFF PASS with 29 and 30
+checks, every own check passing, and the databases of R32.

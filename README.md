@@ -23,9 +23,11 @@ and the kit-update ECO is described in [doc/eco.rst](doc/eco.rst).
 passes; it is not yet released.** It is a new layout of the block, made by
 the scripts of release 1.1 from RTL with four mends, the saturating event
 counters (specification sections 6.3 and 15, design review rows F1 to F6)
-and a registered status comparison. Run R32 was `make -j2 signoff` in one
-command from a clean clone of 2428a11, placed beside the lock, and ended
-with exit 0 in 1 h 39 min (`runs/release_r31.rst`). The frozen database gave
+and a registered status comparison. Run R34 was `make -j2 signoff` in one
+command from a clean clone of 32c09f3, placed beside the lock, in a memory
+cgroup limited to 23.5 GiB on eight CPUs. It ended with exit 0 in 2 h 40
+min and built the databases of run R32 (`runs/release_r33.rst`). The
+frozen database gave
 SIGNOFF PASS with 29 checks: setup at slow +0.450 ns in `func` and +0.762
 ns in `shift`, hold at fast +0.036 ns, worst clock-pin transition at typ
 93.91 ps, power 59.00 mW. The kit ECO database gave SIGNOFF PASS with 30
@@ -212,13 +214,18 @@ Open items and weaknesses, each with its cause in the records:
   global route (trial T12), so the routed rounds resize and swap pins only.
 - RTL equivalence in sign-off: 6 of 29,055 compare points rest on 20,000
   random cycles in R30 and R31, not a proof, as the command notes.
+- Some scripts share runs of six or more lines of the same shape: the
+  database reading of `scripts/skew_buffers.py` and
+  `scripts/check_spares.py`, and several places in the metal stage's
+  `scripts/metal_fix.py` and `scripts/metal_wires.py`, which stay as the
+  stage ran them.
 
 Runs are recorded in [runs/index.rst](runs/index.rst). Sign-off figures come
 from the command's own extraction, with each mode and corner in a session of
 its own; flow figures from the flow's own extraction are marked as such.
 The following table gives the targets against the measured results.
 
-| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Release 1.2 frozen, run R32 (2428a11) | Release 1.2 ECO, run R32 (2428a11) |
+| Target | Specification | Release 1.0 frozen, run R18 (914dbea) | Release 1.0 ECO, run R18 (914dbea) | Release 1.1 frozen, run R28 (af8499c) | Release 1.1 ECO, run R28 (af8499c) | Release 1.2 frozen, run R34 (32c09f3) | Release 1.2 ECO, run R34 (32c09f3) |
 |---|---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | Setup at slow | 7.407 ns, 0.22 ns uncertainty | func +0.175 ns, shift +0.452 ns, TNS 0 | func +0.013 ns, shift +0.123 ns, TNS 0 | func +0.575 ns, shift +0.939 ns, TNS 0 | func +0.164 ns, shift +0.768 ns, TNS 0 | func +0.450 ns, shift +0.762 ns, TNS 0 | func +0.409 ns, shift +0.607 ns, TNS 0 |
@@ -233,7 +240,7 @@ The following table gives the targets against the measured results.
 | Full scan | every flip-flop on a chain | not recorded | not recorded | 8,638 flops in 9 chains | 8,638 flops in 9 chains | 8,649 flops in 9 chains, none without scan | 8,649 flops in 9 chains, none without scan |
 | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS (R17) | SIGNOFF PASS (R17) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run | not run |
 
-The die and core are those of the freeze in every column. The R32 columns come from `make -j2 signoff` in one command from a clean clone of 2428a11, the sign-off's own runs with `--record` and the own checks of `scripts/own_checks.sh` (`runs/release_r31.rst`). Run R30 (6e1ddbc) built the same frozen database, with the same figures, and a kit ECO that moved nine kept cells up to 47.64 um and placed one skew buffer (`runs/release_r30.rst`). Run R29 (53c3de4), the first layout of release 1.2, failed sign-off on both databases (`runs/release_r29.rst`). Revision 1.2's metal database of run M19 (commit e8f8041) signed off with 30 checks but is not released (`runs/metal_m19.rst`).
+The die and core are those of the freeze in every column. The R34 columns come from `make -j2 signoff` in one command from a clean clone of 32c09f3, the sign-off's own runs with `--record` and the own checks of `scripts/own_checks.sh` (`runs/release_r33.rst`). Run R32 (2428a11) built the same two databases, with the same figures (`runs/release_r31.rst`). Run R30 (6e1ddbc) built the same frozen database, with the same figures, and a kit ECO that moved nine kept cells up to 47.64 um and placed one skew buffer (`runs/release_r30.rst`). Run R29 (53c3de4), the first layout of release 1.2, failed sign-off on both databases (`runs/release_r29.rst`). Revision 1.2's metal database of run M19 (commit e8f8041) signed off with 30 checks but is not released (`runs/metal_m19.rst`).
 
 ### RTL freeze
 
@@ -303,3 +310,12 @@ the port budgets, as the command requires.
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content
 of its inputs changes, not their dates.
+
+`make -j2 signoff` from an empty build folder needs a machine with 8 cores
+and 23.5 GiB of memory. Run R34 was that command from a clean clone of
+32c09f3 in a memory cgroup limited to 23.5 GiB on eight CPUs, which stands
+in for such a machine. It ended with exit 0 in 2 h 40 min, and its
+resident memory peaked at 12.92 GiB (17.13 GiB with page cache) in the kit
+ECO's sign-off run (`scripts/peak_memory.py`, `runs/release_r33.rst`). The
+two whole sign-off runs go one after the other, because side by side they
+held 23.43 GiB under the same limit and stalled (run R33).
