@@ -111,6 +111,7 @@ R33    d61aa6c  12       route   n/a     n/a     n/a     n/a       n/a    n/a   
 C32    32c09f3  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 R34    32c09f3  12       route   +0.450  0.000   +0.036  0         0      916,624     ``release_r33.rst``
 R34E   32c09f3  12       eco     +0.409  0.000   +0.023  0         0      936,532     ``release_r33.rst``
+C33    1305f03  n/a      test    n/a     n/a     n/a     n/a       n/a    n/a         this table
 =====  =======  =======  ======  ======  ======  ======  ========  =====  ==========  =======================
 
 Runs C1 and C2 are the CI script on a clean clone, with an empty home folder.
@@ -252,4 +253,6 @@ on seven CPUs beside R34: twelve steps passed in 1,017 s. R34 and R34E
 are ``make -j2 signoff`` of 32c09f3, whose sign-off runs go one after the
 other, in one command from a clean clone under the same limit: exit 0 in
 9,600 s at a peak of 12.92 GiB resident, SIGNOFF PASS with 29 and 30
-checks, every own check passing, and the databases of R32.
+checks, every own check passing, and the databases of R32. C33 is the CI
+script on a clean clone of 1305f03, their records, alone on the
+machine: twelve steps passed in 1,315 s.
